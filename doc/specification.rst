@@ -767,8 +767,8 @@ they abut another pad. With the bond pad and seal ring offset at each end:
 
 A die of 2,504 um holds a core of 1,824 um, which leaves room for
 1,824 x 1,824 x 0.52 - 887,144 = 843,000 um2 of standard cells. The synthesized
-netlist has more, so the core sets the die. In a scratch netlist of the
-current RTL the standard cells took 995,986 um2, which gives:
+netlist has more, so the core sets the die. The netlist of the frozen RTL
+(floorplan log of the run on commit listed in the README) gives:
 
 .. list-table::
    :header-rows: 1
@@ -776,16 +776,18 @@ current RTL the standard cells took 995,986 um2, which gives:
 
    * - Figure
      - Value
+   * - standard cells
+     - 931,952 um2
    * - core area
-     - (995,986 + 887,144) / 0.52 = 3,621,404 um2
+     - (931,952 + 887,144) / 0.52 = 3,498,262 um2
    * - core
-     - 1,903.20 x 1,901.34 um, 52.04% used
+     - 1,870.56 x 1,871.10 um, 51.97% used
    * - die from the core
-     - 1,903.20 + 2 x 340 = 2,583.2 um, rounded up to 2,584 um
+     - 1,871.10 + 2 x 340 = 2,551.1 um, rounded up to 2,552 um
    * - die from the west edge
      - 2,504 um
    * - die
-     - 2,584 x 2,584 um
+     - 2,552 x 2,552 um, core origin (340.80, 340.20)
 
 Synthesis leaves one tie cell of each kind, so the ties do not enter the core
 area, and placement later gives each load its own tie. Every change of the
@@ -1138,7 +1140,8 @@ self-checking testbench and the sign-off checks.
    * - sweep
      - a lone packet closed by the sweep, flushes with waveforms open and
        with slots still taking samples, the sweep against each phase of a
-       packet
+       packet, and a slot held on every lap while an older waveform of the
+       same bank turns quiet
    * - order
      - 40 points in one interval with spill, a point of a released interval,
        the timestamp wrap, silence longer than half the range, and a
@@ -1170,8 +1173,9 @@ Coverage and mutants
 --------------------
 
 The figures below are from the sign-off coverage and mutant checks run on the
-RTL of commit f542cc0, after the timing changes, with the cases of commit
-949d974.
+RTL of commit f542cc0, after the timing changes. The coverage figures come
+with the cases of commit 949d974, the mutant figures with the sweep case
+that holds a slot on every lap.
 
 .. list-table::
    :header-rows: 1
@@ -1181,7 +1185,7 @@ RTL of commit f542cc0, after the timing changes, with the cases of commit
      - Result
      - Required
    * - mutants over all modules
-     - 27 of 30 caught, 1 more proved equivalent
+     - 28 of 30 caught, 1 more proved equivalent
      - 85%
    * - mutants in control logic
      - 19 of 20 caught
@@ -1193,7 +1197,7 @@ RTL of commit f542cc0, after the timing changes, with the cases of commit
      - 97.1% (536 of 552)
      - 90%
 
-Three of the four surviving mutants each remove the reset of one register:
+The surviving mutants each remove the reset of one register:
 
 * ``evict_issued`` in the context bank, which marks the cycle after an
   eviction read is issued,
@@ -1211,8 +1215,12 @@ leave it wrong for a cycle, and that is possible only in ``shift``, where the
 resets come from ``rst_n`` directly. No functional test can therefore tell
 these mutants from the design.
 
-The fourth survivor is a weakness of the bench. It holds the sweep's skip
-of a held slot at 0 in one bank (``sweep_open_held``), so the sweep retries
-that slot instead of moving on. The result is the same and only later, and
-the cases avoid outcomes that depend on where the sweep happens to be, so no
-case shows the difference at the ports.
+A further mutant, which holds the sweep's skip of a held slot at 0 in one
+bank (``sweep_open_held``), survived the earlier cases. The sweep then waits at
+a held slot instead of moving on, which only delays a close while the hold is
+brief. The sweep case now keeps one slot of a bank held on every lap by a
+stream of zero-charge packets while an older waveform of that bank turns
+quiet. The design closes the quiet waveform within a lap, so its continuation
+2,200 core cycles later starts a point of its own, while the mutant follows
+the held slot round the ring, never reaches the quiet one, and merges the
+continuation into one point.

@@ -719,6 +719,47 @@ def case_sweep(stim):
     stim.wait(2000)
     stim.quiet(300)
 
+    # sweep passing a slot that stays held
+    # One pixel of bank 1 keeps its slot held from packet to packet, four
+    # 8-sample packets to a waveform, all stamped behind chip time. The sweep
+    # meets that slot held on every lap and must move on. A header on bank 3
+    # then makes an older waveform of bank 1 quiet, and its continuation
+    # comes 160 packets (about 2,200 core cycles) later, so the sweep has
+    # closed it by then and the continuation starts a waveform of its own. A
+    # sweep that waited at the held slot would follow it round the ring and
+    # merge the two. The busy waveforms carry no charge, so where they split
+    # changes only ZERO_CHARGE.
+    # Assumption: the ports are a quarter period apart, so a packet reaches
+    # bank 1 every 14 core cycles and nothing drops at any FIFO depth. The
+    # bank 3 header takes idle time from its port, so the spacing holds.
+    stim.reset(RESET_CORE, 20)
+    stim.write(REG_TICK_CYCLES, FROZEN)
+    busy = 0xA01
+    older = 0xC05
+    stim.pedestal(older, 0)
+    anchor = 0x6000
+    stim.advance(anchor)
+    older_samples = [stim.samples(4), stim.samples(8)]
+    stim.send(1, older, anchor - 2, older_samples[0])
+    stim.settle(20)
+    length = 8
+    gap = 9
+    for index in range(210):
+        port = index % 4
+        idle = gap + (round(port * (4 + length + gap) / 4) if index < 4 else 0)
+        if index == 40:
+            stim.send(port, 0xFFF, anchor + 100, [0])
+            idle -= 6
+        if index == 200:
+            stim.send(port, older, anchor + 2, older_samples[1], idle=idle)
+            continue
+        stim.send(port, busy, anchor - 100 + length * (index % 4), [0] * length, idle=idle)
+    stim.drain()
+    stim.wait(100)
+    stim.write(REG_CONTROL, CONTROL_FLUSH)
+    stim.points(2)
+    stim.wait(100)
+
     # flush while every bank takes continuations
     # Each waveform is one charged sample and then zero-charge packets, so its
     # point is the same whether the flush closes it before, between or after
@@ -753,8 +794,11 @@ def case_sweep(stim):
     stim.end()
 
     def verify(result):
-        require(len(result.received) == 1 + 8 + 120 + 48 + 1, "sweep case makes %d points" % len(result.received))
+        require(len(result.received) == 1 + 8 + 120 + 2 + 48 + 1, "sweep case makes %d points" % len(result.received))
         require(result.counters[REG_LATE_POINTS] == 0, "late points in the sweep case")
+        words = [p.word for p in result.received]
+        require(all(point_of(older, anchor - 2 + 4 * i, older_samples[i]) in words for i in range(2)),
+                "continuation merged with a waveform that had turned quiet")
     return verify
 
 

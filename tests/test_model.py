@@ -171,6 +171,23 @@ def test_first_header_after_reset_loads_chip_time():
     assert chip.chip_time == 0x9001
 
 
+def test_sweep_moves_past_a_held_slot():
+    chip = Simulation([OP_END << 28])
+    chip.chip_time = 0x200
+    bank = chip.banks[1]
+    bank.pedestal[0x101 >> 2] = 0
+    bank.pedestal[0x105 >> 2] = 0
+    _, held = bank.accept(packet(0x101, 0x100, [4]))
+    _, quiet = bank.accept(packet(0x105, 0x100, [4]))
+    bank.held[held] = 1 << 20
+    bank.sweep_pointer = held
+    for cycle in range(2 * SLOTS):
+        chip.bank_step(bank, cycle)
+    assert bank.slots[held].open
+    assert not bank.slots[quiet].open
+    assert [waveform.pixel for waveform in bank.closes] == [0x105]
+
+
 def test_quiet_window():
     assert not is_quiet(108, 100, 8)
     assert is_quiet(109, 100, 8)

@@ -33,7 +33,7 @@ parasitics, because no clock tree has been built in a committed run yet.
 | Die | larger of core and west pad edge | 2,552 x 2,552 um (core 1,870.6 x 1,871.1 um) | floorplan stage, CI |
 | Global-route overflow at placement | 0 | 0 | place stage, CI |
 | Static IR drop | at most 3% per rail | not run | none yet |
-| Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | sign-off mutants, CI |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | sign-off mutants, CI |
 | RTL coverage | 90% of lines and branches | 99.3% and 97.1% | sign-off coverage, CI |
 | DRC, LVS, seal ring, fill | clean | not run | none yet |
 
@@ -69,8 +69,6 @@ Open:
   are judged only after the clock tree.
 - The bench runs take about 30 s together on an idle machine and up to 46 s
   under load, against the 40 s that the bench check asks for.
-- One surviving mutant, in the sweep's skip of a held slot, needs a better
-  test, as the specification's verification section says.
 - The cell count is nearly twice the plan's 33,000, inside the ceiling. The
   trial synthesis record gives the causes.
 - The port budgets are written against the clock at its pad, as the locked
