@@ -19,7 +19,7 @@ export REPORTS := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 STAMPS := $(BUILD_DIR)/stamps
 
-.PHONY: all synth floorplan pads macros scan pdn place stitch cts hold route gds model-tests ci ci-checks ci-flow clean FORCE
+.PHONY: all synth floorplan pads macros scan pdn place stitch cts hold grt route finish gds signoff checks model-tests ci ci-checks ci-flow clean FORCE
 all: place
 
 # PLATFORM
@@ -70,7 +70,9 @@ PLATFORM_SETTINGS := PLATFORM_DIR TECH_LEF STDCELL_LEF IO_LEFS SRAM_LEFS LIBS_SL
 #   stitch     flow/scan_stitch.py   7_place.odb, SDC_FILE  8_1_stitch.odb, reports/scan_chains.txt
 #   cts        flow/cts.tcl          8_1_stitch.odb, SDC_FILE  8_2_cts.odb
 #   hold       flow/shift_hold.tcl   8_2_cts.odb, SDC_FILE, SHIFT_SDC_FILE  8_3_hold.odb
-#   route      flow/route.tcl        8_3_hold.odb, SDC_FILE 9_final.odb, 9_final.def
+#   grt        flow/grt.tcl          8_3_hold.odb, both SDCs  9_1_grt.odb
+#   route      flow/route.tcl        9_1_grt.odb            9_2_route.odb
+#   finish     flow/finish.tcl       9_2_route.odb          9_final.odb, 9_final.def, 9_final.v
 #   gds        flow/gds.py           9_final.def            9_final.gds
 #
 # Tcl stages run in openroad, Python stages in openroad -python, each from the
@@ -180,8 +182,11 @@ export HOLD_MARGIN := 0.05
 export SETUP_REPAIR_TNS := 100
 export SETUP_REPAIR_PASSES := 10
 
-CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BRANCH_DISTANCE HOLD_MARGIN SETUP_REPAIR_TNS SETUP_REPAIR_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-$(eval $(call stamp,cts,$(FLOW_DIR)/cts.tcl $(SDC_FILE),$(PLATFORM_SETTINGS) $(CTS_SETTINGS)))
+# Buffer spacing on the front-end port trunk
+export FE_TRUNK_STEP := 400
+
+CTS_SETTINGS := FE_TRUNK_STEP CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BRANCH_DISTANCE HOLD_MARGIN SETUP_REPAIR_TNS SETUP_REPAIR_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+$(eval $(call stamp,cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/fe_trunk.tcl $(SDC_FILE),$(PLATFORM_SETTINGS) $(CTS_SETTINGS)))
 
 cts: $(BUILD_DIR)/8_2_cts.odb
 $(BUILD_DIR)/8_2_cts.odb: $(BUILD_DIR)/8_1_stitch.odb $(STAMPS)/cts
@@ -190,28 +195,60 @@ $(BUILD_DIR)/8_2_cts.odb: $(BUILD_DIR)/8_1_stitch.odb $(STAMPS)/cts
 # SHIFT HOLD
 export SHIFT_SDC_FILE := constraints/shift.sdc
 
-$(eval $(call stamp,hold,$(FLOW_DIR)/shift_hold.tcl $(SDC_FILE) $(SHIFT_SDC_FILE),$(PLATFORM_SETTINGS) SHIFT_SDC_FILE HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+$(eval $(call stamp,hold,$(FLOW_DIR)/shift_hold.tcl $(FLOW_DIR)/scenes.tcl $(FLOW_DIR)/func_repair.sdc $(SDC_FILE) $(SHIFT_SDC_FILE),$(PLATFORM_SETTINGS) SHIFT_SDC_FILE HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 
 hold: $(BUILD_DIR)/8_3_hold.odb
 $(BUILD_DIR)/8_3_hold.odb: $(BUILD_DIR)/8_2_cts.odb $(STAMPS)/hold
 	$(call openroad_stage,shift_hold.tcl)
 
-# ROUTING
-# Detailed routing is most of the run time, so this stage takes more threads.
+# GLOBAL ROUTING
+# Reserves of routing capacity by layer, read by the global router only.
+export GRT_ADJUST_METAL2 := 0.65
+export GRT_ADJUST_METAL3 := 0.5
+export GRT_ADJUST_UPPER := 0.15
+
+GRT_SETTINGS := GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER SHIFT_SDC_FILE HOLD_MARGIN SETUP_REPAIR_TNS SETUP_REPAIR_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER NUM_THREADS
+$(eval $(call stamp,grt,$(FLOW_DIR)/grt.tcl $(FLOW_DIR)/scenes.tcl $(FLOW_DIR)/func_repair.sdc $(SDC_FILE) $(SHIFT_SDC_FILE),$(PLATFORM_SETTINGS) $(GRT_SETTINGS)))
+
+grt: $(BUILD_DIR)/9_1_grt.odb
+$(BUILD_DIR)/9_1_grt.odb: $(BUILD_DIR)/8_3_hold.odb $(STAMPS)/grt
+	$(call openroad_stage,grt.tcl)
+
+# DETAILED ROUTING
+# Detailed routing is most of the run time, so this stage takes more threads,
+# a fixed number, since the router's result follows the thread count.
 ROUTE_THREADS := 8
+export DROUTE_END_ITER := 40
 
-$(eval $(call stamp,route,$(FLOW_DIR)/route.tcl $(SDC_FILE),$(PLATFORM_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+$(eval $(call stamp,route,$(FLOW_DIR)/route.tcl,$(PLATFORM_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER DROUTE_END_ITER ROUTE_THREADS))
 
-route: $(BUILD_DIR)/9_final.odb
-$(BUILD_DIR)/9_final.odb: $(BUILD_DIR)/8_3_hold.odb $(STAMPS)/route
-	$(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/9_final.log
+route: $(BUILD_DIR)/9_2_route.odb
+$(BUILD_DIR)/9_2_route.odb: $(BUILD_DIR)/9_1_grt.odb $(STAMPS)/route
+	$(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/9_2_route.log
+
+# FINAL DATABASE
+$(eval $(call stamp,finish,$(FLOW_DIR)/finish.tcl,$(PLATFORM_SETTINGS)))
+
+finish: $(BUILD_DIR)/9_final.odb
+$(BUILD_DIR)/9_final.odb: $(BUILD_DIR)/9_2_route.odb $(STAMPS)/finish
+	$(call openroad_stage,finish.tcl)
 
 # GDS
-$(eval $(call stamp,gds,$(FLOW_DIR)/gds.py,$(PLATFORM_SETTINGS)))
+$(eval $(call stamp,gds,$(FLOW_DIR)/gds.py $(FLOW_DIR)/fill_front.py,$(PLATFORM_SETTINGS)))
 
 gds: $(BUILD_DIR)/9_final.gds
 $(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.odb $(STAMPS)/gds
 	$(PYTHON) $(FLOW_DIR)/gds.py 2>&1 | tee $(LOGS)/9_gds.log
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, then the project's own checks,
+# which read the run's parasitics and supply currents.
+signoff: $(BUILD_DIR)/9_final.gds
+	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) --no-print-directory checks
+
+checks:
+	$(PYTHON) checks/run.py
 
 # CONTINUOUS INTEGRATION
 # The bench and the flow run side by side to keep CI near 20 minutes.

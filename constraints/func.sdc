@@ -80,6 +80,11 @@ set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks core_clk]
 
 # Read pointers, output FIFO words and the front-end soft reset
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fe_clk]
+# An output FIFO word is written on the core edge that moves the Gray write
+# pointer, and the link loads it no earlier than the second front-end edge
+# after the pointer's first synchronizer stage takes the move, so the word
+# gets one front-end period.
+set_max_delay 20.0 -ignore_clock_latency -from [get_cells {u_core.u_output_link.storage_entry*point*}] -to [get_clocks fe_clk]
 # Core to front-end crossings have no hold relation between the asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fe_clk]
 

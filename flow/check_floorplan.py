@@ -14,6 +14,7 @@ parser.add_argument("placed", nargs="?", default=f"{floorplan.BUILD_DIR}/7_place
 parser.add_argument("--floorplan", default=f"{floorplan.BUILD_DIR}/2_floorplan.odb")
 parser.add_argument("--limits", default="signoff/pixel_aggregator.limits.toml")
 parser.add_argument("--chains", type=int, default=0, help="scan chains expected once stitched")
+parser.add_argument("--chain-list", default=f"{floorplan.BUILD_DIR}/reports/scan_chains.txt")
 arguments = parser.parse_args()
 
 UTILIZATION = float(os.environ.get("CORE_UTILIZATION", "52"))
@@ -227,12 +228,18 @@ registers = [inst for inst in block.getInsts() if inst.getMaster().isCore()
 plain = [inst for inst in registers if not inst.getMaster().getName().startswith("sg13g2_sdf")]
 report("scan flops", bool(registers) and not plain,
        f"{len(registers) - len(plain)} of {len(registers)} flops have a scan twin")
-chains = block.getDft().getScanChains()
+# The chains live in the stitching stage's listing, since the database cannot
+# hold unnamed chains.
 if arguments.chains:
-    report("scan chains", len(chains) == arguments.chains,
-           f"{len(chains)} stitched, plan {arguments.chains}")
+    try:
+        with open(arguments.chain_list) as listing:
+            chains = [line for line in listing if line.startswith("chain ")]
+        report("scan chains", len(chains) == arguments.chains,
+               f"{len(chains)} in {arguments.chain_list}, plan {arguments.chains}")
+    except OSError as error:
+        report("scan chains", False, f"cannot read {arguments.chain_list}: {error.strerror}")
 else:
-    print(f"NOTE scan chains: {len(chains)} stitched, not judged before stitching")
+    print("NOTE scan chains: not judged before stitching")
 
 print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({len(failures)} failed)")
 sys.exit(1 if failures else 0)

@@ -24,7 +24,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 # buffers at the branch points, the short trees behind clock gates drive 16
 # clusters from their root. Dummy loads stay off, since with two corners
 # loaded the builder finds no layout for the inverter that it picks (CTS-0118).
+# The clock muxes and gates carry dont_touch from placement, which stops the
+# tree builder from hanging their clock inputs on tree leaves (ODB-0370).
+set clock_cells [concat [get_cells -hierarchical *clock_mux.u_cell] \
+  [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]]
+unset_dont_touch $clock_cells
+
 repair_clock_inverters
+set fe_mux_location [[[ord::get_db_block] findInst u_core.u_test.u_fe_clock_mux.u_cell] getLocation]
 
 clock_tree_synthesis \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
@@ -39,11 +46,16 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
-detailed_placement
+set_dont_touch $clock_cells
+
+# FRONT-END PORT TREE
+source $::env(FLOW_DIR)/fe_trunk.tcl
 
 # PROPAGATED CLOCKS
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+fe_port_balance sg13g2_buf_2 8 0.07
+detailed_placement
 
 # With both corners loaded, the forwarded clock takes its latency from the
 # slow corner while the data comes from the fast one, which shows false hold

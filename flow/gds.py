@@ -13,6 +13,7 @@ scripts = f"{kit}/libs.tech/klayout/tech/scripts"
 
 stream = f"{build}/9_stream.gds"
 sealed = f"{build}/9_sealed.gds"
+front = f"{build}/9_front.gds"
 final = f"{build}/9_final.gds"
 
 # STREAM OUT
@@ -76,9 +77,9 @@ height = die[3] - die[1]
 print(f"gds: {design} streamed, {len(list(merged.each_cell()))} cells, die {width:.1f} x {height:.1f} um")
 
 # SEAL RING AND FILL
-# The fill scripts work only inside a seal ring. Their Activ and GatPoly step
-# is slow and memory-hungry on a die of this size, so only the metal layers
-# are filled here.
+# The fill scripts work only inside a seal ring. The kit's Activ and GatPoly
+# step is slow and memory-hungry on a die of this size, so those two layers
+# are filled in tiles by fill_front.py, and the kit's script fills the metal.
 environment = dict(os.environ, PDK="ihp-sg13g2", PDK_ROOT=os.path.dirname(kit),
                    KLAYOUT_PATH=f"{kit}/libs.tech/klayout")
 klayout = ["klayout", "-n", "sg13g2", "-zz"]
@@ -87,5 +88,9 @@ subprocess.run(klayout + ["-r", f"{scripts}/sealring.py", "-rd", f"width={width}
                           "-rd", f"input={stream}", "-rd", f"output={sealed}"],
                env=environment, check=True)
 
-subprocess.run(klayout + ["-r", f"{scripts}/filler.py", "-rd", f"output_file={final}", "-rd", "no_activ", sealed],
+subprocess.run(klayout + ["-r", os.path.join(os.path.dirname(__file__), "fill_front.py"),
+                          "-rd", f"input={sealed}", "-rd", f"output={front}"],
+               env=environment, check=True)
+
+subprocess.run(klayout + ["-r", f"{scripts}/filler.py", "-rd", f"output_file={final}", "-rd", "no_activ", front],
                env=environment, check=True)

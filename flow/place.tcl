@@ -98,6 +98,24 @@ foreach guide $port_guides {
   }
 }
 
+# CLOCK MUXES
+# The test clock muxes are the roots of the front-end and SPI trees, so each
+# goes to the core edge in front of its clock pad. Left to the placer they sat
+# 400 to 800 um inside the core, and every port register paid for that wire.
+set core [$block getCoreArea]
+foreach {mux pad} {
+  u_core.u_test.u_fe_clock_mux.u_cell u_pad_fe_clk
+  u_core.u_test.u_spi_clock_mux.u_cell u_pad_spi_sclk
+} {
+  set inst [$block findInst $mux]
+  set pin [[[$block findInst $pad] findITerm p2c] getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+}
+
 # TIE CELLS
 repair_tie_fanout -separation 10 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 10 sg13g2_tiehi/L_HI

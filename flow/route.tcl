@@ -1,48 +1,35 @@
 set build $::env(BUILD_DIR)
 set reports $::env(REPORTS)
 
-read_db $build/8_3_hold.odb
+read_db $build/9_1_grt.odb
 foreach lib $::env(LIBS_SLOW) {
   read_liberty $lib
 }
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+if {![grt::have_routes]} {
+  error "route: 9_1_grt.odb holds no global routes"
+}
 
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_dont_use $::env(DONT_USE_CELLS)
-
-# GLOBAL ROUTING
-# A small reserve on the two lower layers only. With 0.3 or more on Metal2
-# the router still had overflow after 20 extra iterations.
-set_global_routing_layer_adjustment Metal2-Metal3 0.15
-
-# Without -allow_congestion the router stops on overflow that it cannot
-# clear, which keeps detailed routing from starting on a congested design.
-global_route -congestion_report_file $reports/9_congestion.rpt -verbose
-
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5
-check_placement -verbose
-
-# FILL CELLS
-# Plain fill only, since the kit's decap cells break M1.b beside some
-# neighbours. Placed ahead of detailed routing, they route clean.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
 
 # DETAILED ROUTING
-detailed_route \
-  -output_drc $reports/9_route_drc.rpt \
-  -verbose 1
+# The seed is fixed so that a rerun at the same thread count repeats.
+set arguments [list \
+  -output_drc $reports/9_2_route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -droute_end_iter $::env(DROUTE_END_ITER) \
+  -or_seed 1 \
+  -verbose 1]
+detailed_route {*}$arguments
 
-check_antennas -report_file $reports/9_antenna.rpt
+# ANTENNAS
+# Diodes for what the routed wires still break, then the router again on the
+# nets that they touch.
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+  puts "route: antenna repair round $round"
+  repair_antennas sg13g2_antennanp -iterations 1
+  detailed_route {*}$arguments
+}
+check_antennas -report_file $reports/9_2_antenna.rpt
+global_connect
 
-write_db $build/9_final.odb
-write_def $build/9_final.def
+write_db $build/9_2_route.odb

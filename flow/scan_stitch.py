@@ -12,6 +12,7 @@ from openroad import Design, Tech
 CHAINS = 8
 LOCKUP_MASTER = "sg13g2_dllrq_1"
 TIE_MASTER = "sg13g2_tiehi"
+TIE_LOW_MASTER = "sg13g2_tielo"
 OUTPUT_MUX_MASTER = "sg13g2_mux2_1"
 
 # Order in which a chain visits the clock groups of its region. Falling-edge
@@ -250,11 +251,18 @@ def output_mux(pad, name):
     return mux
 
 
-# The forwarded clock and the frame pass through the same mux with both data
-# inputs joined, so all ten link lanes keep equal delay from the DDR flops.
+# The forwarded clock and the frame pass through the same mux, so all ten
+# link lanes keep equal delay from the DDR flops. In test mode these two pins
+# carry nothing that a tester reads, and their muxes select a constant low.
+# Passed through in a trial, the frame's falling-edge launch missed the
+# tester's output budget in shift by 4.79 ns.
 for name in ("out_frame", "out_clk"):
     mux = output_mux(out_pads[name], name)
-    mux.findITerm("A1").connect(mux.findITerm("A0").getNet())
+    location = center(mux)
+    tie = new_inst(TIE_LOW_MASTER, f"u_scan_{name}_tie", location)
+    tie_net = new_net(f"scan_{name}_tie")
+    tie.findITerm("L_LO").connect(tie_net)
+    mux.findITerm("A1").connect(tie_net)
 
 # STITCHING
 scan_en = block.findInst("u_pad_scan_en").findITerm("p2c").getNet()

@@ -2,26 +2,11 @@ set build $::env(BUILD_DIR)
 set reports $::env(REPORTS)
 
 read_db $build/8_2_cts.odb
-foreach lib [concat $::env(LIBS_SLOW) $::env(LIBS_FAST)] {
-  read_liberty $lib
-}
 
-# MODES AND CORNERS
-# In shift the front-end port registers are clocked through the core tree
-# and the front-end tree in series, against a tester minimum input delay of
-# 0 ns. Hold is repaired in both modes together, so that delay added for
-# shift cannot take functional setup at the same ports.
-set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC_FILE)
-read_sdc -mode shift $::env(SHIFT_SDC_FILE)
-define_scene func_slow -mode func -liberty $::env(LIBS_SLOW)
-define_scene func_fast -mode func -liberty $::env(LIBS_FAST)
-define_scene shift_slow -mode shift -liberty $::env(LIBS_SLOW)
-define_scene shift_fast -mode shift -liberty $::env(LIBS_FAST)
+# In shift the front-end port registers are clocked from the core clock pad
+# through the front-end trunk, against a tester minimum input delay of 0 ns.
+source $::env(FLOW_DIR)/scenes.tcl
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
 # HOLD REPAIR

@@ -123,6 +123,11 @@ reason = "Response register, loaded a few core cycles after a read request and t
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
-reason = "Flip-flops are swapped for scan flip-flops and stitched into chains after synthesis. The chains enter on the front-end data pads and leave on the output data pads."
+reason = "Flip-flops are swapped for scan flip-flops and stitched into chains after synthesis. The chains enter on the front-end data pads and leave on the output data pads through muxes that test_mode selects."
+
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup_*"]
+reason = "Lockup latches, open while the launching clock is low, where a scan chain passes from one clock tree or edge to another."

@@ -1,0 +1,67 @@
+set build $::env(BUILD_DIR)
+set reports $::env(REPORTS)
+
+read_db $build/8_3_hold.odb
+source $::env(FLOW_DIR)/scenes.tcl
+
+# GLOBAL ROUTING
+# Reserves that push wiring off Metal2, where the cells' pins are reached,
+# and up to Metal4 and Metal5. A first trial with 0.15 on Metal2 and Metal3
+# only left Metal4 and Metal5 at 7% and the detailed router stuck near
+# 40,000 Metal2 violations.
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
+
+global_route -congestion_report_file $reports/9_1_congestion.rpt -verbose
+
+proc report_stage {label} {
+  puts "\n$label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+estimate_parasitics -global_routing
+report_stage "after global routing"
+
+# TIMING REPAIR
+# Routed wires slow the gated trees and the long nets, so setup and hold are
+# repaired again on global-routing parasitics, and the router updates the
+# touched nets.
+# repair_design stops (RSZ-3006) where it must buffer in front of a
+# dont_touch clock gate, so the clock cells are free while it runs.
+set clock_cells [concat [get_cells -hierarchical *clock_mux.u_cell] \
+  [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]]
+global_route -start_incremental
+unset_dont_touch $clock_cells
+repair_design -slew_margin 20
+set_dont_touch $clock_cells
+repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_passes $::env(SETUP_REPAIR_PASSES)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/9_1_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_stage "after repair"
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5
+check_placement -verbose
+
+# FILL CELLS
+# Plain fill only, since the kit's decap cells break M1.b beside some
+# neighbours. Placed ahead of detailed routing, they route clean.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+write_db $build/9_1_grt.odb
+
+# REPORTS
+estimate_parasitics -global_routing
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+  report_checks -path_delay min_max -scenes $scene -group_path_count 3 -format end > $reports/9_1_$scene.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_1_electrical.txt
+tee -file $reports/9_1_area.txt {report_design_area}
