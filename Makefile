@@ -217,7 +217,7 @@ $(BUILD_DIR)/9_1_grt.odb: $(BUILD_DIR)/8_3_hold.odb $(STAMPS)/grt
 # DETAILED ROUTING
 # Detailed routing is most of the run time, so this stage takes more threads,
 # a fixed number, since the router's result follows the thread count.
-ROUTE_THREADS := 8
+ROUTE_THREADS := 12
 export DROUTE_END_ITER := 40
 
 $(eval $(call stamp,route,$(FLOW_DIR)/route.tcl,$(PLATFORM_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER DROUTE_END_ITER ROUTE_THREADS))

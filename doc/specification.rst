@@ -767,8 +767,8 @@ they abut another pad. With the bond pad and seal ring offset at each end:
 
 A die of 2,504 um holds a core of 1,824 um, which leaves room for
 1,824 x 1,824 x 0.52 - 887,144 = 843,000 um2 of standard cells. The synthesized
-netlist has more, so the core sets the die. The netlist of the frozen RTL
-(floorplan log of the run on commit listed in the README) gives:
+netlist has more, so the core sets the die. The netlist of the frozen RTL,
+in the floorplan log of the first full pass, gives:
 
 .. list-table::
    :header-rows: 1
@@ -1002,8 +1002,13 @@ which leaves about 0.45 ns, and let delay cells on the inputs make up what
 hold still needs after the tree. At the fast corner the insertion is about
 half while the 2.0 ns from the board stays, so fast does not bind. Setup has
 20 - 13.0 - 0.5 = 6.5 ns for the pad, the wire, any hold cells and the flop
-setup, and the clock insertion adds to that. These figures are estimates until
-the clock tree exists.
+setup, and the clock insertion adds to that.
+
+The first full pass (run record *First full pass*) reached 2.60 to 2.71 ns at
+the slow corner and 1.01 to 1.10 ns at the fast corner on the port trunk,
+because the branch to the north-east group alone takes 2.3 ns. Hold at the
+port registers is therefore made up by delay cells on the inputs at the slow
+corner, and setup keeps 20 - 13.0 - 0.5 + 2.6 ns less those cells.
 
 Output window
 -------------
@@ -1080,6 +1085,15 @@ inputs, which the 100 ns period affords. A read's response register is loaded
 a few core cycles after the 8th rising edge and shifted out from the 16th,
 800 ns later.
 
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 5acbab4, the last commit that changed ``rtl/``.
+The first full pass from synthesis to GDS called for no RTL change: its
+fixes are in the flow and the constraints. A later change of
+the RTL needs a reason from a report, a review finding or a failing test, and
+is recorded with that reason.
 
 Verification
 ============

@@ -10,3 +10,8 @@ check_placement -verbose
 write_db $build/9_final.odb
 write_def $build/9_final.def
 write_verilog $build/9_final.v
+
+# PICTURE
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports/9_final.png

@@ -38,23 +38,16 @@ unset_dont_touch $clock_cells
 repair_design -slew_margin 20
 set_dont_touch $clock_cells
 repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_passes $::env(SETUP_REPAIR_PASSES)
+# Each hold buffer on global-routing parasitics reroutes its nets at once,
+# which took over 25 minutes for 670 endpoints without finishing, so hold is
+# repaired on placement parasitics and the router takes the new nets after.
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_1_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_stage "after repair"
-
-# ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5
-check_placement -verbose
-
-# FILL CELLS
-# Plain fill only, since the kit's decap cells break M1.b beside some
-# neighbours. Placed ahead of detailed routing, they route clean.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
 
 write_db $build/9_1_grt.odb
 

@@ -11,6 +11,22 @@ if {![grt::have_routes]} {
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# ANTENNAS
+# The delay lines' nets are dont_touch, which stops the diode insertion
+# (ODB-0373), so they are free while the diodes go in.
+set delay_nets [get_nets -hierarchical *u_delay.chain*]
+unset_dont_touch $delay_nets
+repair_antennas sg13g2_antennanp -iterations 5
+set_dont_touch $delay_nets
+check_placement -verbose
+
+# FILL CELLS
+# Plain fill only, since the kit's decap cells break M1.b beside some
+# neighbours. Placed ahead of detailed routing, they route clean.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
 # DETAILED ROUTING
 # The seed is fixed so that a rerun at the same thread count repeats.
 set arguments [list \
@@ -21,15 +37,28 @@ set arguments [list \
   -verbose 1]
 detailed_route {*}$arguments
 
+write_db $build/9_2_route.odb
+
 # ANTENNAS
 # Diodes for what the routed wires still break, then the router again on the
-# nets that they touch.
+# nets that they touch. The fill comes out first, since the diodes need free
+# sites, and goes back before the router runs. A round that fails leaves the
+# database written above.
+set fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
   puts "route: antenna repair round $round"
-  repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route {*}$arguments
+  if {[catch {
+    remove_fillers
+    unset_dont_touch $delay_nets
+    repair_antennas sg13g2_antennanp -iterations 1
+    set_dont_touch $delay_nets
+    filler_placement $fill
+    global_connect
+    detailed_route {*}$arguments
+  } message]} {
+    puts "route: antenna repair round $round failed: $message"
+    break
+  }
+  write_db $build/9_2_route.odb
 }
 check_antennas -report_file $reports/9_2_antenna.rpt
-global_connect
-
-write_db $build/9_2_route.odb

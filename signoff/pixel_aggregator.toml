@@ -1,6 +1,10 @@
 include = "signoff/pixel_aggregator.limits.toml"
 design = "design.json"
 
+# The kit's DRC and the gate-level runs on a 2.55 mm die with 83,000 cells
+# take several times a small block's time.
+patience = 3
+
 [files]
 synth = "build/pixel_aggregator/1_synth.v"
 odb = "build/pixel_aggregator/9_final.odb"

@@ -1,0 +1,161 @@
+First full pass
+===============
+
+The first run of every stage from synthesis to GDS on one netlist, on the
+flow of commit a928230 and later (the commit of each change is given). Its
+databases are the ones that the sign-off run below reads. Each stage ran at a
+fixed thread count: four for every stage but detailed routing, which ran at
+eight.
+
+Clock trees
+-----------
+
+A first attempt, with the stock tree builder alone, put the front-end port
+registers 3.7 to 4.9 ns behind the clock pad at the slow corner, with 1.9 ns
+between the earliest and latest north port register. Its clock path showed
+why:
+
+.. code-block:: text
+
+   0.268    0.566 ^ u_pad_fe_clk/p2c (sg13g2_IOPadIn)
+   0.489    1.055 ^ wire17439/X (sg13g2_buf_16)
+   0.337    1.391 ^ clkbuf_0_fe_clk_core/X (sg13g2_buf_8)
+   0.148    1.540 ^ clkbuf_1_0_0_fe_clk_core/X (sg13g2_buf_8)
+   0.199    1.739 ^ clkbuf_1_0_1_fe_clk_core/X (sg13g2_buf_8)
+   1.062    2.801 ^ u_core.u_test.u_fe_clock_mux.u_cell/X (sg13g2_mux2_2)
+
+The tree builder moves a clock mux to the middle of its loads and clones it
+for far clusters, so the front-end root sat in the centre of the core with
+three buffers and a long wire ahead of it, and a clone fed three north port
+registers on a branch of their own. ``flow/fe_trunk.tcl`` now runs after the
+general tree. It merges the clone back, puts the mux beside the clock pad,
+removes the buffers between them, and gives the port registers their own
+trunk: a branch per port group along the core edges with a buffer every
+400 um, a head at the group, leaves of at most eight sinks, and delay stages
+at the root end of the shorter branches until the groups' rising-edge
+arrivals agree within 0.07 ns. It also feeds the mux's shift input from the
+core clock pad instead of a leaf of the core tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Stock tree, slow (ns)
+     - Port trunk, slow (ns)
+     - Port trunk, fast (ns)
+   * - fe0 and fe1 inputs, west
+     - 3.75 to 4.12
+     - 2.65 to 2.70
+     - 1.01 to 1.04
+   * - fe2 and fe3 inputs, north
+     - 2.22 to 4.14
+     - 2.60 to 2.71
+     - 1.08 to 1.10
+   * - out_ready sample
+     - 4.11
+     - 2.63
+     - 1.10
+   * - link DDR registers
+     - 3.80 to 4.93
+     - 2.62 to 3.40
+     - 1.09 to 1.39
+
+The link's falling-edge registers come 0.79 ns (slow) and 0.30 ns (fast)
+after its rising-edge ones, because the fe_clk input pad falls in 0.97 ns and
+rises in 0.26 ns at the slow corner, and an inverter drives them. Each data
+lane and the forwarded clock see the same offset, so the output window is not
+affected.
+
+The insertion is still above the 1.5 ns that the front-end hold budget
+assumed. The longest branch, to fe3 at the north-east, is 2.3 ns before
+balancing. Delay cells on the inputs make up the hold.
+
+Shift mode
+----------
+
+With the mux's shift input on a core-tree leaf, the front-end registers were
+clocked 2 to 3 ns after the core registers in shift, and hold repair of the
+core-to-front-end paths then broke the functional bound of those crossings
+(the output FIFO word into the link's shift register missed its 7.5 ns bound
+by 1.08 ns). Two changes cured it: the shift input now comes from the core
+clock pad over six buffers, and the output FIFO words have a bound of one
+front-end period, since the link loads a word no earlier than the second
+front-end edge after the write pointer's first synchronizer stage takes the
+pointer's move.
+
+``out_ready`` is the one input that both modes time at the same register. In
+shift the tester gives it 0 ns of minimum input delay against a register
+3.6 ns behind the core clock pad, and in ``func`` it arrives 9 ns after the
+forwarded clock. Hold repair stopped at -0.21 ns in shift with 0.65 ns of
+functional setup slack left, so the two bounds leave almost nothing between
+them.
+
+Global routing
+--------------
+
+The first trial (``runs/backend_trial.rst``) left Metal4 and Metal5 at 7% and
+the detailed router stuck near 40,000 violations. The reserves are now 0.65 on
+Metal2, 0.5 on Metal3 and 0.15 above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Trial usage
+     - This pass
+   * - Metal2
+     - 28.2%
+     - 40.2%
+   * - Metal3
+     - 29.8%
+     - 39.2%
+   * - Metal4
+     - 7.3%
+     - 21.2%
+   * - Metal5
+     - 6.9%
+     - 17.6%
+
+The usage is of each layer's capacity after the reserve, so Metal2 and Metal3
+now carry about a fifth less wire than in the trial. No overflow, in 6 to 7
+minutes.
+
+Setup at the slow corner fell to -2.77 ns on routing parasitics and was
+repaired to -0.04 ns. Hold repair on routing parasitics rerouted the nets of
+each new buffer at once and had not finished after 25 minutes, so hold is
+repaired on placement parasitics and the router takes the new nets after.
+
+Detailed routing
+----------------
+
+With the new reserves the router started from a third of the trial's
+violations and converged. The counts are those of the routing log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Trial
+     - This pass
+   * - 0
+     - 70,162
+     - 32,996
+   * - 1
+     - 42,206
+     - 8,601
+   * - 2
+     - 39,935, stopped
+     - 7,726
+   * - 3
+     -
+     - 286
+   * - last
+     -
+     - 0
+
+Iteration 0 took 20 minutes at 8 threads and 14 at 12. The first run of
+the stage reached 0 violations and then stopped: the antenna round after the
+router found 18 nets over their ratio and could not place the diodes in rows
+full of fill (DPL-0036), and the routed database had not yet been written.
+The stage now writes the database as soon as the router ends, and takes the
+fill out around each antenna round.
