@@ -132,8 +132,10 @@ First review
      - Port registers beside their pads, a designed ``fe_clk`` trunk with
        insertion under about 1.5 ns at slow, and delay cells on the inputs
        where still needed.
-     - derived in Sizes and margins, Front-end hold. Judged after the clock
-       tree by port hold at slow and fast, which has not yet been run.
+     - derived in Sizes and margins, Front-end hold. First full pass: the
+       port trunk gives 2.3 to 2.8 ns at slow, so delay cells on the inputs
+       carry the hold. The 1.5 ns insertion and the run's hold misses are
+       open in the pending list (own check port_clocks).
    * - B3
      - A 3.0 ns typical delay line is 4.75 ns at slow, and the 16 mA pad rises
        in 4.27 ns into 10 pF. With OCV the data lands 0.12 to 0.27 ns past the
@@ -142,9 +144,10 @@ First review
      - A line of seven cells, about 2.6 ns typical, inside the window computed
        for both edges at both corners. DDR flops, lines and pads together at
        the east edge.
-     - derived in Sizes and margins, Output window. Judged after the clock
-       tree by the output budgets at slow and fast, which have not yet been
-       run.
+     - derived in Sizes and margins, Output window. First full pass: the
+       sign-off run misses the window by 1.94 ns at slow and 0.46 ns at fast,
+       because one lane's delay-line cells were placed apart. Open until the
+       lines are held beside their pads.
    * - B4
      - One-sample waveforms at line rate make twice the link's 16.7 M
        points/s, so a line-rate target could not hold for short waveforms.

@@ -159,3 +159,61 @@ router found 18 nets over their ratio and could not place the diodes in rows
 full of fill (DPL-0036), and the routed database had not yet been written.
 The stage now writes the database as soon as the router ends, and takes the
 fill out around each antenna round.
+
+Sign-off run
+------------
+
+``signoff run signoff/pixel_aggregator.toml --record -j 12`` on the final
+database and GDS of this pass (commit 456cd55), both modes at the slow,
+typical and fast corners, before any open item was listed. These checks
+passed: lock, design, size, bench, placement, structure, grid, antenna,
+parasitics, macros, corners, crossings, coverage, equiv, rtl, exceptions,
+constrained, sdc, gatesim (24 of 24 runs on the synthesized and final
+netlists), power (37.9 mW at typical on the workload run), mutants and ir
+(0.40% on VDD, 0.32% on VSS).
+
+Excerpts of the misses:
+
+.. code-block:: text
+
+   FAIL  slack
+     setup/func/slow_1p08V_125C: -1.9937 ns, out_ready to
+       u_core.u_output_link.ready_sample$_DFF_PN0_/D; 804 of 21142 endpoints miss
+     recovery/func/slow_1p08V_125C: -1.6387 ns, u_core.u_resets.core_chain[1]$_DFF_PN0_/Q
+       to u_core.u_point_builder.point_data[38]$_DFF_PN0_/RESET_B; 270 of 4294 endpoints miss
+     output_setup/func/slow_1p08V_125C: -1.9447 ns, fall_stage[8] to out_frame; 9 of 10
+     hold/func/slow_1p08V_125C: -0.58113 ns, g_bank[3].evict_slot[5] to evict_slot[7]/SCD;
+       32 of 21020 endpoints miss (231 at fast)
+     output_hold/func/fast_1p32V_m40C: -0.45733 ns, rise_stage[0] to out_data[0]; 9 of 10
+   FAIL  electrical
+     slew/func/slow_1p08V_125C: 252 pins over; worst point_data[32]/D 3.642 ns (at most 2.507)
+     capacitance/func/slow_1p08V_125C: 124 pins over; worst _76957_/Y 531.9 fF (at most 300)
+   FAIL  clocks
+     port_skew/func/slow_1p08V_125C/fe_clk: 0.80571 ns (at most 0.6); 9 of 55 port registers over
+     slew/func/typ_1p20V_25C: 650.77 ps (at most 150); 133 of 9945 pins over
+   FAIL  routing
+     shorts: 3 shorts: VDD to scan_out_clk on Metal2 at 2232.230 404.460 um, VDD to
+       scan_out_data_5 at 2232.575 1152.900 um, VDD to scan_out_frame at 2232.575 1523.340 um
+
+Causes, as far as read:
+
+* The worst setup path is ``out_ready``. Its register carries about 2.6 ns
+  of hold delay for the shift tester budget, and the two bounds leave almost
+  nothing between them. The other setup misses are core paths that grew
+  after routing, and hold misses where routed clock skew is larger than the
+  placement estimate that hold was repaired on. No repair has run on routed
+  parasitics yet.
+* Recovery: the core reset leaves its two-flop chain on a net that repair
+  buffered for slew only, and reaches 4,294 reset pins late.
+* The output window: stage 2 of lane 8's delay line drives 289 fF, so its
+  next cell stands far away and the line is 1.8 ns longer at slow. The delay
+  lines are dont_touch but not held beside their pads, and the placer spread
+  them. At fast the lines are then too short against the forwarded clock.
+* Port skew: the link's falling-edge registers see the fe_clk pad's fall
+  (0.97 ns at slow) rather than its rise (0.26 ns), and the trunk balances
+  rising edges only.
+* Clock slew: leaves of the gated bank lookup trees with sinks spread over
+  about 200 x 350 um, each on a buf_8.
+* Shorts: where the nets from the scan output muxes enter the pads' c2p
+  pins on the east edge. The router's own check was clean, so the shapes
+  that it did not see are still to be traced.

@@ -88,6 +88,16 @@ judged only after the tree, and DRC only on a GDS.
      - 39,935 router violations
      - not recorded
      - First trial of the back-end stages
+   * - first full pass, sign-off run on the routed chip
+     - 456cd55
+     - GDS with seal ring and fill
+     - -1.99 (extracted)
+     - -356.5
+     - -0.58 at slow, -0.40 at fast
+     - 0
+     - 0 router violations, 3 shorts in sign-off
+     - 2,082,513 at placement
+     - First full pass
 
 The area is that of the placed standard cells and macros. The trial synthesis
 that set the ingress depth is recorded in *Trial synthesis and ingress depth*.
