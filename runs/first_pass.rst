@@ -217,3 +217,15 @@ Causes, as far as read:
 * Shorts: where the nets from the scan output muxes enter the pads' c2p
   pins on the east edge. The router's own check was clean, so the shapes
   that it did not see are still to be traced.
+
+How the pass was run
+--------------------
+
+Each stage ran through ``make`` in a build folder of its own and was then
+moved to ``build/pixel_aggregator``. Two scripts changed after their stage
+had run, in form only: ``shift_hold.tcl`` took its mode set-up from
+``scenes.tcl``, and ``grt.tcl`` lost the antenna and fill steps that moved to
+``route.tcl``. Those stages were not rerun (``make -o``), so a clean
+``make signoff`` repeats them with the committed scripts and may place a few
+hold buffers differently. Detailed routing ran twice: the first run reached
+0 violations and was lost in its antenna round, as above.
