@@ -214,9 +214,12 @@ Causes, as far as read:
   rising edges only.
 * Clock slew: leaves of the gated bank lookup trees with sinks spread over
   about 200 x 350 um, each on a buf_8.
-* Shorts: where the nets from the scan output muxes enter the pads' c2p
-  pins on the east edge. The router's own check was clean, so the shapes
-  that it did not see are still to be traced.
+* Shorts: the core ring (offset 4 um, two rings of 8 um, 2 um apart) ends
+  1.36 um inside the east pads, whose inner edge is 20 um from the core.
+  Where a row's rail-to-ring via stack lines up with a pad's c2p pin, its
+  Metal2 landing overlaps that pin (out_clk at y 404.46 um, for example).
+  The router's own check did not count the pin inside the pad. The gap
+  between core and pads must grow to clear the ring.
 
 How the pass was run
 --------------------

@@ -38,7 +38,7 @@ Timing is on parasitics extracted by sign-off.
 | Standard cells | 33,000 planned, 66,000 ceiling | 60,160 logic cells at synthesis | sign-off size |
 | Core utilization | 52% at the floorplan | 51.97%, 63.14% after layout | own check |
 | Die | larger of core and west pad edge | 2,552 x 2,552 um (core 1,870.6 x 1,871.1 um) | floorplan stage |
-| Detailed routing | no violation | 0 router violations, 0 antenna; 3 shorts to VDD at output pads | route stage, sign-off routing |
+| Detailed routing | no violation | 0 router violations, 0 antenna; 3 shorts where the core ring overlaps east pads | route stage, sign-off routing |
 | Power at typical, workload | reported | 37.9 mW | sign-off power |
 | Static IR drop | at most 3% per rail | 0.40% VDD, 0.32% VSS | sign-off ir |
 | Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | sign-off mutants |
@@ -90,8 +90,9 @@ Open (each with its figure and cause in `signoff/pending`):
   pad's slower fall.
 - Clock-pin slew on the leaves of gated bank trees, and slew and capacitance
   on long routed nets.
-- Three shorts between VDD and the nets from the scan output muxes into
-  their pads, on Metal2 at the pads' core edge.
+- Three shorts between VDD and the c2p pins of east output pads: the core
+  ring reaches 1.36 um into the pads, and a rail's via stack to the ring
+  lands on a c2p pin. The gap between core and pads must grow.
 - fe_clk insertion at the port registers is 2.6 ns, above the plan's 1.5 ns.
   Delay cells on the inputs make up front-end hold.
 - The cell count is nearly twice the plan's 33,000, inside the ceiling.
