@@ -195,6 +195,12 @@ Excerpts of the misses:
      shorts: 3 shorts: VDD to scan_out_clk on Metal2 at 2232.230 404.460 um, VDD to
        scan_out_data_5 at 2232.575 1152.900 um, VDD to scan_out_frame at 2232.575 1523.340 um
 
+   FAIL  lvs
+     shorts: 1 shorts: VDD [_48778_/VDD (667.44, 640.71)] with fe0_valid_core
+       [u_pad_fe0_valid/p2c (230.00, 2189.00)] with scan_out_clk [u_pad_out_clk/c2p (2322.00, 404.00)]
+   density deck: 26 windows, for example
+     M2Fil.h (400,800)-(1200,1600): ratio_percent 24.232, limit_percent 25.000 (min)
+
 Causes, as far as read:
 
 * The worst setup path is ``out_ready``. Its register carries about 2.6 ns
@@ -214,7 +220,10 @@ Causes, as far as read:
   rising edges only.
 * Clock slew: leaves of the gated bank lookup trees with sinks spread over
   about 200 x 350 um, each on a buf_8.
-* Shorts: the core ring (offset 4 um, two rings of 8 um, 2 um apart) ends
+* Metal density: windows over the middle of the core, where the SRAMs and
+  the dense routing leave the kit's metal fill little room, reach 21 to 24%
+  on Metal2 to Metal5 against a minimum of 25%.
+* Shorts, in routing and in LVS: the core ring (offset 4 um, two rings of 8 um, 2 um apart) ends
   1.36 um inside the east pads, whose inner edge is 20 um from the core.
   Where a row's rail-to-ring via stack lines up with a pad's c2p pin, its
   Metal2 landing overlaps that pin (out_clk at y 404.46 um, for example).

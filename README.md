@@ -45,7 +45,7 @@ Timing is on parasitics extracted by sign-off.
 | RTL coverage | 90% of lines and branches | 99.3% and 97.1% | sign-off coverage |
 | Bench on the synthesized and final netlists | pass | 24 of 24 runs | sign-off gatesim |
 | Final netlist against synthesis and RTL | proved | equiv and rtl pass | sign-off equiv, rtl |
-| DRC, LVS | clean | see the sign-off run record | sign-off drc, lvs |
+| DRC, LVS | clean | density: 26 windows of Metal2 to Metal5 at 21 to 24% (25% min); LVS 23 of 24, one short at the ring overlap | sign-off drc, lvs |
 
 "CI" is `.ci/run` on a clean checkout with an empty HOME, which passed in
 8 minutes on commit 456cd55.
@@ -90,9 +90,12 @@ Open (each with its figure and cause in `signoff/pending`):
   pad's slower fall.
 - Clock-pin slew on the leaves of gated bank trees, and slew and capacitance
   on long routed nets.
-- Three shorts between VDD and the c2p pins of east output pads: the core
-  ring reaches 1.36 um into the pads, and a rail's via stack to the ring
-  lands on a c2p pin. The gap between core and pads must grow.
+- Three shorts between VDD and the c2p pins of east output pads, and one in
+  LVS at a west input pad: the core ring reaches 1.36 um into the pads, and
+  a rail's via stack to the ring lands on a pad pin. The gap between core
+  and pads must grow.
+- Metal density: 26 windows of 800 um with Metal2 to Metal5 under the 25%
+  minimum over the middle of the core.
 - fe_clk insertion at the port registers is 2.6 ns, above the plan's 1.5 ns.
   Delay cells on the inputs make up front-end hold.
 - The cell count is nearly twice the plan's 33,000, inside the ceiling.
