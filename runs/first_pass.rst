@@ -200,6 +200,14 @@ Excerpts of the misses:
        [u_pad_fe0_valid/p2c (230.00, 2189.00)] with scan_out_clk [u_pad_out_clk/c2p (2322.00, 404.00)]
    density deck: 26 windows, for example
      M2Fil.h (400,800)-(1200,1600): ratio_percent 24.232, limit_percent 25.000 (min)
+   main deck (back end): 880 markers
+     Pad.fR_M2 425, Pad.fR_M3 to TM1 72 each, Pad.fR_TM2 96 (recommended exit length 7.0 um)
+     TM1.b 67: edge-pair (318.8,411.39;318.8,588)|(318,588;318,409.958)
+     M2.b 2, M3.b 2
+   front-end, well and extra decks: no marker
+
+The drc check had not reported when the session had to end, so the DRC
+figures come from the deck logs and report files of the run.
 
 Causes, as far as read:
 

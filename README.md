@@ -45,7 +45,7 @@ Timing is on parasitics extracted by sign-off.
 | RTL coverage | 90% of lines and branches | 99.3% and 97.1% | sign-off coverage |
 | Bench on the synthesized and final netlists | pass | 24 of 24 runs | sign-off gatesim |
 | Final netlist against synthesis and RTL | proved | equiv and rtl pass | sign-off equiv, rtl |
-| DRC, LVS | clean | density: 26 windows of Metal2 to Metal5 at 21 to 24% (25% min); LVS 23 of 24, one short at the ring overlap | sign-off drc, lvs |
+| DRC, LVS | clean | from the deck logs: front end and wells clean; back end 880 (809 recommended pad exit length, 71 spacing where the core ring meets the pads); density 26 windows at 21 to 24% (25% min); LVS 23 of 24, one short at the ring overlap | sign-off drc, lvs |
 
 "CI" is `.ci/run` on a clean checkout with an empty HOME, which passed in
 8 minutes on commit 456cd55.
@@ -95,7 +95,10 @@ Open (each with its figure and cause in `signoff/pending`):
   a rail's via stack to the ring lands on a pad pin. The gap between core
   and pads must grow.
 - Metal density: 26 windows of 800 um with Metal2 to Metal5 under the 25%
-  minimum over the middle of the core.
+  minimum over the middle of the core. The ring-to-pad gap also breaks
+  TopMetal1 and Metal2/3 spacing, and every pad shows the kit's recommended
+  exit-length marker. The drc check itself had not reported when the
+  session ended; these figures are from its deck logs.
 - fe_clk insertion at the port registers is 2.6 ns, above the plan's 1.5 ns.
   Delay cells on the inputs make up front-end hold.
 - The cell count is nearly twice the plan's 33,000, inside the ceiling.
