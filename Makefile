@@ -19,7 +19,7 @@ export REPORTS := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 STAMPS := $(BUILD_DIR)/stamps
 
-.PHONY: all synth floorplan pads macros scan pdn place stitch reset cts hold grt route eco finish gds signoff checks model-tests ci ci-checks ci-flow clean FORCE
+.PHONY: all synth floorplan pads macros scan pdn place stitch reset cts hold grt route eco finish gds views pinout board-timing signoff checks model-tests ci ci-checks ci-flow clean FORCE
 all: place
 
 # PLATFORM
@@ -46,6 +46,10 @@ export LIBS_SLOW := $(STDCELL_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIBS_SLOW)
 export LIBS_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(SRAMS:%=$(SRAM_LIB_DIR)/%_fast_1p32V_m55C.lib)
+# The typical corner is read only for the hand-off views.
+export LIBS_TYPICAL := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(SRAMS:%=$(SRAM_LIB_DIR)/%_typ_1p20V_25C.lib)
 
 # Pads, clock gates and the bus-hold cell are only ever instantiated by hand.
 # sg13g2_dfrbp_2 stays out as in the platform's own list.
@@ -200,8 +204,11 @@ export SETUP_REPAIR_PASSES := 10
 
 # Buffer spacing on the front-end port trunk
 export FE_TRUNK_STEP := 400
+# Port groups are balanced to this far below the mean fe_clk arrival (ns),
+# the insertion that detailed routing adds to them.
+export FE_PORT_TARGET_BELOW_MEAN := 0.1
 
-CTS_SETTINGS := FE_TRUNK_STEP CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BRANCH_DISTANCE HOLD_MARGIN SETUP_REPAIR_TNS SETUP_REPAIR_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CTS_SETTINGS := FE_TRUNK_STEP FE_PORT_TARGET_BELOW_MEAN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BRANCH_DISTANCE HOLD_MARGIN SETUP_REPAIR_TNS SETUP_REPAIR_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 $(eval $(call stamp,cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/fe_trunk.tcl $(SDC_FILE),$(PLATFORM_SETTINGS) $(CTS_SETTINGS)))
 
 cts: $(BUILD_DIR)/8_2_cts.odb
@@ -272,11 +279,68 @@ gds: $(BUILD_DIR)/9_final.gds
 $(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.odb $(STAMPS)/gds
 	$(PYTHON) $(FLOW_DIR)/gds.py 2>&1 | tee $(LOGS)/9_gds.log
 
+# HAND-OFF VIEWS
+# From the final database into build/pixel_aggregator/views: the GDS, a LEF
+# abstract, the netlist with and without supplies, SPEF and a Liberty timing
+# model for each corner, and the SDC of each mode as the final netlist reads
+# it. Each mode's SDC and each corner's model is written in a session of its
+# own. Every view is then read back by the tool that uses it: the abstract and
+# the netlist with supplies in OpenROAD, the GDS in KLayout, the netlist,
+# SPEF and SDC in OpenSTA at each corner, and each model timed against the
+# flat chip's port slacks at its corner.
+STA ?= sta
+export VIEWS_DIR := $(BUILD_DIR)/views
+VIEWS_CORNERS := slow typical fast
+VIEWS_THREADS := 2
+$(eval $(call stamp,views,$(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_check.tcl $(FLOW_DIR)/views_gds.py $(SDC_FILE) $(SHIFT_SDC_FILE),$(PLATFORM_SETTINGS) LIBS_TYPICAL SHIFT_SDC_FILE))
+
+views: $(VIEWS_DIR)/$(DESIGN).checked
+$(VIEWS_DIR)/$(DESIGN).checked: $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.gds $(STAMPS)/views
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR) $(LOGS)
+	$(OPENROAD) -exit -no_init -threads $(VIEWS_THREADS) $(FLOW_DIR)/views.tcl 2>&1 | tee $(LOGS)/views.log
+	for mode in func shift; do \
+	  VIEWS_MODE=$$mode $(OPENROAD) -exit -no_init -threads $(VIEWS_THREADS) $(FLOW_DIR)/views.tcl 2>&1 | tee $(LOGS)/views_$$mode.log; \
+	done
+	for corner in $(VIEWS_CORNERS); do \
+	  VIEWS_CORNER=$$corner $(OPENROAD) -exit -no_init -threads $(VIEWS_THREADS) $(FLOW_DIR)/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
+	done
+	for check in layout power; do \
+	  VIEWS_CHECK=$$check $(OPENROAD) -exit -no_init -threads $(VIEWS_THREADS) $(FLOW_DIR)/views_check.tcl 2>&1 | tee $(LOGS)/views_check_$$check.log; \
+	done
+	$(PYTHON) $(FLOW_DIR)/views_gds.py 2>&1 | tee $(LOGS)/views_check_gds.log
+	for corner in $(VIEWS_CORNERS); do \
+	  for check in netlist model; do \
+	    VIEWS_CHECK=$$check VIEWS_CORNER=$$corner $(STA) -no_init -no_splash -exit -threads $(VIEWS_THREADS) $(FLOW_DIR)/views_check.tcl 2>&1 | tee $(LOGS)/views_check_$${check}_$$corner.log; \
+	  done; \
+	done
+	touch $@
+
+# PINOUT
+# doc/pinout.rst is generated from the final database by flow/pinout.py and
+# committed; this target writes it again.
+pinout: $(BUILD_DIR)/9_final.odb $(FLOW_DIR)/pinout.py $(FLOW_DIR)/floorplan.py $(SHIFT_SDC_FILE)
+	$(OPENROAD) -python -exit -no_init $(FLOW_DIR)/pinout.py 2>&1 | tee $(LOGS)/pinout.log
+
+# BOARD TIMING
+# The measured part of the board-timing sheet, doc/board_timing_slacks.rst,
+# generated and committed: port slacks of each interface in both modes at the
+# slow and fast corners, on the final netlist with the parasitics of the last
+# sign-off run.
+board-timing:
+	mkdir -p $(LOGS)
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    BOARD_MODE=$$mode BOARD_CORNER=$$corner $(STA) -no_init -no_splash -exit $(FLOW_DIR)/board_timing.tcl 2>&1 | tee $(LOGS)/board_timing_$${mode}_$$corner.log; \
+	  done; \
+	done
+	$(PYTHON) $(FLOW_DIR)/board_timing.py
+
 # SIGN-OFF
-# The whole sign-off run on the final layout, then the project's own checks,
-# which read the run's parasitics and supply currents.
+# The whole sign-off run on the final layout, then the hand-off views and the
+# project's own checks, which read the run's parasitics and supply currents.
 signoff: $(BUILD_DIR)/9_final.gds
 	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory checks
 
 checks:

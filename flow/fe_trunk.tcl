@@ -333,7 +333,10 @@ puts "fe_trunk: $removed emptied buffers of the general tree removed"
 # BALANCE
 # Called once the groups have their local trees and the clocks are
 # propagated. Port budgets count from the mean arrival over all fe_clk
-# registers, so every group that arrives early is brought up to that mean.
+# registers, so every group that arrives early is brought up to 0.1 ns below
+# that mean: detailed routing adds about 0.1 ns to the port groups (second and
+# third passes), which took the port clocks 15 ps over their bound when the
+# groups were balanced to the mean itself.
 # Groups are not raised to the latest one: each round overshoots a little,
 # and chasing the latest group added 0.2 ns of insertion over seven rounds. Arrivals are late ones at the slow corner,
 # counted from the edge that each register takes, since the loaded fast
@@ -374,7 +377,7 @@ proc fe_port_balance {master rounds tolerance} {
     set arrivals [fe_port_arrivals]
     set late [lmap pin [all_registers -clock fe_clk -clock_pins] {fe_latency $pin}]
     set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
-    set target $mean
+    set target [expr {$mean - $::env(FE_PORT_TARGET_BELOW_MEAN)}]
     puts "fe_trunk: round $round, mean [format %.3f $mean], arrivals [dict map {group value} $arrivals {format %.3f $value}]"
     set moves [dict create]
     dict for {group arrival} $arrivals {
