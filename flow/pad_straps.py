@@ -38,19 +38,44 @@ def overlap(a, b):
     return (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
 
 
-def add_vias(swire, area):
+def top_via_centres(net):
+    """Centres of the net's TopVia2 cuts that the grid already drew."""
+    centres = []
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if not box.isVia():
+                continue
+            tech_via, block_via = box.getTechVia(), box.getBlockVia()
+            bottom = (tech_via or block_via).getBottomLayer()
+            if bottom is not None and bottom.getName() == "TopMetal1":
+                centres.append(((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
+    return centres
+
+
+# A strap may lie over a stripe of its own net where the grid has already
+# joined the stripe to the ring. A cut of the strap's array there would
+# overlap the grid's cut (TV2.a and TV2.b on the fourth pass, six cuts at
+# one VSS strap on the south edge), so positions within one pitch of an
+# existing TopVia2 cut are left out.
+def add_vias(swire, area, existing):
     x0, y0, x1, y1 = area
     margin = floorplan.dbu(block, VIA_ENCLOSURE + 0.95)
     pitch = floorplan.dbu(block, VIA_PITCH)
     count = 0
+    skipped = 0
     y = y0 + margin
     while y <= y1 - margin:
         x = x0 + margin
         while x <= x1 - margin:
-            odb.dbSBox_create(swire, via, x, y, "STRIPE")
-            count += 1
+            if any(abs(x - cx) < pitch and abs(y - cy) < pitch for cx, cy in existing):
+                skipped += 1
+            else:
+                odb.dbSBox_create(swire, via, x, y, "STRIPE")
+                count += 1
             x += pitch
         y += pitch
+    if skipped:
+        print(f"pad_straps: {skipped} cuts left out beside the grid's own TopVia2 cuts")
     return count
 
 
@@ -144,11 +169,12 @@ for inst in floorplan.chip_pads(block):
     if strap is None:
         sys.exit(f"pad_straps: no room for a {STRAP_WIDTH:.0f} um strap at {inst.getName()}")
 
+    existing = top_via_centres(net)
     swire = odb.dbSWire_create(net, "ROUTED")
     odb.dbSBox_create(swire, layer, *strap, "STRIPE")
     cuts = {}
     for end, end_layer, rect in (("pad", pin_layer, pin), ("ring", ring_layer, ring)):
-        cuts[end] = 0 if end_layer == layer else add_vias(swire, overlap(strap, rect))
+        cuts[end] = 0 if end_layer == layer else add_vias(swire, overlap(strap, rect), existing)
     print(f"pad_straps: {inst.getName()} {net_name} {layer.getName()} "
           f"{floorplan.microns(block, strap[2] - strap[0]):.1f} x {floorplan.microns(block, strap[3] - strap[1]):.1f} um, "
           f"TopVia2 cuts at pad {cuts['pad']}, at ring {cuts['ring']}")

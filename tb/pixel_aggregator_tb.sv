@@ -501,7 +501,9 @@ module pixel_aggregator_tb;
     logic [15:0] value;
     for (int bank = 0; bank < 4; bank++) begin
       spi_read(REG_LATENCY + 7'(bank), value);
+      // Longest in bits 15:8, shortest in bits 7:0 (255 before any lookup).
       $display("FIGURE lookup_cycles_bank%0d %0d", bank, value[15:8]);
+      $display("FIGURE lookup_shortest_bank%0d %0d", bank, value[7:0]);
     end
   endtask
 
