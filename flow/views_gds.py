@@ -58,7 +58,7 @@ scale = int(units.group(1))
 die_width = (int(die.group(3)) - int(die.group(1))) / scale
 die_height = (int(die.group(4)) - int(die.group(2))) / scale
 expected = collections.Counter()
-for master in re.findall(r"^- \S+ (\S+)", components.group(1), re.M):
+for master in re.findall(r"^\s*- \S+ (\S+)", components.group(1), re.M):
     if master.startswith(("sg13g2_IOPad", "RM_IHPSG13", "bondpad")):
         expected[master] += 1
 if not expected:
