@@ -1292,14 +1292,53 @@ self-checking testbench and the sign-off checks.
        time after a core reset with headers near 0x9000, a pedestal write
        refused during a core reset
    * - latency
-     - ``FIGURE lookup_cycles_bank0`` to ``_bank3`` from the monitors, with
-       each port on its own bank
+     - ``FIGURE lookup_cycles_bank0`` to ``_bank3`` (longest) and ``FIGURE
+       lookup_shortest_bank0`` to ``_bank3`` from the monitors, with each
+       port on its own bank
    * - workload
      - all ports at line rate with two-packet waveforms, ``FIGURE
        line_rate_pct`` and the activity for power
 
 The targets are a worst lookup latency of 5 cycles with no spread between
 banks, and 100% of offered bytes accepted in the workload.
+
+Measured lookup latency per bank, in core cycles, from the ``latency`` case
+(``FIGURE lookup_shortest_bank0`` to ``_bank3`` and ``FIGURE
+lookup_cycles_bank0`` to ``_bank3``). RTL: ``signoff run --only
+bench,gatesim`` at commit 6a19929. Final netlist: the gate-level runs of the
+same sign-off run on the final netlist of the fourth full pass (cells with no
+delay), from three random starts and from all ones, each giving the same
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Bank
+     - RTL shortest
+     - RTL longest
+     - Netlist shortest
+     - Netlist longest
+   * - 0
+     - 5
+     - 5
+     - 5
+     - 5
+   * - 1
+     - 5
+     - 5
+     - 5
+     - 5
+   * - 2
+     - 5
+     - 5
+     - 5
+     - 5
+   * - 3
+     - 5
+     - 5
+     - 5
+     - 5
 
 Coverage and mutants
 --------------------

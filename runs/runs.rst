@@ -128,6 +128,26 @@ judged only after the tree, and DRC only on a GDS.
      - not routed
      - 2,082,650 at placement
      - Third full pass, to global routing
+   * - fourth full pass, make gds from empty, whole sign-off with --record
+     - e41ad84
+     - GDS with seal ring and fill; whole sign-off
+     - -1.08 (extracted)
+     - -78.95
+     - met (+0.030 at fast, shift); output hold -0.262 at fast
+     - 0
+     - 0 router violations, 0 antenna; 15 TopVia2 markers at one strap
+     - 2,082,650 at placement
+     - Fourth full pass, to GDS and the whole sign-off
+   * - ECO with functional loads moved off hold delay (rejected), on the fourth pass's routed database
+     - 6a19929 with the ECO change in its record (not committed)
+     - ECO round
+     - -0.864 (ECO's extraction)
+     - -32.11
+     - -0.014 at fast, 7 endpoints
+     - 0
+     - 0 router violations
+     - 2,082,650 at placement
+     - Fourth full pass, to GDS and the whole sign-off
 
 The area is that of the placed standard cells and macros. The trial synthesis
 that set the ingress depth is recorded in *Trial synthesis and ingress depth*.

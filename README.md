@@ -9,57 +9,87 @@ byte link with a forwarded clock. The core runs at 133 MHz with ten SRAMs
 inside a 72-pad ring. Configuration, pedestals and counters are reached over
 SPI.
 
-![Routed chip, second full pass](runs/final.png)
+![Routed chip, fourth full pass](runs/final.png)
 
 The chip has been taken through every stage to a GDS with seal ring and fill
-twice. The second full pass puts every floorplan, placement, clock and reset
-fix found in the first into one new layout on the locked outline. It is not
-signed off: sign-off was run on it by groups (layout, timing, logic, LVS, which passes),
-not as one whole run, the kit's DRC decks did not finish in the session,
-and setup, hold, the output window, slew and capacitance still miss. Each
-miss stands in `signoff/pending` with its figure and cause.
+four times. The fourth full pass is the first that ran from an empty build
+folder to the GDS in one `make gds` (1 h 57 min) and was judged by one whole
+sign-off run with `--record` (80 minutes, `runs/signoff.csv`). It is **not
+signed off**: setup at slow, the output window at slow and fast, slew and
+capacitance on a few dozen pins, and one cluster of TopVia2 markers still
+miss. Hold, reset recovery and removal, the clocks, LVS, IR drop and every
+other DRC rule, density and the pad exit length among them, pass. Each miss
+stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-The second-pass figures come from the flow of commit 48e4dde run from the
-floorplan to GDS (*Second full pass* in `runs/`), judged by `signoff run
---only layout,timing,logic` and `--only lvs` in both modes at the slow,
-typical and fast corners, on parasitics extracted by sign-off. The first
-pass (commit 456cd55) is given for comparison.
+The fourth-pass figures come from the flow of commit e41ad84 (`make gds` from
+an empty build folder, *Fourth full pass* in `runs/`) and the whole sign-off
+run on its GDS with `--record`, in both modes at the slow, typical and fast
+corners on parasitics that sign-off extracted. That run's verdict was
+SIGNOFF FAIL, for the misses below and because eight rows of
+`signoff/pending` (hold, clock-pin slew, the run record) no longer had
+anything to cover; those rows are gone. The second pass (commit 48e4dde,
+judged by groups) is given for comparison.
 
-| Target | Required | Second pass | First pass | Run |
+| Target | Required | Fourth pass | Second pass | Run |
 |---|---|---|---|---|
-| Lookup latency, worst bank | at most 5 core cycles | 5 in every bank | 5 | bench in CI |
-| Lookup latency spread between banks | 0 | 0 | 0 | bench |
-| Accepted bytes at line rate | 100% | 100% | 100% | bench `workload` |
-| core_clk setup, func, slow | met | -2.69 ns, 631 endpoints (point store, long nets) | -1.99 ns, 804 endpoints | sign-off slack |
-| Hold, both modes, all corners | met | -0.18 ns at slow, -0.20 ns and 164 endpoints at fast | -0.58 ns, 231 endpoints | sign-off slack |
-| Reset recovery and removal, both modes | met | met | -1.64 ns, 270 endpoints | sign-off slack |
-| Output link window, 1 to 6 ns | met at every corner | -0.93 ns at slow, -0.15 ns at fast, met at typical | -1.94 ns, -0.46 ns | sign-off slack |
-| Port-register skew, fe_clk | within 0.6 ns of the mean | 0.38 ns at slow | 0.81 ns | sign-off clocks |
-| fe_clk insertion at the port registers | at most 3.3 ns slow, 1.35 ns fast | 3.315 ns slow, 1.331 ns fast | 2.3 to 2.8 ns | own check `port_clocks` |
-| Clock-pin slew at typical | at most 150 ps | 186.7 ps on 3 of 9,943 pins | 651 ps on 133 pins | sign-off clocks |
-| Slew, capacitance at slow | Liberty and SDC limits | 177 and 99 pins over | 252 and 124 | sign-off electrical |
-| Standard cells | 33,000 planned, 66,000 ceiling | 60,160 logic cells at synthesis | same netlist | sign-off size |
-| Core utilization | 52% at the floorplan | 51.97% | 51.97% | own check |
-| Die | at most 6,680,000 um2 | 2,580 x 2,580 um (6,656,400 um2) | 2,552 x 2,552 um | floorplan stage |
-| Detailed routing | no violation | 0 router violations, 0 antenna | 0, 0, 3 shorts | route stage, sign-off antenna |
-| Power at typical, workload | reported | 46.6 mW | 37.9 mW | sign-off power |
-| Static IR drop | at most 3% per rail | 0.39% VDD, 0.39% VSS | 0.40%, 0.32% | sign-off ir |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | same | sign-off mutants (CI) |
-| RTL coverage | 90% of lines and branches | 99.3% and 97.1% | same | sign-off coverage (CI) |
+| Lookup latency per bank, RTL | at most 5 core cycles, equal in all banks | 5 in every bank (longest) | 5 | sign-off bench |
+| Lookup latency per bank, final netlist | same | 5 in every bank (longest) | not run | sign-off gatesim |
+| Accepted bytes at line rate | 100% | 100% | 100% | sign-off bench |
+| core_clk setup, func, slow | met | -1.08 ns, 391 endpoints, TNS -78.95 ns (register file into the crossbar, behind hold delay cells) | -2.69 ns, 631 endpoints | sign-off slack |
+| Hold, both modes, all corners | met | met: +0.077 ns slow, +0.030 ns fast (shift) | -0.20 ns, 164 endpoints | sign-off slack |
+| Reset recovery and removal, both modes | met | met | met | sign-off slack |
+| Output link window, 1 to 6 ns | met at every corner | -0.278 ns setup at slow (2 outputs), -0.262 ns hold at fast (9 outputs), met at typical | -0.93 ns, -0.15 ns | sign-off slack |
+| Port-register skew, fe_clk | within 0.6 ns of the mean | 0.248 ns at slow | 0.38 ns | sign-off clocks |
+| fe_clk insertion at the port registers | at most 3.3 ns slow, 1.35 ns fast | 3.187 ns slow, 1.280 ns fast | 3.315 ns, 1.331 ns | own check `port_clocks` |
+| Clock-pin slew at typical | at most 150 ps | 145.3 ps, no pin over | 186.7 ps on 3 pins | sign-off clocks |
+| Slew, capacitance at slow | Liberty and SDC limits | 63 and 38 pins over | 177 and 99 | sign-off electrical |
+| Standard cells | 33,000 planned, 66,000 ceiling | 60,160 logic cells at synthesis, 84,781 placed | same netlist | sign-off size |
+| Core utilization | 52% at the floorplan | 51.97%, 63.99% final | 51.97% | own check |
+| Die | at most 6,680,000 um2 | 2,580 x 2,580 um (6,656,400 um2) | same | sign-off goals |
+| Detailed routing | no violation | 0 router violations, 0 antenna, 0 opens or shorts | 0 | sign-off routing, antenna |
+| Power at typical, workload | reported | 47.1 mW (17.6 mW clock) | 46.6 mW | sign-off power |
+| Static IR drop | at most 3% per rail | 0.42% VDD, 0.59% VSS | 0.39%, 0.39% | sign-off ir |
+| Supply pad current | within each strap's EM limit | 8.1 mA worst against 340.2 mA | 8.0 mA | own check `pad_current` |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3% and 95% | same | sign-off mutants |
+| RTL coverage | 90% of lines and branches | 99.3% and 97.1% | same | sign-off coverage |
 | Final netlist against synthesis and RTL | proved | equiv and rtl pass | pass | sign-off equiv, rtl |
-| LVS | clean | 24 of 24 items pass | one short at the ring overlap | sign-off lvs |
-| DRC | clean | not judged (decks did not finish) | 880 back-end markers, 26 density windows | sign-off drc |
+| LVS | clean | 24 of 24 items pass | pass | sign-off lvs |
+| DRC | clean | 15 markers (3 TV2.a, 12 TV2.b) at one supply strap; every other rule passes | not judged | sign-off drc |
+| Hand-off views | build and read back | every view reads back; models within 0.225 ns of the flat chip | not built | `make views` |
 
-"CI" is `.ci/run` on a clean checkout with an empty HOME, which passed on
-commit 4358da8 (40 minutes on a machine loaded by the flow).
+The lookup-latency monitors read over SPI give the shortest and longest
+lookup of each bank (*Lookup latency per bank* below).
+
+"CI" is `.ci/run` on a clean checkout with an empty HOME.
+
+## Lookup latency per bank
+
+The latency monitors of all four banks, read over SPI by the bench's
+`latency` case (each port on its own bank), in core cycles from the crossbar
+input register to the slot entry registered in the bank. The RTL figures are
+from `signoff run --only bench,gatesim --out build/signoff_latency` at commit
+6a19929; the netlist figures from the same run's gate-level simulation of the
+fourth pass's final netlist (Liberty cells with no delay), from three random
+starts and from all ones, which gave the same figures each time.
+
+| Bank | RTL shortest | RTL longest | Final netlist shortest | Final netlist longest |
+|---|---|---|---|---|
+| 0 | 5 | 5 | 5 | 5 |
+| 1 | 5 | 5 | 5 | 5 |
+| 2 | 5 | 5 | 5 | 5 |
+| 3 | 5 | 5 | 5 | 5 |
+
+Every bank takes 5 cycles, the bound, with no spread between banks. The
+whole sign-off run of the fourth pass gave the same longest figures on the
+RTL and the final netlist.
 
 ## RTL freeze
 
-The RTL is frozen at commit 5acbab4, the last commit that changed `rtl/`. The
-first full pass called for no RTL change. A later change needs a reason from
-a report, a review finding or a failing test.
+The RTL is frozen at commit 5acbab4, the last commit that changed `rtl/`. No
+full pass has called for an RTL change. A later change needs a reason from a
+report, a review finding or a failing test.
 
 ## What is closed and what is open
 
@@ -67,43 +97,49 @@ Closed:
 - Specification, interface description and the design review table, with
   every finding of both reviews and of the first full pass settled and
   covered by a bench run or a flow run.
-- Python reference model, twelve generated test cases, full RTL and a
+- Python reference model, generated test cases, full RTL and a
   self-checking testbench, with mutants and coverage above their bars. The
   RTL is frozen.
 - Every flow stage from synthesis to a routed, filled GDS with seal ring, on
-  the locked outline: pads 12 um clear of the core ring, a strap from every
-  supply pad to its ring, bond pads with the kit's recommended 7 um exit,
-  link lanes packed at their pads, guides for every unit, balanced reset
-  trees, clock leaves at their sinks, port clocks balanced to the mean,
-  routing with no router or antenna violation, and metal fill along the
-  routing gaps.
-- In sign-off on the second pass: reset recovery and removal, fe_clk port
-  skew, the constraints, exceptions, crossings, structure, equivalence,
-  the power grid, antennas and power pass.
-- `out_ready` no longer trades functional setup against shift hold: in
-  shift it is an asynchronous input, backed by the scan shift check with
-  every non-scan input at random.
+  the locked outline, in one `make gds` from an empty build folder, with one
+  ECO round on extracted parasitics in the chain.
+- In the whole sign-off run of the fourth pass: hold in both modes at every
+  corner, reset recovery and removal, fe_clk port skew, clock-pin slew, the
+  constraints, exceptions, crossings, structure, equivalence, gate-level
+  simulation, the power grid, antennas, routing, power, IR drop, LVS, and
+  every DRC rule except TopVia2 width and space at one strap (metal density
+  and the pad exit length included). `runs/signoff.csv` holds its figures.
+- The own checks all pass on the fourth pass, `port_clocks` among them.
+- Hand-off views (`make views`): GDS, LEF abstract, netlists with and
+  without supplies, SPEF and a Liberty model at each corner, and each
+  mode's SDC, each read back by the tool that uses it.
+- Pinout (`doc/pinout.rst`, generated from the final database), board-timing
+  sheet (`doc/board_timing.rst`, its slacks generated by `make
+  board-timing`) and integration notes (`doc/integration.rst`).
 
 Open (each with its figure and cause in `signoff/pending`):
-- Setup at slow (-2.69 ns in the point store), hold (-0.20 ns), slew and
-  capacitance: single-size gates drive long routed nets, and repair ran on
-  global-route parasitics only. `flow/eco.tcl` repairs on extracted
-  parasitics and reroutes incrementally. One round takes 35 to 40 minutes,
-  and it is now in the chain, but it has not yet run on a full pass. A
-  third pass with it and with two placement fixes reached global routing
-  (*Third full pass, to global routing* in `runs/`), and its routing,
-  ECO and sign-off have not run.
-- The output window (-0.93 ns at slow, -0.15 ns at fast). The lane flops'
-  outputs also drive the serializer and the scan chain far from the pads,
-  the fe_clk input pad distorts the duty cycle by 0.69 ns at slow, and the
-  forwarded clock's latency is traced through both flops of its lane.
-- Clock-pin slew on 3 pins (186.7 ps against 150).
-- fe_clk insertion at the port registers is 3.315 ns at slow, 15 ps over
-  the derived bound: routing added about 0.1 ns to the balance made on
-  placement parasitics.
-- DRC: the kit's decks did not finish on the second pass. The recommended
-  pad exit length and metal density were cleared on test layouts.
-- The run record `runs/signoff.csv` needs one whole sign-off run.
+- Setup at slow, -1.08 ns: the worst paths run from the register file's
+  gated clock, which reaches its flops 0.9 ns before the crossbar's at fast,
+  into the crossbar's tick counter and chip time. Hold repair put up to seven
+  delay cells (0.69 to 0.87 ns each at slow) on these paths, three of them on
+  the register's output, where they serve the scan data into the crossbar
+  and lie on its functional path too. An ECO that moved such functional
+  loads in front of the delay was tried on the fourth pass's routed
+  database and rejected (-0.864 ns, TNS -32.1 ns, 7 hold misses; the worst
+  path's load was not among those moved). The cause to fix is the skew
+  between the two clock branches.
+- The output window: -0.278 ns setup at slow (2 outputs) and -0.262 ns hold
+  at fast (9 outputs). The fe_clk input pad's fall is 0.29 ns slower than
+  its rise at fast and 0.57 ns or more at slow (the pad cell's own table), and
+  the forwarded clock's latency is traced through both flops of its lane.
+- Slew on 63 pins and capacitance on 38 pins at slow: cells that the ECO
+  round inserted drive nets that it estimated from placement until
+  rerouted. A second ECO round would repair them on extracted parasitics.
+- DRC: 15 TopVia2 markers where the south VSS strap's via array overlaps the
+  grid's own cuts. `flow/pad_straps.py` now leaves those cuts out; this has
+  not yet run through a full pass.
+- The release run (`make signoff` from a clean checkout, then
+  `signoff run --release`) has not been made: nothing may be open for it.
 - The cell count is nearly twice the plan's 33,000, inside the ceiling.
 - The port budgets are written against the clock at its pad, as the locked
   limits ask, so `at_mean_arrival` is not used.
@@ -145,11 +181,20 @@ database and the floorplan check.
 
     make signoff
 
-builds from a clean checkout to the GDS, runs the whole sign-off, and then
-the own checks. `make place`, `make route`, `make gds` and the other stage
-names stop earlier. Every stage saves its database under
-`build/pixel_aggregator/` and reruns only when the content of its scripts or
-settings changes.
+builds from a clean checkout to the GDS, runs the whole sign-off, then the
+hand-off views (`make views`) and the own checks. `make place`, `make
+route`, `make gds` and the other stage names stop earlier. Every stage saves
+its database under `build/pixel_aggregator/` and reruns only when the content
+of its scripts or settings changes. After a sign-off run, `make
+board-timing` writes `doc/board_timing_slacks.rst` and `make pinout` writes
+`doc/pinout.rst` from the final database; both are generated files, committed
+with their generators.
+
+On this machine (15 cores) the fourth pass took 6 minutes for synthesis, 13
+for the floorplan to global routing, 40 for detailed routing and 33 for the
+ECO round (both at 12 threads), 1 for the final database and 12 for the GDS:
+1 h 57 min in all. The whole sign-off run took 80 minutes at `-j 10`, most
+of it in the kit's DRC decks, and the views 6 minutes.
 
 ## Repository
 
@@ -163,5 +208,5 @@ settings changes.
 | `flow/` | synthesis and OpenROAD stage scripts, floorplan check |
 | `checks/` | the project's own checks of the final layout and netlist |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, pinout, board timing, integration notes |
 | `runs/` | run table, run records, report excerpts, layout pictures |
