@@ -276,9 +276,10 @@ fourth full pass.
    * - ``core_clk`` setup, ``func``, slow
      - -1.08 ns, 391 endpoints, TNS -78.95 ns
      - up to seven hold delay cells on paths from the register file into
-       the crossbar: the scan data into the crossbar's flops needed hold
-       delay (the register file's gated clock arrives 0.9 ns earlier at
-       fast), and hold repair put it where the functional loads share it
+       the crossbar: the crossbar's clock arrives 0.9 ns later at fast
+       (one leaf buffer on a 499 fF wire), so the scan data into its flops
+       and the functional paths needed hold delay, which also lies on the
+       setup paths
    * - output setup, ``func``, slow
      - -0.278 ns, 2 of 10 link outputs
      - the ``fe_clk`` input pad falls 0.57 ns or more later than it rises

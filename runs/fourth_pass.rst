@@ -116,9 +116,17 @@ grew and seven hold misses were left. The worst path still ran behind the
 same three hold cells: its functional load was not among those moved, and
 why its slack did not select it in the four-scene session was not found.
 Hold repair also gave delay back to functional paths that need it at fast.
-The change was not committed. The cause to remove is the 0.9 ns of skew
-between the register file's gated clock and the crossbar's branch, at the
-clock trees.
+The change was not committed. The cause to remove is the skew between the
+two clock branches. Read from the sign-off run's worst path: the register
+file's flops are clocked at 2.88 ns at slow, near the mean core_clk arrival
+(2.95 ns), while ``u_crossbar.tick_count[0]`` is clocked at 3.65 ns. Its
+leaf buffer ``clkbuf_leaf_390_core_clk_core_regs`` shows 0.76 ns, most of it
+the wire from ``clkbuf_6_36_0_core_clk_core_regs``, whose net carries
+499 fF: the clock stage moves each leaf buffer to the middle of its sinks,
+and this leaf ended far from the tree point that drives it. The crossbar's
+branch is late, not the register file's early, so the next pass should
+bound how far a leaf may move from its driver (or buffer the wire to it)
+and check the arrival spread of the leaves before hold repair.
 
 Whole sign-off run
 ------------------

@@ -118,16 +118,18 @@ Closed:
   board-timing`) and integration notes (`doc/integration.rst`).
 
 Open (each with its figure and cause in `signoff/pending`):
-- Setup at slow, -1.08 ns: the worst paths run from the register file's
-  gated clock, which reaches its flops 0.9 ns before the crossbar's at fast,
-  into the crossbar's tick counter and chip time. Hold repair put up to seven
+- Setup at slow, -1.08 ns: the worst paths run from the register file into
+  the crossbar's tick counter and chip time, whose clock arrives 0.9 ns
+  later at fast (0.77 ns at slow): one of its leaf buffers hangs on a 499 fF
+  wire, since the clock stage moved it to the middle of its sinks, far from
+  the tree point that drives it. Hold repair put up to seven
   delay cells (0.69 to 0.87 ns each at slow) on these paths, three of them on
   the register's output, where they serve the scan data into the crossbar
   and lie on its functional path too. An ECO that moved such functional
   loads in front of the delay was tried on the fourth pass's routed
   database and rejected (-0.864 ns, TNS -32.1 ns, 7 hold misses; the worst
-  path's load was not among those moved). The cause to fix is the skew
-  between the two clock branches.
+  path's load was not among those moved). The cause to fix is that late
+  leaf, in the clock stage.
 - The output window: -0.278 ns setup at slow (2 outputs) and -0.262 ns hold
   at fast (9 outputs). The fe_clk input pad's fall is 0.29 ns slower than
   its rise at fast and 0.57 ns or more at slow (the pad cell's own table), and
