@@ -124,9 +124,13 @@ leaf buffer ``clkbuf_leaf_390_core_clk_core_regs`` shows 0.76 ns, most of it
 the wire from ``clkbuf_6_36_0_core_clk_core_regs``, whose net carries
 499 fF: the clock stage moves each leaf buffer to the middle of its sinks,
 and this leaf ended far from the tree point that drives it. The crossbar's
-branch is late, not the register file's early, so the next pass should
-bound how far a leaf may move from its driver (or buffer the wire to it)
-and check the arrival spread of the leaves before hold repair.
+branch is late, not the register file's early. Read from the final
+database: that driver stands at (1568, 1550) um and all seven of its loads,
+leaf buffers moved to their sinks and one buffer added for far sinks, stand
+at y = 1,001 to 1,104 um, 450 to 550 um away, and spread over 600 um in x.
+The next pass should move each branch buffer towards its moved loads as
+well, or buffer the long wires, and check the arrival spread of the leaves
+before hold repair.
 
 Whole sign-off run
 ------------------
