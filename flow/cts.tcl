@@ -136,6 +136,7 @@ foreach net [$block getNets] {
   }
   if {!$branches} {
     $cell setLocation {*}[sink_middle $sinks]
+    set moved_leaf($cell) 1
     incr moved
   }
 
@@ -162,7 +163,8 @@ foreach net [$block getNets] {
     }
     set far $rest
     set output [new_net $block clock_local_$added]
-    new_cell $block sg13g2_buf_8 u_clock_local_$added {*}[sink_middle $group] $net $output
+    set local [new_cell $block sg13g2_buf_8 u_clock_local_$added {*}[sink_middle $group] $net $output]
+    set moved_leaf($local) 1
     foreach iterm $group {
       $iterm disconnect
       $iterm connect $output
@@ -171,6 +173,97 @@ foreach net [$block getNets] {
   }
 }
 puts "Clock leaves: $moved buffers moved to their sinks, $added added for far sinks"
+
+# BRANCH BUFFERS
+# Once the leaves stand among their sinks, the tree above them can stand
+# far from both its driver and its loads. In the fourth full pass one
+# level-6 buffer drove seven leaves 450 to 550 um away (499 fF), and a
+# level-3 buffer stood north of an SRAM while its driver and both its loads
+# lay south of it, so that both its wires went round the macro (1,000 um
+# each for 280 um). The crossbar's registers were clocked 0.77 ns after the
+# mean at slow. From the root down, each tree buffer moves by the least
+# amount that puts it in the median range of its driver and its loads (the
+# places of least wire for the star) when that is more than the cluster
+# diameter. Two passes let a buffer follow its moved loads.
+proc median_range {values} {
+  set values [lsort -integer $values]
+  set n [llength $values]
+  if {$n % 2} {
+    return [list [lindex $values [expr {$n / 2}]] [lindex $values [expr {$n / 2}]]]
+  }
+  return [list [lindex $values [expr {$n / 2 - 1}]] [lindex $values [expr {$n / 2}]]]
+}
+
+proc tree_buffer {inst} {
+  expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match u_fe_* [$inst getName]]}
+}
+
+proc input_driver {inst} {
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL"} {
+    return {}
+  }
+  return [net_driver $input]
+}
+
+proc tree_depth {inst} {
+  global tree_depths
+  if {![info exists tree_depths($inst)]} {
+    set tree_depths($inst) 0
+    set driver [input_driver $inst]
+    if {$driver ne {} && [tree_buffer [$driver getInst]]} {
+      set tree_depths($inst) [expr {[tree_depth [$driver getInst]] + 1}]
+    }
+  }
+  return $tree_depths($inst)
+}
+
+set branch_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq {} || ![tree_buffer [$driver getInst]] || [info exists moved_leaf([$driver getInst])]} {
+    continue
+  }
+  lappend branch_cells [list [tree_depth [$driver getInst]] [$driver getInst] $net]
+}
+set branch_cells [lsort -integer -increasing -index 0 $branch_cells]
+set recentred 0
+foreach pass {1 2} {
+  foreach entry $branch_cells {
+    lassign $entry depth cell net
+    set driver [input_driver $cell]
+    if {$driver eq {}} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [concat [list $driver] [$net getITerms]] {
+      if {[$iterm getInst] eq $cell} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    lassign [[$cell findITerm X] getAvgXY] found x y
+    lassign [median_range $xs] low high
+    set new_x [expr {min(max($x, $low), $high)}]
+    lassign [median_range $ys] low high
+    set new_y [expr {min(max($y, $low), $high)}]
+    if {abs($x - $new_x) + abs($y - $new_y) > $reach} {
+      lassign [$cell getLocation] cell_x cell_y
+      $cell setLocation [expr {$cell_x + $new_x - $x}] [expr {$cell_y + $new_y - $y}]
+      incr recentred
+    }
+  }
+}
+puts "Clock branches: $recentred moves of tree buffers into the median range of their driver and loads"
 
 # The wire from the mux beside the pad to the general tree's root crosses
 # half the core. Unbuffered, it took 1 ns at the slow corner on placement
@@ -195,9 +288,49 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# Arrival spread at the general tree's registers before any repair: hold
+# repair pays for every late region with delay cells that cost setup.
+proc report_arrival_spread {clock} {
+  # Registers of other clocks that share the tree's pins arrive a period or
+  # more later and are left out.
+  set period [get_property [get_clocks $clock] period]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne {} && $arrival ne "INF" && $arrival < $period} {
+      lappend arrivals [list $arrival [get_full_name $pin]]
+    }
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  set n [llength $arrivals]
+  set sum 0.0
+  foreach entry $arrivals {
+    set sum [expr {$sum + [lindex $entry 0]}]
+  }
+  set mean [expr {$sum / $n}]
+  set late 0
+  foreach entry $arrivals {
+    if {[lindex $entry 0] > $mean + 0.3} {
+      incr late
+    }
+  }
+  puts [format "Arrival spread %s (slow, placement): %d clock pins, %.3f to %.3f ns, mean %.3f, %d more than 0.3 ns after the mean" \
+    $clock $n [lindex $arrivals 0 0] [lindex $arrivals end 0] $mean $late]
+  foreach entry [lrange $arrivals end-4 end] {
+    puts [format "  %.3f ns  %s" {*}$entry]
+  }
+}
+report_arrival_spread core_clk
+
 # TIMING REPAIR
 repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_passes $::env(SETUP_REPAIR_PASSES)
+# A clock gate's enable can need hold delay too, and with the gate under
+# dont_touch the repair finds no load to buffer and stops (RSZ-3009). The
+# gates have a single size and are barred from use, so nothing else changes.
+set gate_cells [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+unset_dont_touch $gate_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_touch $gate_cells
 
 detailed_placement
 check_placement -verbose

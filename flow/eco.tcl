@@ -190,6 +190,58 @@ proc detailed_route_checked {} {
   return [router_violations $::reports/9_3_eco_drc.rpt]
 }
 
+# LINK LANE LOADS
+# Each lane of the output link is matched by construction: its two DDR
+# registers drive the lane's XOR beside them. Scan stitching can add a far
+# load to such a register's output; in the fourth full pass the falling-edge
+# register of out_data[5] drove the scan input of the clock lane 764 um away
+# (120 fF, 0.86 ns clock-to-output at slow against 0.46 ns in the other
+# lanes), which cost that lane 0.4 ns of its output window. A buffer beside
+# the register takes over every load farther than LANE_LOAD_REACH, so that
+# the register sees the same small load in every lane.
+proc isolate_lane_loads {} {
+  set block [ord::get_db_block]
+  set reach [expr {$::env(LANE_LOAD_REACH) * [$block getDbUnitsPerMicron]}]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match {u_core.u_output_link.rise_stage*} $name]
+        && ![string match {u_core.u_output_link.fall_stage*} $name]} {
+      continue
+    }
+    set output [$inst findITerm Q]
+    set net [$output getNet]
+    lassign [$output getAvgXY] found output_x output_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $output_x) + abs($y - $output_y) > $reach} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master link_lane_load_$count]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set far_net [odb::dbNet_create $block link_lane_load_net_$count]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $far_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    puts "eco: [llength $far] far load(s) of $name behind link_lane_load_$count"
+    incr count
+  }
+  return $count
+}
+
 # EXTRACTION
 extract_routed
 set figures [timing_figures "routed database"]
@@ -205,6 +257,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [misses $figures] > 0} {incr 
   # repair_design stops (RSZ-3006) where it must buffer in front of a
   # dont_touch clock gate, so the clock cells are free while it runs.
   global_route -start_incremental
+  if {$round == 1} {
+    isolate_lane_loads
+  }
   unset_dont_touch $clock_cells
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   set_dont_touch $clock_cells

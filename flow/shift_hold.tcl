@@ -10,7 +10,13 @@ source $::env(FLOW_DIR)/scenes.tcl
 estimate_parasitics -placement
 
 # HOLD REPAIR
+# Clock gates are under dont_touch; a gate's enable that needs hold delay
+# would otherwise stop the repair (RSZ-3009). They have a single size and are
+# barred from use, so nothing else changes.
+set gate_cells [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+unset_dont_touch $gate_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_touch $gate_cells
 
 detailed_placement
 check_placement -verbose
