@@ -105,12 +105,13 @@ each lane.
      - -1.0 ns output delay, min
      - 10 pF
 
-On the fourth full pass the window is met at the typical corner and missed
-at the other two: a change reaches the pad up to 0.278 ns later than the
-budget at slow (``out_data[5]``, rising edge) and up to 0.262 ns earlier at
-fast (``out_data[3]``). The misses and their causes are open items, listed
-in *Pixel aggregator integration notes*. Until they close, the board's
-receiver must allow a window of 3.72 ns before each edge to 0.74 ns after
+On the fifth full pass the window is missed at slow and at fast: a change
+reaches the pad up to 0.311 ns later than the budget at slow
+(``out_data[4]``, launched on the rising edge) and up to 0.193 ns earlier at
+fast (``out_data[2]``); 9 of the 10 outputs miss at each corner. The misses
+and their causes are open items, listed in *Pixel aggregator integration
+notes*. Until they close, the board's receiver must allow a window of
+3.69 ns before each edge to 0.81 ns after
 it, or be run only where the window holds.
 
 ``out_clk`` runs whenever the front-end domain is out of reset. Between points

@@ -9,10 +9,11 @@ included, and goes into a 72-pin QFN (*Pixel aggregator pinout*). The design
 is not yet signed off. The items still open are listed at the end with their
 figures.
 
-Figures on this page come from the fourth full pass (run record *Fourth full
-pass, to GDS and the whole sign-off*: the flow of commit e41ad84 from an
-empty build folder, judged by one whole sign-off run with ``--record``, then
-``make checks`` and ``make views``) unless another run is named.
+Figures on this page come from the fifth full pass (run record *Fifth full
+pass: the clock tree's branch buffers, lane loads, two ECO rounds*: the flow
+of commit cfe9bdb from the power grid stage on, judged by one whole sign-off
+run with ``--record``, then ``make views`` and ``make checks``) unless
+another run is named.
 
 
 Hand-off views
@@ -72,10 +73,10 @@ The views have these known limits:
 * The slow and fast SPEF are the nominal extraction scaled, not an
   extraction with corner rules, since the platform ships none.
 * The Liberty model keeps one capacitance for each pin and only late
-  clock-to-output delays. On the final database of the fourth full pass
-  (``make views``) it read ``out_ready``'s hold 0.225 ns better than the
-  flat chip at slow, and its setup 0.221 ns worse at fast; every other port
-  checked was within 0.171 ns. A parent that times this chip by the model
+  clock-to-output delays. On the final database of the fifth full pass
+  (``make views``) it read ``out_ready``'s hold 0.239 ns (slow), 0.228 ns
+  (typical) and 0.180 ns (fast) better than the flat chip; every other port
+  checked was within 0.191 ns. A parent that times this chip by the model
   should keep 0.25 ns of margin on ``out_ready``'s hold.
 * The model does not carry ``out_clk``: the parent defines the forwarded
   clock on the ``out_clk`` pin, as ``constraints/func.sdc`` does.
@@ -157,32 +158,32 @@ through the corners.
      - Result
      - Source
    * - power at typical, workload
-     - 47.1 mW: 17.6 mW in the clock network, 7.8 mW in the pads, 1.3 mW in
-       the SRAMs
+     - 45.7 mW (the split by group was not read in this run; in the fourth
+       pass 17.6 of 47.1 mW were in the clock network)
      - sign-off power
    * - current into the core
-     - 32.7 mA on VDD, 32.8 mA on VSS
+     - 31.6 mA on VDD, 31.6 mA on VSS
      - own check ``pad_current`` (from sign-off's IR analysis)
    * - current of each VDD pad (limit of its strap)
-     - east 6.72 mA (340.2), north 9.18 mA (480.0), south 9.26 mA (480.0),
-       west 7.59 mA (340.2)
+     - east 6.37 mA (340.2), north 8.71 mA (480.0), south 9.25 mA (480.0),
+       west 7.27 mA (340.2)
      - own check ``pad_current``
    * - current of each VSS pad (limit of its strap)
-     - east 6.71 mA (372.6), north 8.08 mA (340.2), south 9.92 mA (372.6),
-       west 8.04 mA (340.2)
+     - east 6.38 mA (372.6), north 7.68 mA (340.2), south 9.84 mA (340.2),
+       west 7.70 mA (340.2)
      - own check ``pad_current``
    * - current of the IOVDD and IOVSS pads
      - not measured: sign-off's IR analysis leaves the pads' own current out
      -
    * - static IR drop
-     - 0.42% on VDD (5.0 mV), 0.59% on VSS (7.1 mV), against 3%
+     - 0.36% on VDD (4.4 mV), 0.38% on VSS (4.6 mV), against 3%
      - sign-off ir
 
 The limits are the DC electromigration limits of each pad's strap to the
 core ring, taken at its weakest part (the strap's width or its via array).
 The specification's 3% is the whole budget for one flat level. In a larger
 design the drop from the parent's grid to our supply pads adds to ours, so
-the 3% must then be shared out between the levels: our 0.59% leaves 2.41%
+the 3% must then be shared out between the levels: our 0.38% leaves 2.62%
 for the parent.
 
 
@@ -252,7 +253,7 @@ chains enter on eight front-end data pads and leave on ``out_data[7:0]``
 through scan muxes that ``test_mode`` selects. ``out_clk`` and ``out_frame``
 are driven low. The tester budget is 10 ns each way on the scan pads.
 
-The fourth full pass stitched 8 chains of 1,241 to 1,242 flops, and the own
+The fifth full pass stitched 8 chains of 1,241 to 1,242 flops, and the own
 check ``scan_shift`` shifted a pattern through each in exactly its listed
 length, with every input that is not a scan input changing at random. Which
 pad feeds which chain is set at stitching and is listed in *Pixel aggregator
@@ -264,7 +265,7 @@ Open items
 ==========
 
 Each item stands in ``signoff/pending`` with its figure. All are from the
-fourth full pass.
+fifth full pass.
 
 .. list-table::
    :header-rows: 1
@@ -274,35 +275,39 @@ fourth full pass.
      - Figure
      - Cause
    * - ``core_clk`` setup, ``func``, slow
-     - -1.08 ns, 391 endpoints, TNS -78.95 ns
-     - up to seven hold delay cells on paths from the register file into
-       the crossbar: the crossbar's clock arrives 0.9 ns later at fast
-       (one leaf buffer on a 499 fF wire), so the scan data into its flops
-       and the functional paths needed hold delay, which also lies on the
-       setup paths
+     - -1.178 ns, 459 endpoints, TNS -94.1 ns
+     - configuration registers on the register file's gated clock into the
+       point store's window logic, through a hold delay cell on a 170 fF
+       net (1.64 ns), fanout buffer chains and two more hold cells; the
+       capture branch sits behind a single 0.40 pF clock wire into a branch
+       buffer that the clock stage moved, left unbuffered
    * - output setup, ``func``, slow
-     - -0.278 ns, 2 of 10 link outputs
+     - -0.311 ns, 9 of 10 link outputs
      - the ``fe_clk`` input pad falls 0.57 ns or more later than it rises
        (the pad cell's own table), which shortens the half-period between
-       the lanes' two edges
+       the lanes' two edges; the 5% derates on the output pads take 0.44 ns
    * - output hold, ``func``, fast
-     - -0.262 ns, 9 of 10 link outputs
-     - a falling data pad is faster than the rising ``out_clk`` pad into
-       10 pF, and the forwarded clock's latency is traced through both DDR
-       flops of its lane
+     - -0.193 ns, 9 of 10 link outputs
+     - the timer traces the forwarded clock's rising edge through the
+       falling-edge register of its lane too, from the slower falling pad
+       edge, though ``out_clk`` rises only from the rising-edge register
    * - slew at slow
-     - 63 pins over in each mode, worst 3.58 ns against 2.51 ns
-     - cells that the ECO round inserted drive nets that it estimated from
-       placement until they were rerouted
-   * - capacitance at slow, typical and fast
-     - 38, 24 and 10 pins over, worst 498 fF against 300 fF
+     - 33 pins over in each mode, worst 3.443 ns against 2.507 ns
+     - nets that the second ECO round changed were estimated from placement
+       until rerouted; sign-off's slow extraction reads above the nominal
+       rules that the ECO stage uses
+   * - capacitance at slow and typical
+     - 9 and 4 pins over, worst 353.9 fF against 300 fF
      - same cause
+   * - clock-pin slew at typical
+     - 156.9 ps on 3 of 9,943 clock pins, against 150 ps
+     - one leaf buffer drives its near sinks and, on the same net, the
+       buffer for its far sinks 550 um away
    * - DRC, TopVia2 width and space
-     - 3 and 12 markers at one spot on the south VSS strap
-     - the strap's via array overlaps the grid's cuts at a stripe-to-ring
-       crossing
+     - 1 and 4 markers at one spot on the south VSS strap
+     - the strap's via array still overlaps one cut of the grid's own
+       stripe-to-ring array there; not yet traced
 
-The flow now carries a fix for the DRC markers (*Fourth full pass, to GDS
-and the whole sign-off*), which has not yet run in a full pass. The release run has not been made. The cell count, about 60,000
+The release run has not been made. The cell count, about 60,000
 logic cells at synthesis against the 33,000 of the plan, stays inside the
 66,000 ceiling and is not an open item.

@@ -148,6 +148,26 @@ judged only after the tree, and DRC only on a GDS.
      - 0 router violations
      - 2,082,650 at placement
      - Fourth full pass, to GDS and the whole sign-off
+   * - clock stage rules tried on the fourth pass's placed database (three dropped, one kept)
+     - cfe9bdb and the rules in its record
+     - clock trees
+     - -0.05 after repair, -0.87 before (placement)
+     - -0.11 after repair
+     - +0.05 after repair
+     - 0
+     - not routed
+     - 2,082,650 at placement
+     - Fifth full pass: the clock tree's branch buffers, lane loads, two ECO rounds
+   * - fifth full pass, from the power grid, two ECO rounds, whole sign-off with --record
+     - cfe9bdb
+     - GDS with seal ring and fill; whole sign-off
+     - -1.178 (extracted)
+     - -94.1
+     - met (+0.025 at fast); output hold -0.193 at fast
+     - 0
+     - 0 router violations, 0 antenna; 5 TopVia2 markers at one strap
+     - 2,082,650 at placement
+     - Fifth full pass: the clock tree's branch buffers, lane loads, two ECO rounds
 
 The area is that of the placed standard cells and macros. The trial synthesis
 that set the ingress depth is recorded in *Trial synthesis and ingress depth*.

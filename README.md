@@ -9,55 +9,59 @@ byte link with a forwarded clock. The core runs at 133 MHz with ten SRAMs
 inside a 72-pad ring. Configuration, pedestals and counters are reached over
 SPI.
 
-![Routed chip, fourth full pass](runs/final.png)
+![Routed chip, fifth full pass](runs/final.png)
 
 The chip has been taken through every stage to a GDS with seal ring and fill
-four times. The fourth full pass is the first that ran from an empty build
-folder to the GDS in one `make gds` (1 h 57 min) and was judged by one whole
-sign-off run with `--record` (80 minutes, `runs/signoff.csv`). It is **not
-signed off**: setup at slow, the output window at slow and fast, slew and
-capacitance on a few dozen pins, and one cluster of TopVia2 markers still
-miss. Hold, reset recovery and removal, the clocks, LVS, IR drop and every
-other DRC rule, density and the pad exit length among them, pass. Each miss
-stands in `signoff/pending` with its figure and cause.
+five times. The fifth full pass (commit cfe9bdb, *Fifth full pass* in
+`runs/`) changed the clock stage at the cause that the fourth pass found
+(tree buffers left far from their loads, so the crossbar was clocked 0.77 ns
+late), ran two ECO rounds, and was judged by one whole sign-off run with
+`--record` (`runs/signoff.csv`). It is **not signed off**: setup at slow,
+the output window at slow and fast, slew and capacitance on a few dozen
+pins, and clock-pin slew on three pins miss. Hold, reset recovery and
+removal, the port clocks, LVS, IR drop and the other checks listed below
+pass. Each miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-The fourth-pass figures come from the flow of commit e41ad84 (`make gds` from
-an empty build folder, *Fourth full pass* in `runs/`) and the whole sign-off
-run on its GDS with `--record`, in both modes at the slow, typical and fast
-corners on parasitics that sign-off extracted. That run's verdict was
-SIGNOFF FAIL, for the misses below and because eight rows of
-`signoff/pending` (hold, clock-pin slew, the run record) no longer had
-anything to cover; those rows are gone. The second pass (commit 48e4dde,
-judged by groups) is given for comparison.
+The fifth-pass figures come from the flow of commit cfe9bdb (`make gds`
+from the power grid stage on, *Fifth full pass* in `runs/`) and the whole
+sign-off run on its GDS with `--record`, in both modes at the slow, typical
+and fast corners on parasitics that sign-off extracted, then `make checks`
+and `make views` on the same database. That run's verdict was SIGNOFF FAIL: DRC and clock-pin slew failed, since the
+TopVia2 and clock-slew misses were new and had no row in `signoff/pending`
+yet (both rows are there now), and slack and electrical were open. A rerun
+of the slack, clocks and electrical groups with the new rows gave OPEN for
+all three; the DRC group was not rerun.
+The fourth pass (commit e41ad84, judged the same way) is given for
+comparison.
 
-| Target | Required | Fourth pass | Second pass | Run |
+| Target | Required | Fifth pass | Fourth pass | Run |
 |---|---|---|---|---|
-| Lookup latency per bank, RTL | at most 5 core cycles, equal in all banks | 5 in every bank (longest) | 5 | sign-off bench |
-| Lookup latency per bank, final netlist | same | 5 in every bank (longest) | not run | sign-off gatesim |
+| Lookup latency per bank, RTL | at most 5 core cycles, equal in all banks | 5 in every bank (shortest and longest) | 5 | sign-off bench |
+| Lookup latency per bank, final netlist | same | 5 in every bank (longest) | 5 | sign-off gatesim |
 | Accepted bytes at line rate | 100% | 100% | 100% | sign-off bench |
-| core_clk setup, func, slow | met | -1.08 ns, 391 endpoints, TNS -78.95 ns (register file into the crossbar, behind hold delay cells) | -2.69 ns, 631 endpoints | sign-off slack |
-| Hold, both modes, all corners | met | met: +0.077 ns slow, +0.030 ns fast (shift) | -0.20 ns, 164 endpoints | sign-off slack |
+| core_clk setup, func, slow | met | -1.178 ns, 459 endpoints, TNS -94.1 ns (configuration registers into the point store, behind hold delay cells) | -1.08 ns, 391 endpoints, TNS -78.95 ns | sign-off slack |
+| Hold, both modes, all corners | met | met: +0.071 ns slow, +0.025 ns fast | met: +0.077, +0.030 | sign-off slack |
 | Reset recovery and removal, both modes | met | met | met | sign-off slack |
-| Output link window, 1 to 6 ns | met at every corner | -0.278 ns setup at slow (2 outputs), -0.262 ns hold at fast (9 outputs), met at typical | -0.93 ns, -0.15 ns | sign-off slack |
-| Port-register skew, fe_clk | within 0.6 ns of the mean | 0.248 ns at slow | 0.38 ns | sign-off clocks |
-| fe_clk insertion at the port registers | at most 3.3 ns slow, 1.35 ns fast | 3.187 ns slow, 1.280 ns fast | 3.315 ns, 1.331 ns | own check `port_clocks` |
-| Clock-pin slew at typical | at most 150 ps | 145.3 ps, no pin over | 186.7 ps on 3 pins | sign-off clocks |
-| Slew, capacitance at slow | Liberty and SDC limits | 63 and 38 pins over | 177 and 99 | sign-off electrical |
-| Standard cells | 33,000 planned, 66,000 ceiling | 60,160 logic cells at synthesis, 84,781 placed | same netlist | sign-off size |
-| Core utilization | 52% at the floorplan | 51.97%, 63.99% final | 51.97% | own check |
+| Output link window, 1 to 6 ns | met at every corner | -0.311 ns setup at slow, -0.193 ns hold at fast (9 of 10 outputs each) | -0.278 ns (2), -0.262 ns (9) | sign-off slack |
+| Port-register skew, fe_clk | within 0.6 ns of the mean | 0.314 ns at slow (func) | 0.248 ns at slow | sign-off clocks |
+| fe_clk insertion at the port registers | at most 3.3 ns slow, 1.35 ns fast | 3.134 ns slow, 1.255 ns fast | 3.187 ns, 1.280 ns | own check `port_clocks` |
+| Clock-pin slew at typical | at most 150 ps | 156.9 ps on 3 of 9,943 pins | 145.3 ps | sign-off clocks |
+| Slew, capacitance at slow | Liberty and SDC limits | 33 and 9 pins over | 63 and 38 | sign-off electrical |
+| Standard cells | 33,000 planned, 66,000 ceiling | 60,160 logic cells at synthesis, 84,261 placed | 60,160 logic cells at synthesis, 84,781 placed | sign-off size |
+| Core utilization | 52% at the floorplan | 51.97%, 63.77% final | 51.97%, 63.99% | own check |
 | Die | at most 6,680,000 um2 | 2,580 x 2,580 um (6,656,400 um2) | same | sign-off goals |
 | Detailed routing | no violation | 0 router violations, 0 antenna, 0 opens or shorts | 0 | sign-off routing, antenna |
-| Power at typical, workload | reported | 47.1 mW (17.6 mW clock) | 46.6 mW | sign-off power |
-| Static IR drop | at most 3% per rail | 0.42% VDD, 0.59% VSS | 0.39%, 0.39% | sign-off ir |
-| Supply pad current | within each strap's EM limit | 8.1 mA worst against 340.2 mA | 8.0 mA | own check `pad_current` |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3% and 95% | same | sign-off mutants |
-| RTL coverage | 90% of lines and branches | 99.3% and 97.1% | same | sign-off coverage |
+| Power at typical, workload | reported | 45.7 mW | 47.1 mW | sign-off power |
+| Static IR drop | at most 3% per rail | 0.36% VDD, 0.38% VSS | 0.42%, 0.59% | sign-off ir |
+| Supply pad current | within each strap's EM limit | 9.8 mA worst against 340.2 mA | 8.1 mA | own check `pad_current` |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3% and 95% | 93.3% and 95% | sign-off mutants |
+| RTL coverage | 90% of lines and branches | 99.3% and 97.1% | 99.3% and 97.1% | sign-off coverage |
 | Final netlist against synthesis and RTL | proved | equiv and rtl pass | pass | sign-off equiv, rtl |
 | LVS | clean | 24 of 24 items pass | pass | sign-off lvs |
-| DRC | clean | 15 markers (3 TV2.a, 12 TV2.b) at one supply strap; every other rule passes | not judged | sign-off drc |
-| Hand-off views | build and read back | every view reads back; models within 0.225 ns of the flat chip | not built | `make views` |
+| DRC | clean | 5 markers (1 TV2.a, 4 TV2.b) at the same strap; every other rule passes | 15 TopVia2 markers at one strap | sign-off drc |
+| Hand-off views | build and read back | every view reads back; models within 0.239 ns of the flat chip | within 0.225 ns | `make views` |
 
 The lookup-latency monitors read over SPI give the shortest and longest
 lookup of each bank (*Lookup latency per bank* below).
@@ -82,8 +86,9 @@ starts and from all ones, which gave the same figures each time.
 | 3 | 5 | 5 | 5 | 5 |
 
 Every bank takes 5 cycles, the bound, with no spread between banks. The
-whole sign-off run of the fourth pass gave the same longest figures on the
-RTL and the final netlist.
+whole sign-off runs of the fourth and fifth passes gave the same longest
+figures on the RTL and the final netlist, and the fifth's bench the same
+shortest figures on the RTL.
 
 ## RTL freeze
 
@@ -101,15 +106,14 @@ Closed:
   self-checking testbench, with mutants and coverage above their bars. The
   RTL is frozen.
 - Every flow stage from synthesis to a routed, filled GDS with seal ring, on
-  the locked outline, in one `make gds` from an empty build folder, with one
-  ECO round on extracted parasitics in the chain.
-- In the whole sign-off run of the fourth pass: hold in both modes at every
-  corner, reset recovery and removal, fe_clk port skew, clock-pin slew, the
-  constraints, exceptions, crossings, structure, equivalence, gate-level
-  simulation, the power grid, antennas, routing, power, IR drop, LVS, and
-  every DRC rule except TopVia2 width and space at one strap (metal density
-  and the pad exit length included). `runs/signoff.csv` holds its figures.
-- The own checks all pass on the fourth pass, `port_clocks` among them.
+  the locked outline, in one `make gds`, with two ECO rounds on extracted
+  parasitics in the chain.
+- In the whole sign-off run of the fifth pass: hold in both modes at every
+  corner, reset recovery and removal, fe_clk port skew, the constraints,
+  exceptions, crossings, structure, equivalence, gate-level simulation, the
+  power grid, antennas, routing, power, IR drop and LVS. `runs/signoff.csv`
+  holds its figures.
+- The own checks all pass on the fifth pass, `port_clocks` among them.
 - Hand-off views (`make views`): GDS, LEF abstract, netlists with and
   without supplies, SPEF and a Liberty model at each corner, and each
   mode's SDC, each read back by the tool that uses it.
@@ -118,28 +122,32 @@ Closed:
   board-timing`) and integration notes (`doc/integration.rst`).
 
 Open (each with its figure and cause in `signoff/pending`):
-- Setup at slow, -1.08 ns: the worst paths run from the register file into
-  the crossbar's tick counter and chip time, whose clock arrives 0.9 ns
-  later at fast (0.77 ns at slow): one of its leaf buffers hangs on a 499 fF
-  wire, since the clock stage moved it to the middle of its sinks, far from
-  the tree point that drives it. Hold repair put up to seven
-  delay cells (0.69 to 0.87 ns each at slow) on these paths, three of them on
-  the register's output, where they serve the scan data into the crossbar
-  and lie on its functional path too. An ECO that moved such functional
-  loads in front of the delay was tried on the fourth pass's routed
-  database and rejected (-0.864 ns, TNS -32.1 ns, 7 hold misses; the worst
-  path's load was not among those moved). The cause to fix is that late
-  leaf, in the clock stage.
-- The output window: -0.278 ns setup at slow (2 outputs) and -0.262 ns hold
-  at fast (9 outputs). The fe_clk input pad's fall is 0.29 ns slower than
-  its rise at fast and 0.57 ns or more at slow (the pad cell's own table), and
-  the forwarded clock's latency is traced through both flops of its lane.
-- Slew on 63 pins and capacitance on 38 pins at slow: cells that the ECO
-  round inserted drive nets that it estimated from placement until
-  rerouted. A second ECO round would repair them on extracted parasitics.
-- DRC: 15 TopVia2 markers where the south VSS strap's via array overlaps the
-  grid's own cuts. `flow/pad_straps.py` now leaves those cuts out; this has
-  not yet run through a full pass.
+- Setup at slow, -1.178 ns, 459 endpoints, TNS -94.1 ns. The fourth pass's
+  cause, the crossbar clocked 0.77 ns late by tree buffers left far from
+  their loads, is gone: the clock stage now moves each tree buffer into the
+  median range of its driver and loads. The worst paths now run from
+  configuration registers on the register file's gated clock into the
+  point store's window logic, through a hold delay cell that the second ECO
+  round put on a 170 fF net (1.64 ns at slow) and two more. Their capture
+  branch sits behind a single 0.40 pF clock wire into a moved branch buffer
+  (0.61 ns), which `repair_clock_nets` leaves unbuffered at its default
+  limit of 1,471 um. The ECO stage's own extraction read -0.794 ns and 16
+  endpoints on the same database: sign-off's slow extraction reads about
+  11% above the nominal rules that the stage uses.
+- The output window: -0.311 ns setup at slow and -0.193 ns hold at fast,
+  9 of 10 outputs each. The fe_clk input pad's fall is 0.57 ns or more
+  slower than its rise at slow (the pad cell's own table), and the timer
+  traces the forwarded clock's rising edge through the falling-edge register
+  of its lane too; with that path stopped (an experiment on the fourth
+  pass's database, not a committed constraint) hold read -0.07 ns.
+- Slew on 33 pins and capacitance on 9 pins at slow, after two ECO rounds
+  (63 and 38 after one).
+- Clock-pin slew at typical, 156.9 ps on 3 pins: a leaf buffer drives its
+  near sinks and, on the same net, the buffer for its far sinks 550 um away.
+- DRC: 5 TopVia2 markers (1 TV2.a, 4 TV2.b, from 15) where the south VSS
+  strap's via array still overlaps one cut of the grid's own; the strap
+  script's fix left out 4 cuts there but not this one, which is not yet
+  traced.
 - The release run (`make signoff` from a clean checkout, then
   `signoff run --release`) has not been made: nothing may be open for it.
 - The cell count is nearly twice the plan's 33,000, inside the ceiling.
@@ -192,11 +200,14 @@ board-timing` writes `doc/board_timing_slacks.rst` and `make pinout` writes
 `doc/pinout.rst` from the final database; both are generated files, committed
 with their generators.
 
-On this machine (15 cores) the fourth pass took 6 minutes for synthesis, 13
-for the floorplan to global routing, 40 for detailed routing and 33 for the
-ECO round (both at 12 threads), 1 for the final database and 12 for the GDS:
-1 h 57 min in all. The whole sign-off run took 80 minutes at `-j 10`, most
-of it in the kit's DRC decks, and the views 6 minutes.
+On this machine (15 cores) the fifth pass took, from the power grid stage
+on, 0.3 minutes for the grid, 7 for placement, scan stitching and the reset
+trees, 4 for the clock trees, 2 for shift hold, 6 for global routing, 46
+for detailed routing and 56 for the two ECO rounds (both at 12 threads),
+0.2 for the final database and 11 for the GDS: about 2 h 15 min from an
+empty build folder with synthesis (6 minutes). The whole sign-off run took
+85 minutes at `-j 10`, most of it in the kit's DRC decks, the views
+6 minutes and the own checks 4.
 
 ## Repository
 
