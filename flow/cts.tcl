@@ -107,6 +107,7 @@ unset_dont_touch $clock_cells
 set reach [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]
 set moved 0
 set added 0
+set beside 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -149,6 +150,18 @@ foreach net [$block getNets] {
       lappend far $iterm
     }
   }
+  # A buffer for far sinks hangs on the leaf's own input net where that
+  # net has room under the fanout limit, beside the leaf rather than behind
+  # it. In the fifth full pass the leaf of bank 3's accumulator clock drove
+  # its near sinks and, on the same net, the far-sink buffer 550 um away, so
+  # that its near sinks saw the long wire's slew (156.9 ps at typical).
+  set feed $net
+  if {!$branches} {
+    set input [[$cell findITerm A] getNet]
+    if {$input ne "NULL"} {
+      set input_loads [expr {[llength [$input getITerms]] - 1}]
+    }
+  }
   while {[llength $far]} {
     lassign [[lindex $far 0] getAvgXY] found first_x first_y
     set group {}
@@ -163,7 +176,14 @@ foreach net [$block getNets] {
     }
     set far $rest
     set output [new_net $block clock_local_$added]
-    set local [new_cell $block sg13g2_buf_8 u_clock_local_$added {*}[sink_middle $group] $net $output]
+    if {!$branches && $input ne "NULL" && $input_loads < $::env(CTS_CLUSTER_SIZE)} {
+      set feed $input
+      incr input_loads
+      incr beside
+    } else {
+      set feed $net
+    }
+    set local [new_cell $block sg13g2_buf_8 u_clock_local_$added {*}[sink_middle $group] $feed $output]
     set moved_leaf($local) 1
     foreach iterm $group {
       $iterm disconnect
@@ -172,7 +192,7 @@ foreach net [$block getNets] {
     incr added
   }
 }
-puts "Clock leaves: $moved buffers moved to their sinks, $added added for far sinks"
+puts "Clock leaves: $moved buffers moved to their sinks, $added added for far sinks, $beside of them beside their leaf"
 
 # BRANCH BUFFERS
 # Once the leaves stand among their sinks, the tree above them can stand
@@ -184,7 +204,12 @@ puts "Clock leaves: $moved buffers moved to their sinks, $added added for far si
 # mean at slow. From the root down, each tree buffer moves by the least
 # amount that puts it in the median range of its driver and its loads (the
 # places of least wire for the star) when that is more than the cluster
-# diameter. Two passes let a buffer follow its moved loads.
+# diameter; a buffer with one load (a repeater) moves half way between its
+# driver and its load. Root-down, one pass lets a buffer follow only the
+# loads moved in the pass before (in the fifth full pass a level-4 buffer
+# stayed 1,000 um north of both its loads after two passes), so the passes
+# repeat until none moves a buffer, ten at most. Each move puts a buffer
+# where its own wires are shortest, so the tree's wire never grows.
 proc median_range {values} {
   set values [lsort -integer $values]
   set n [llength $values]
@@ -231,7 +256,10 @@ foreach net [$block getNets] {
 }
 set branch_cells [lsort -integer -increasing -index 0 $branch_cells]
 set recentred 0
-foreach pass {1 2} {
+set passes 0
+set pass_moves {}
+for {set moves -1} {$moves != 0 && $passes < 10} {incr passes} {
+  set moves 0
   foreach entry $branch_cells {
     lassign $entry depth cell net
     set driver [input_driver $cell]
@@ -252,18 +280,52 @@ foreach pass {1 2} {
       continue
     }
     lassign [[$cell findITerm X] getAvgXY] found x y
-    lassign [median_range $xs] low high
-    set new_x [expr {min(max($x, $low), $high)}]
-    lassign [median_range $ys] low high
-    set new_y [expr {min(max($y, $low), $high)}]
+    if {[llength $xs] == 2} {
+      # A repeater: half way between its driver and its load
+      set new_x [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
+      set new_y [expr {([lindex $ys 0] + [lindex $ys 1]) / 2}]
+    } else {
+      lassign [median_range $xs] low high
+      set new_x [expr {min(max($x, $low), $high)}]
+      lassign [median_range $ys] low high
+      set new_y [expr {min(max($y, $low), $high)}]
+    }
     if {abs($x - $new_x) + abs($y - $new_y) > $reach} {
       lassign [$cell getLocation] cell_x cell_y
       $cell setLocation [expr {$cell_x + $new_x - $x}] [expr {$cell_y + $new_y - $y}]
-      incr recentred
+      incr moves
     }
   }
+  incr recentred $moves
+  lappend pass_moves $moves
 }
-puts "Clock branches: $recentred moves of tree buffers into the median range of their driver and loads"
+puts "Clock branches: $recentred moves of tree buffers into the median range of their driver and loads, in $passes passes ([join $pass_moves { }])"
+
+# The longest wires of the tree after the moves, driver to farthest load
+set spans {}
+foreach entry $branch_cells {
+  lassign $entry depth cell net
+  lassign [[$cell findITerm X] getAvgXY] found x y
+  set span 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $cell} {
+      lassign [$iterm getAvgXY] found load_x load_y
+      set span [expr {max($span, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+  }
+  lappend spans [list [expr {$span / double($dbu)}] [$cell getName]]
+}
+set spans [lsort -real -decreasing -index 0 $spans]
+set long_spans 0
+foreach entry $spans {
+  if {[lindex $entry 0] > 400} {
+    incr long_spans
+  }
+}
+puts [format "Clock branches: %d of %d tree nets reach farther than 400 um; the longest:" $long_spans [llength $spans]]
+foreach entry [lrange $spans 0 4] {
+  puts [format "  %7.1f um  %s" {*}$entry]
+}
 
 # The wire from the mux beside the pad to the general tree's root crosses
 # half the core. Unbuffered, it took 1 ns at the slow corner on placement

@@ -34,6 +34,13 @@ define_process_corner -ext_model_index 0 X
 # change afterwards are estimated from placement until the next extraction,
 # since the resizer finds no global route for a net of a routed database
 # (RSZ-0074).
+# The extraction rules are nominal; sign-off times the slow corner with the
+# wire capacitance 12% above them and the fast corner 12% below (the C_UNIT of
+# its slow and fast SPEF). In the fifth full pass this stage repaired on the
+# nominal figures alone and read -0.794 ns and 16 failing endpoints at slow,
+# where sign-off read -1.178 ns and 459 on the same database. Each scene now
+# reads the extraction with its corner's factor (ECO_SLOW_C_SCALE and
+# ECO_FAST_C_SCALE), which gives sign-off's slack on the same layout.
 # OpenRCX rewrites every wire in its own order, with junctions and turns
 # inside one path, and the detailed router misreads such wires (DRT-1010 and
 # shorts everywhere). Each net's routed wire is therefore set aside while a
@@ -56,7 +63,16 @@ proc extract_routed {} {
     $wire attach $net
     $net setWireOrdered 0
   }
-  read_spef $spef
+  foreach {corner scale} [list slow $::env(ECO_SLOW_C_SCALE) fast $::env(ECO_FAST_C_SCALE)] {
+    set scaled [file rootname $spef]_$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $scaled
+    if {[exec head -20 $scaled | grep -c "^\\*C_UNIT $scale PF\$"] != 1} {
+      error "eco: the extraction's capacitance unit was not rewritten in $scaled"
+    }
+    foreach mode {func shift} {
+      read_spef -corner ${mode}_$corner $scaled
+    }
+  }
   est::set_parasitics_src placement
 }
 

@@ -18,6 +18,9 @@ STRAP_CLEARANCE = 2.0
 VIA_NAME = "TopVia2EWNS"
 VIA_PITCH = 1.96
 VIA_ENCLOSURE = 0.55
+# TopVia2 cut size and spacing, as the grid's own arrays draw them
+VIA_CUT = 0.9
+VIA_CUT_SPACING = 1.06
 
 top_metal1 = db_tech.findLayer("TopMetal1")
 top_metal2 = db_tech.findLayer("TopMetal2")
@@ -38,9 +41,11 @@ def overlap(a, b):
     return (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
 
 
-def top_via_centres(net):
-    """Centres of the net's TopVia2 cuts that the grid already drew."""
-    centres = []
+def top_via_boxes(net):
+    """Boxes of the net's TopVia2 vias that the grid already drew. A box of
+    the grid holds an array of cuts (four rows at a stripe's end on the
+    ring), so the whole box is kept clear, not only its centre."""
+    boxes = []
     for swire in net.getSWires():
         for box in swire.getWires():
             if not box.isVia():
@@ -48,26 +53,31 @@ def top_via_centres(net):
             tech_via, block_via = box.getTechVia(), box.getBlockVia()
             bottom = (tech_via or block_via).getBottomLayer()
             if bottom is not None and bottom.getName() == "TopMetal1":
-                centres.append(((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
-    return centres
+                boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return boxes
 
 
 # A strap may lie over a stripe of its own net where the grid has already
 # joined the stripe to the ring. A cut of the strap's array there would
-# overlap the grid's cut (TV2.a and TV2.b on the fourth pass, six cuts at
-# one VSS strap on the south edge), so positions within one pitch of an
-# existing TopVia2 cut are left out.
+# overlap the grid's cuts or stand too close to them (TV2.a and TV2.b). The
+# fourth pass had six such cuts at one VSS strap on the south edge; the fifth
+# pass left out the positions within one pitch of the grid's via centres, and
+# two cuts still overlapped the bottom row of a four-row array there. Every
+# position whose cut, grown by the cut spacing, meets a box of the grid's
+# vias is now left out.
 def add_vias(swire, area, existing):
     x0, y0, x1, y1 = area
     margin = floorplan.dbu(block, VIA_ENCLOSURE + 0.95)
     pitch = floorplan.dbu(block, VIA_PITCH)
+    keep = floorplan.dbu(block, VIA_CUT / 2 + VIA_CUT_SPACING)
     count = 0
     skipped = 0
     y = y0 + margin
     while y <= y1 - margin:
         x = x0 + margin
         while x <= x1 - margin:
-            if any(abs(x - cx) < pitch and abs(y - cy) < pitch for cx, cy in existing):
+            if any(x - keep < bx1 and bx0 < x + keep and y - keep < by1 and by0 < y + keep
+                   for bx0, by0, bx1, by1 in existing):
                 skipped += 1
             else:
                 odb.dbSBox_create(swire, via, x, y, "STRIPE")
@@ -169,7 +179,7 @@ for inst in floorplan.chip_pads(block):
     if strap is None:
         sys.exit(f"pad_straps: no room for a {STRAP_WIDTH:.0f} um strap at {inst.getName()}")
 
-    existing = top_via_centres(net)
+    existing = top_via_boxes(net)
     swire = odb.dbSWire_create(net, "ROUTED")
     odb.dbSBox_create(swire, layer, *strap, "STRIPE")
     cuts = {}
