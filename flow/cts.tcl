@@ -107,7 +107,7 @@ unset_dont_touch $clock_cells
 set reach [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]
 set moved 0
 set added 0
-set beside 0
+set strong 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -150,17 +150,19 @@ foreach net [$block getNets] {
       lappend far $iterm
     }
   }
-  # A buffer for far sinks hangs on the leaf's own input net where that
-  # net has room under the fanout limit, beside the leaf rather than behind
-  # it. In the fifth full pass the leaf of bank 3's accumulator clock drove
-  # its near sinks and, on the same net, the far-sink buffer 550 um away, so
-  # that its near sinks saw the long wire's slew (156.9 ps at typical).
-  set feed $net
-  if {!$branches} {
-    set input [[$cell findITerm A] getNet]
-    if {$input ne "NULL"} {
-      set input_loads [expr {[llength [$input getITerms]] - 1}]
-    }
+  # A leaf that drives a buffer for far sinks drives its near sinks and that
+  # buffer's long wire on one net. In the fifth full pass the near sinks of
+  # bank 3's accumulator leaf saw that wire's slew (156.9 ps at typical,
+  # against 150). Such a leaf takes the strongest buffer. Hanging the far
+  # buffer on the leaf's input net instead (tried in the sixth pass) put the
+  # long wire on a branch net of up to eight loads: after routing, the two
+  # such buffers on the worst hold path took 0.51 and 0.63 ns at slow, where
+  # a leaf takes about 0.2 ns, and hold at fast on the routed database read
+  # -0.70 ns against -0.25 ns in the fifth pass (the ECO stage's nominal
+  # extraction; other causes were not separated).
+  if {!$branches && [llength $far] && [$cell getMaster] ne [[ord::get_db] findMaster sg13g2_buf_16]} {
+    $cell swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    incr strong
   }
   while {[llength $far]} {
     lassign [[lindex $far 0] getAvgXY] found first_x first_y
@@ -176,14 +178,7 @@ foreach net [$block getNets] {
     }
     set far $rest
     set output [new_net $block clock_local_$added]
-    if {!$branches && $input ne "NULL" && $input_loads < $::env(CTS_CLUSTER_SIZE)} {
-      set feed $input
-      incr input_loads
-      incr beside
-    } else {
-      set feed $net
-    }
-    set local [new_cell $block sg13g2_buf_8 u_clock_local_$added {*}[sink_middle $group] $feed $output]
+    set local [new_cell $block sg13g2_buf_8 u_clock_local_$added {*}[sink_middle $group] $net $output]
     set moved_leaf($local) 1
     foreach iterm $group {
       $iterm disconnect
@@ -192,7 +187,7 @@ foreach net [$block getNets] {
     incr added
   }
 }
-puts "Clock leaves: $moved buffers moved to their sinks, $added added for far sinks, $beside of them beside their leaf"
+puts "Clock leaves: $moved buffers moved to their sinks, $added added for far sinks, $strong leaves that drive them made sg13g2_buf_16"
 
 # BRANCH BUFFERS
 # Once the leaves stand among their sinks, the tree above them can stand

@@ -13,6 +13,7 @@ set_dont_touch $delay_nets
 set clock_cells [concat [get_cells -hierarchical *clock_mux.u_cell] \
   [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]]
 set_dont_touch $clock_cells
+set gate_cells [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 # GLOBAL ROUTING
 # The same reserves as the global-routing stage, so that rerouted nets see
@@ -287,7 +288,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [misses $figures] > 0} {incr 
   set setup_before_hold [sta::worst_slack_scene [sta::find_scene func_slow] max]
 
   # Hold buffers go only where the setup slack at slow stays above zero.
+  # A clock gate's enable can need hold delay, and with the gate under
+  # dont_touch the repair finds no load to buffer and stops (RSZ-3009, as
+  # at the clock stage; in the sixth pass's first ECO start). The gates
+  # have one size and are barred from use, so nothing else changes.
+  unset_dont_touch $gate_cells
   repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN)
+  set_dont_touch $gate_cells
   set setup_after_hold [sta::worst_slack_scene [sta::find_scene func_slow] max]
   puts "eco: setup at func_slow [ns $setup_before_hold] ns before hold repair, [ns $setup_after_hold] ns after"
 
