@@ -105,14 +105,14 @@ each lane.
      - -1.0 ns output delay, min
      - 10 pF
 
-On the fifth full pass the window is missed at slow and at fast: a change
-reaches the pad up to 0.311 ns later than the budget at slow
-(``out_data[4]``, launched on the rising edge) and up to 0.193 ns earlier at
-fast (``out_data[2]``); 9 of the 10 outputs miss at each corner. The misses
-and their causes are open items, listed in *Pixel aggregator integration
-notes*. Until they close, the board's receiver must allow a window of
-3.69 ns before each edge to 0.81 ns after
-it, or be run only where the window holds.
+On the sixth full pass the window is missed at slow and at fast: a change
+reaches the pad up to 0.119 ns later than the budget at slow
+(``out_data[4]``, launched on the rising edge; 2 of the 10 outputs miss)
+and up to 0.111 ns earlier at fast (``out_data[2]``; 9 of the 10 miss). The
+misses and their causes are open items, listed in *Pixel aggregator
+integration notes*. Until they close, the board's receiver must allow a
+window of 3.88 ns before each edge to 0.89 ns after it, or be run only
+where the window holds.
 
 ``out_clk`` runs whenever the front-end domain is out of reset. Between points
 ``out_frame`` is low and ``out_data`` is 0.

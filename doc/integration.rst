@@ -9,11 +9,11 @@ included, and goes into a 72-pin QFN (*Pixel aggregator pinout*). The design
 is not yet signed off. The items still open are listed at the end with their
 figures.
 
-Figures on this page come from the fifth full pass (run record *Fifth full
-pass: the clock tree's branch buffers, lane loads, two ECO rounds*: the flow
-of commit cfe9bdb from the power grid stage on, judged by one whole sign-off
-run with ``--record``, then ``make views`` and ``make checks``) unless
-another run is named.
+Figures on this page come from the sixth full pass (run record *Sixth full
+pass: branch moves to convergence, strong leaves for far sinks, ECO on
+corner-scaled parasitics*: the flow of commit 18cb3f9, judged by one whole
+sign-off run with ``--record``, then ``make views`` and ``make checks``)
+unless another run is named.
 
 
 Hand-off views
@@ -73,11 +73,13 @@ The views have these known limits:
 * The slow and fast SPEF are the nominal extraction scaled, not an
   extraction with corner rules, since the platform ships none.
 * The Liberty model keeps one capacitance for each pin and only late
-  clock-to-output delays. On the final database of the fifth full pass
-  (``make views``) it read ``out_ready``'s hold 0.239 ns (slow), 0.228 ns
-  (typical) and 0.180 ns (fast) better than the flat chip; every other port
-  checked was within 0.191 ns. A parent that times this chip by the model
-  should keep 0.25 ns of margin on ``out_ready``'s hold.
+  clock-to-output delays. On the final database of the sixth full pass
+  (``make views``) it read ``out_ready``'s hold 0.239 ns (slow) and
+  0.174 ns (typical) better than the flat chip, and its setup at fast
+  0.244 ns worse; every other port checked was within 0.174 ns (the link
+  outputs at slow). A parent
+  that times this chip by the model should keep 0.25 ns of margin on
+  ``out_ready``.
 * The model does not carry ``out_clk``: the parent defines the forwarded
   clock on the ``out_clk`` pin, as ``constraints/func.sdc`` does.
 
@@ -158,25 +160,25 @@ through the corners.
      - Result
      - Source
    * - power at typical, workload
-     - 45.7 mW (the split by group was not read in this run; in the fourth
-       pass 17.6 of 47.1 mW were in the clock network)
+     - 45.6 mW, of which 16.1 mW in the clock network and 7.8 mW in the
+       pads
      - sign-off power
    * - current into the core
-     - 31.6 mA on VDD, 31.6 mA on VSS
+     - 31.5 mA on VDD, 31.5 mA on VSS
      - own check ``pad_current`` (from sign-off's IR analysis)
    * - current of each VDD pad (limit of its strap)
-     - east 6.37 mA (340.2), north 8.71 mA (480.0), south 9.25 mA (480.0),
-       west 7.27 mA (340.2)
+     - east 6.32 mA (340.2), north 8.63 mA (480.0), south 9.31 mA (480.0),
+       west 7.26 mA (340.2)
      - own check ``pad_current``
    * - current of each VSS pad (limit of its strap)
-     - east 6.38 mA (372.6), north 7.68 mA (340.2), south 9.84 mA (340.2),
+     - east 6.34 mA (372.6), north 7.63 mA (340.2), south 9.85 mA (299.7),
        west 7.70 mA (340.2)
      - own check ``pad_current``
    * - current of the IOVDD and IOVSS pads
      - not measured: sign-off's IR analysis leaves the pads' own current out
      -
    * - static IR drop
-     - 0.36% on VDD (4.4 mV), 0.38% on VSS (4.6 mV), against 3%
+     - 0.38% on VDD (4.5 mV), 0.38% on VSS (4.6 mV), against 3%
      - sign-off ir
 
 The limits are the DC electromigration limits of each pad's strap to the
@@ -253,7 +255,7 @@ chains enter on eight front-end data pads and leave on ``out_data[7:0]``
 through scan muxes that ``test_mode`` selects. ``out_clk`` and ``out_frame``
 are driven low. The tester budget is 10 ns each way on the scan pads.
 
-The fifth full pass stitched 8 chains of 1,241 to 1,242 flops, and the own
+The sixth full pass stitched 8 chains of 1,241 to 1,242 flops, and the own
 check ``scan_shift`` shifted a pattern through each in exactly its listed
 length, with every input that is not a scan input changing at random. Which
 pad feeds which chain is set at stitching and is listed in *Pixel aggregator
@@ -265,7 +267,7 @@ Open items
 ==========
 
 Each item stands in ``signoff/pending`` with its figure. All are from the
-fifth full pass.
+sixth full pass.
 
 .. list-table::
    :header-rows: 1
@@ -275,38 +277,28 @@ fifth full pass.
      - Figure
      - Cause
    * - ``core_clk`` setup, ``func``, slow
-     - -1.178 ns, 459 endpoints, TNS -94.1 ns
-     - configuration registers on the register file's gated clock into the
-       point store's window logic, through a hold delay cell on a 170 fF
-       net (1.64 ns), fanout buffer chains and two more hold cells; the
-       capture branch sits behind a single 0.40 pF clock wire into a branch
-       buffer that the clock stage moved, left unbuffered
+     - -0.294 ns, 16 endpoints, TNS -0.84 ns
+     - the ECO stage ends after two rounds, and its second round still
+       gained (from -0.628 ns and 296 endpoints); worst path inside bank 1,
+       ``lookup_slot[0]`` into ``resolve_snapshot_keeps``
    * - output setup, ``func``, slow
-     - -0.311 ns, 9 of 10 link outputs
-     - the ``fe_clk`` input pad falls 0.57 ns or more later than it rises
-       (the pad cell's own table), which shortens the half-period between
-       the lanes' two edges; the 5% derates on the output pads take 0.44 ns
+     - -0.119 ns, 2 of 10 link outputs
+     - the ``out_clk`` pad falls faster than it rises, so setup at the
+       falling edge and hold at the rising edge carry the lanes' shortfall
+       while the other two checks pass by 0.29 to 0.41 ns; clock offsets
+       on the link's flops that would share it out are not yet built
    * - output hold, ``func``, fast
-     - -0.193 ns, 9 of 10 link outputs
-     - the timer traces the forwarded clock's rising edge through the
-       falling-edge register of its lane too, from the slower falling pad
-       edge, though ``out_clk`` rises only from the rising-edge register
+     - -0.111 ns, 9 of 10 link outputs
+     - as for output setup
    * - slew at slow
-     - 33 pins over in each mode, worst 3.443 ns against 2.507 ns
-     - nets that the second ECO round changed were estimated from placement
-       until rerouted; sign-off's slow extraction reads above the nominal
-       rules that the ECO stage uses
-   * - capacitance at slow and typical
-     - 9 and 4 pins over, worst 353.9 fF against 300 fF
-     - same cause
-   * - clock-pin slew at typical
-     - 156.9 ps on 3 of 9,943 clock pins, against 150 ps
-     - one leaf buffer drives its near sinks and, on the same net, the
-       buffer for its far sinks 550 um away
-   * - DRC, TopVia2 width and space
-     - 1 and 4 markers at one spot on the south VSS strap
-     - the strap's via array still overlaps one cut of the grid's own
-       stripe-to-ring array there; not yet traced
+     - 40 pins over in each mode, worst 3.242 ns against 2.507 ns
+     - 16 are clock gates' scan-enable inputs on two nets, each driven by
+       one ``sg13g2_buf_1`` that the ECO stage's repair leaves; the rest
+       are those buffers' outputs and the point store's ``next_start`` and
+       ``target_interval`` logic
+   * - capacitance at slow
+     - 5 pins over, worst 318.6 fF against 300 fF; met at typical
+     - not traced
 
 The release run has not been made. The cell count, about 60,000
 logic cells at synthesis against the 33,000 of the plan, stays inside the

@@ -1183,6 +1183,69 @@ removes most of the third term. The first two are properties of the kit's
 pads, and with them the seven-cell line, which spreads 2.4 ns from fast to
 slow, leaves almost no margin, so the link does not yet meet its window.
 
+Each lane has four checks, two per ``out_clk`` edge. Data launched by a
+lane's rising-edge flop is held against the rising edge of ``out_clk`` (hold
+R, at fast) and set up against the next falling edge (setup F, at slow);
+data from its falling-edge flop is held against the falling edge (hold F)
+and set up against the next rising edge (setup R). On the final databases
+of the fifth and sixth full passes with their sign-off runs' parasitics,
+timed one corner per session (OpenSTA, the committed SDC):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Lane
+     - hold R, fast
+     - setup F, slow
+     - hold F, fast
+     - setup R, slow
+   * - fifth pass, ``out_data[0]``
+     - -0.192 ns
+     - -0.073 ns
+     - +0.148 ns
+     - +0.400 ns
+   * - fifth pass, ``out_data[4]``
+     - -0.128 ns
+     - -0.311 ns
+     - +0.190 ns
+     - +0.248 ns
+   * - sixth pass, ``out_data[0]``
+     - -0.108 ns
+     - +0.064 ns
+     - +0.370 ns
+     - +0.412 ns
+   * - sixth pass, ``out_data[4]``
+     - -0.058 ns
+     - -0.119 ns
+     - +0.396 ns
+     - +0.290 ns
+
+The rising edge of ``out_clk`` leaves its pad about 0.37 ns later than the
+falling edge at fast (the pad's own tables into 10 pF, before the derates),
+which costs hold R and setup F and gives to the other two. In the sixth
+pass the link's falling-edge flops were clocked as late as its rising-edge
+flops (2.942 and 2.952 ns at slow at the clock stage, against 2.943 and
+3.161 ns in the fifth), and setup F rose by about 0.2 ns while setup R
+changed little.
+
+Slack moves between the checks at a poor rate: a clock-tree delay of *d*
+at fast is about 2.55 *d* at slow (0.236 and 0.60 ns for one delay cell of
+the line). Clocking the clock lane's falling-edge flop later by *b* gives
+setup F 2.55 *b* and takes *b* from hold F; hold R gains only from the
+clock lane's rising-edge flop clocked earlier (each ns at fast costs
+2.55 ns of setup R) or a lane's rising-edge flop clocked later (costing
+setup F as much). Solving the four checks for the best common margin with
+each lane's offsets free gave about +0.03 ns on the fifth pass (not
+enough), and gives about +0.16 ns for ``out_data[0]`` and +0.14 ns for
+``out_data[4]`` on the sixth. For example, 0.12 ns at fast on the clock
+lane's falling-edge flop, 0.06 ns earlier on its rising-edge flop and 0.05
+to 0.1 ns later on the data lanes' rising-edge flops leave every check of
+these two lanes above +0.05 ns. Such offsets have not yet been built into
+the port tree. The path report shows no clock reconvergence credit on
+these paths, since the capture clock is the generated ``out_clk`` traced
+through the lane flop; credited, it would give hold R about 0.1 ns at fast.
+
 ``out_ready`` has 9.0 ns of input delay against ``out_clk`` at its pad, whose
 edge lags the internal ``fe_clk`` edge by the lane and the pad, about 4.8 ns at
 slow. Sampled at the next rising ``fe_clk`` edge it leaves about

@@ -168,6 +168,26 @@ judged only after the tree, and DRC only on a GDS.
      - 0 router violations, 0 antenna; 5 TopVia2 markers at one strap
      - 2,082,650 at placement
      - Fifth full pass: the clock tree's branch buffers, lane loads, two ECO rounds
+   * - sixth full pass, first start: far-sink clock buffers beside their leaf (dropped after routing)
+     - d1dd252
+     - detailed routing; ECO stopped at its first hold repair
+     - -2.248 (ECO's extraction, corner-scaled)
+     - -331.1
+     - -0.773 at slow, -0.574 at fast, 665 endpoints
+     - 0
+     - 0 router violations
+     - 2,082,650 at placement
+     - Sixth full pass: branch moves to convergence, strong leaves for far sinks, ECO on corner-scaled parasitics
+   * - sixth full pass, second start from the clock stage, two ECO rounds, whole sign-off with --record
+     - 18cb3f9
+     - GDS with seal ring and fill; whole sign-off
+     - -0.294 (extracted)
+     - -0.84
+     - met in the core (+0.011 at fast); output hold -0.111 at fast
+     - 0
+     - 0 router violations, 0 antenna; DRC clean
+     - 2,082,650 at placement
+     - Sixth full pass: branch moves to convergence, strong leaves for far sinks, ECO on corner-scaled parasitics
 
 The area is that of the placed standard cells and macros. The trial synthesis
 that set the ingress depth is recorded in *Trial synthesis and ingress depth*.

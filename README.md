@@ -9,59 +9,58 @@ byte link with a forwarded clock. The core runs at 133 MHz with ten SRAMs
 inside a 72-pad ring. Configuration, pedestals and counters are reached over
 SPI.
 
-![Routed chip, fifth full pass](runs/final.png)
+![Routed chip, sixth full pass](runs/final.png)
 
 The chip has been taken through every stage to a GDS with seal ring and fill
-five times. The fifth full pass (commit cfe9bdb, *Fifth full pass* in
-`runs/`) changed the clock stage at the cause that the fourth pass found
-(tree buffers left far from their loads, so the crossbar was clocked 0.77 ns
-late), ran two ECO rounds, and was judged by one whole sign-off run with
-`--record` (`runs/signoff.csv`). It is **not signed off**: setup at slow,
-the output window at slow and fast, slew and capacitance on a few dozen
-pins, and clock-pin slew on three pins miss. Hold, reset recovery and
-removal, the port clocks, LVS, IR drop and the other checks listed below
-pass. Each miss stands in `signoff/pending` with its figure and cause.
+six times. The sixth full pass (commit 18cb3f9, *Sixth full pass* in
+`runs/`) moved the clock tree's branch buffers until none moved, gave the
+leaves that drive far sinks the strongest buffer, ran the ECO stage on an
+extraction scaled to each corner as sign-off scales it, and was judged by
+one whole sign-off run with `--record` (`runs/signoff.csv`). It is **not
+signed off**: setup at slow (-0.294 ns on 16 endpoints), the output window
+(-0.119 ns setup at slow, -0.111 ns hold at fast), slew on 40 pins and
+capacitance on 5 pins at slow miss. Each miss stands in `signoff/pending`
+with its figure and cause; the whole run's verdict is given below.
 
 ## Targets and results
 
-The fifth-pass figures come from the flow of commit cfe9bdb (`make gds`
-from the power grid stage on, *Fifth full pass* in `runs/`) and the whole
-sign-off run on its GDS with `--record`, in both modes at the slow, typical
-and fast corners on parasitics that sign-off extracted, then `make checks`
-and `make views` on the same database. That run's verdict was SIGNOFF FAIL: DRC and clock-pin slew failed, since the
-TopVia2 and clock-slew misses were new and had no row in `signoff/pending`
-yet (both rows are there now), and slack and electrical were open. A rerun
-of the slack, clocks and electrical groups with the new rows gave OPEN for
-all three; the DRC group was not rerun.
-The fourth pass (commit e41ad84, judged the same way) is given for
+The sixth-pass figures come from the flow of commit 18cb3f9 (`make gds` from
+the power grid stage on; the clock stage and everything after it ran a
+second time after a first start was dropped, *Sixth full pass* in `runs/`)
+and the whole sign-off run on its GDS with `--record`, in both modes at the
+slow, typical and fast corners on parasitics that sign-off extracted, then
+`make checks` and `make views` on the same database. The run's verdict was
+SIGNOFF OPEN: 27 groups passed, DRC and clock-pin slew among them, and only
+slack and electrical failed, each on rows of `signoff/pending`.
+The fifth pass (commit cfe9bdb, judged the same way) is given for
 comparison.
 
-| Target | Required | Fifth pass | Fourth pass | Run |
+| Target | Required | Sixth pass | Fifth pass | Run |
 |---|---|---|---|---|
-| Lookup latency per bank, RTL | at most 5 core cycles, equal in all banks | 5 in every bank (shortest and longest) | 5 | sign-off bench |
-| Lookup latency per bank, final netlist | same | 5 in every bank (longest) | 5 | sign-off gatesim |
+| Lookup latency per bank, RTL | at most 5 core cycles, equal in all banks | 5 in every bank (shortest and longest) | 5 in every bank (shortest and longest) | sign-off bench |
+| Lookup latency per bank, final netlist | same | 5 in every bank (shortest and longest) | 5 in every bank (longest) | sign-off gatesim |
 | Accepted bytes at line rate | 100% | 100% | 100% | sign-off bench |
-| core_clk setup, func, slow | met | -1.178 ns, 459 endpoints, TNS -94.1 ns (configuration registers into the point store, behind hold delay cells) | -1.08 ns, 391 endpoints, TNS -78.95 ns | sign-off slack |
-| Hold, both modes, all corners | met | met: +0.071 ns slow, +0.025 ns fast | met: +0.077, +0.030 | sign-off slack |
+| core_clk setup, func, slow | met | -0.294 ns, 16 endpoints, TNS -0.84 ns | -1.178 ns, 459 endpoints, TNS -94.1 ns | sign-off slack |
+| Hold, both modes, all corners | met | met in the core: +0.091 ns slow, +0.011 ns fast (shift); the link's output hold is the row below | met: +0.071 ns slow, +0.025 ns fast | sign-off slack |
 | Reset recovery and removal, both modes | met | met | met | sign-off slack |
-| Output link window, 1 to 6 ns | met at every corner | -0.311 ns setup at slow, -0.193 ns hold at fast (9 of 10 outputs each) | -0.278 ns (2), -0.262 ns (9) | sign-off slack |
-| Port-register skew, fe_clk | within 0.6 ns of the mean | 0.314 ns at slow (func) | 0.248 ns at slow | sign-off clocks |
-| fe_clk insertion at the port registers | at most 3.3 ns slow, 1.35 ns fast | 3.134 ns slow, 1.255 ns fast | 3.187 ns, 1.280 ns | own check `port_clocks` |
-| Clock-pin slew at typical | at most 150 ps | 156.9 ps on 3 of 9,943 pins | 145.3 ps | sign-off clocks |
-| Slew, capacitance at slow | Liberty and SDC limits | 33 and 9 pins over | 63 and 38 | sign-off electrical |
-| Standard cells | 33,000 planned, 66,000 ceiling | 60,160 logic cells at synthesis, 84,261 placed | 60,160 logic cells at synthesis, 84,781 placed | sign-off size |
-| Core utilization | 52% at the floorplan | 51.97%, 63.77% final | 51.97%, 63.99% | own check |
+| Output link window, 1 to 6 ns | met at every corner | -0.119 ns setup at slow (2 of 10 outputs), -0.111 ns hold at fast (9 of 10) | -0.311 ns (9), -0.193 ns (9) | sign-off slack |
+| Port-register skew, fe_clk | within 0.6 ns of the mean | 0.097 ns at slow (func) | 0.314 ns at slow (func) | sign-off clocks |
+| fe_clk insertion at the port registers | at most 3.3 ns slow, 1.35 ns fast | 2.982 ns slow, 1.185 ns fast | 3.134 ns slow, 1.255 ns fast | own check `port_clocks` |
+| Clock-pin slew at typical | at most 150 ps | 132.4 ps, 0 of 9,943 pins over | 156.9 ps on 3 of 9,943 pins | sign-off clocks |
+| Slew, capacitance at slow | Liberty and SDC limits | 40 and 5 pins over (capacitance met at typical) | 33 and 9 (4 at typical) | sign-off electrical |
+| Standard cells | 33,000 planned, 66,000 ceiling | 60,160 logic cells at synthesis, 83,687 placed | 60,160 logic cells at synthesis, 84,261 placed | sign-off size |
+| Core utilization | 52% at the floorplan | 51.97%, 63.55% final | 51.97%, 63.77% final | own check |
 | Die | at most 6,680,000 um2 | 2,580 x 2,580 um (6,656,400 um2) | same | sign-off goals |
-| Detailed routing | no violation | 0 router violations, 0 antenna, 0 opens or shorts | 0 | sign-off routing, antenna |
-| Power at typical, workload | reported | 45.7 mW | 47.1 mW | sign-off power |
-| Static IR drop | at most 3% per rail | 0.36% VDD, 0.38% VSS | 0.42%, 0.59% | sign-off ir |
-| Supply pad current | within each strap's EM limit | 9.8 mA worst against 340.2 mA | 8.1 mA | own check `pad_current` |
+| Detailed routing | no violation | 0 router violations, 0 antenna, 0 opens or shorts | 0 router violations, 0 antenna, 0 opens or shorts | sign-off routing, antenna |
+| Power at typical, workload | reported | 45.6 mW (16.1 mW in the clock network) | 45.7 mW | sign-off power |
+| Static IR drop | at most 3% per rail | 0.38% VDD, 0.38% VSS | 0.36% VDD, 0.38% VSS | sign-off ir |
+| Supply pad current | within each strap's EM limit | 9.85 mA worst against 299.7 mA | 9.8 mA worst against 340.2 mA | own check `pad_current` |
 | Mutants caught | 85% of 30, 70% of 20 | 93.3% and 95% | 93.3% and 95% | sign-off mutants |
 | RTL coverage | 90% of lines and branches | 99.3% and 97.1% | 99.3% and 97.1% | sign-off coverage |
-| Final netlist against synthesis and RTL | proved | equiv and rtl pass | pass | sign-off equiv, rtl |
+| Final netlist against synthesis and RTL | proved | equiv and rtl pass | equiv and rtl pass | sign-off equiv, rtl |
 | LVS | clean | 24 of 24 items pass | pass | sign-off lvs |
-| DRC | clean | 5 markers (1 TV2.a, 4 TV2.b) at the same strap; every other rule passes | 15 TopVia2 markers at one strap | sign-off drc |
-| Hand-off views | build and read back | every view reads back; models within 0.239 ns of the flat chip | within 0.225 ns | `make views` |
+| DRC | clean | clean: 3 of 3 items pass, 0 markers | 5 markers (1 TV2.a, 4 TV2.b) at one strap | sign-off drc |
+| Hand-off views | build and read back | every view reads back; models within 0.244 ns | every view reads back; models within 0.239 ns | `make views` |
 
 The lookup-latency monitors read over SPI give the shortest and longest
 lookup of each bank (*Lookup latency per bank* below).
@@ -88,7 +87,9 @@ starts and from all ones, which gave the same figures each time.
 Every bank takes 5 cycles, the bound, with no spread between banks. The
 whole sign-off runs of the fourth and fifth passes gave the same longest
 figures on the RTL and the final netlist, and the fifth's bench the same
-shortest figures on the RTL.
+shortest figures on the RTL. The sixth pass's whole sign-off run gave 5
+cycles, shortest and longest, in every bank on the RTL (bench) and in each
+of the eight gate-level runs of its final netlist that print the monitors.
 
 ## RTL freeze
 
@@ -106,14 +107,16 @@ Closed:
   self-checking testbench, with mutants and coverage above their bars. The
   RTL is frozen.
 - Every flow stage from synthesis to a routed, filled GDS with seal ring, on
-  the locked outline, in one `make gds`, with two ECO rounds on extracted
-  parasitics in the chain.
-- In the whole sign-off run of the fifth pass: hold in both modes at every
-  corner, reset recovery and removal, fe_clk port skew, the constraints,
+  the locked outline, in one `make gds`, with two ECO rounds on an
+  extraction scaled to each corner as sign-off scales it (the stage's
+  figures equal sign-off's on the same database).
+- In the whole sign-off run of the sixth pass: DRC (clean, the TopVia2
+  markers gone), clock-pin slew, hold in both modes at every corner in the
+  core, reset recovery and removal, fe_clk port skew, the constraints,
   exceptions, crossings, structure, equivalence, gate-level simulation, the
   power grid, antennas, routing, power, IR drop and LVS. `runs/signoff.csv`
   holds its figures.
-- The own checks all pass on the fifth pass, `port_clocks` among them.
+- The own checks all pass on the sixth pass, `port_clocks` among them.
 - Hand-off views (`make views`): GDS, LEF abstract, netlists with and
   without supplies, SPEF and a Liberty model at each corner, and each
   mode's SDC, each read back by the tool that uses it.
@@ -122,32 +125,33 @@ Closed:
   board-timing`) and integration notes (`doc/integration.rst`).
 
 Open (each with its figure and cause in `signoff/pending`):
-- Setup at slow, -1.178 ns, 459 endpoints, TNS -94.1 ns. The fourth pass's
-  cause, the crossbar clocked 0.77 ns late by tree buffers left far from
-  their loads, is gone: the clock stage now moves each tree buffer into the
-  median range of its driver and loads. The worst paths now run from
-  configuration registers on the register file's gated clock into the
-  point store's window logic, through a hold delay cell that the second ECO
-  round put on a 170 fF net (1.64 ns at slow) and two more. Their capture
-  branch sits behind a single 0.40 pF clock wire into a moved branch buffer
-  (0.61 ns), which `repair_clock_nets` leaves unbuffered at its default
-  limit of 1,471 um. The ECO stage's own extraction read -0.794 ns and 16
-  endpoints on the same database: sign-off's slow extraction reads about
-  11% above the nominal rules that the stage uses.
-- The output window: -0.311 ns setup at slow and -0.193 ns hold at fast,
-  9 of 10 outputs each. The fe_clk input pad's fall is 0.57 ns or more
-  slower than its rise at slow (the pad cell's own table), and the timer
-  traces the forwarded clock's rising edge through the falling-edge register
-  of its lane too; with that path stopped (an experiment on the fourth
-  pass's database, not a committed constraint) hold read -0.07 ns.
-- Slew on 33 pins and capacitance on 9 pins at slow, after two ECO rounds
-  (63 and 38 after one).
-- Clock-pin slew at typical, 156.9 ps on 3 pins: a leaf buffer drives its
-  near sinks and, on the same net, the buffer for its far sinks 550 um away.
-- DRC: 5 TopVia2 markers (1 TV2.a, 4 TV2.b, from 15) where the south VSS
-  strap's via array still overlaps one cut of the grid's own; the strap
-  script's fix left out 4 cuts there but not this one, which is not yet
-  traced.
+- Setup at slow, -0.294 ns, 16 endpoints, TNS -0.84 ns (fifth pass
+  -1.178 ns, 459). The ECO stage now repairs on sign-off's own view of the
+  parasitics, and its second round took setup from -0.628 ns and 296
+  endpoints to -0.294 ns and 16; it stops after two rounds so that the
+  flow and the whole sign-off run fit in one session. The worst path runs
+  inside bank 1, from `lookup_slot[0]` to `resolve_snapshot_keeps`.
+- The output window: -0.119 ns setup at slow (2 of 10 outputs) and
+  -0.111 ns hold at fast (9 of 10); fifth pass -0.311 and -0.193 ns. The
+  out_clk pad's rising edge is about 0.37 ns slower than its falling edge at
+  fast, so of each lane's four checks, hold at the rising edge and setup at
+  the falling edge miss or nearly miss while the other two pass by 0.29 to
+  0.41 ns. This pass's tree clocked the link's rising-edge flops within
+  0.01 ns of its falling-edge flops (0.22 ns later in the fifth pass, both
+  at the clock stage), and the worst output setup rose by 0.19 ns. Moving slack between the checks costs about 2.55 times as much at
+  slow as it gains at fast, but on this pass's figures clock offsets on the
+  clock lane's two flops and on the data lanes' rising-edge flops would
+  leave every check above about +0.05 ns (specification, section Output
+  window); they are not yet built into the port tree.
+- Slew on 40 pins and capacitance on 5 pins at slow (capacitance at
+  typical is now met). Sixteen of the slew pins are scan-enable inputs of
+  clock gates on two nets, each driven by one `sg13g2_buf_1` that an
+  earlier repair added (`fanout15463`, whose eight loads spread over
+  444 x 707 um, reads 3.24 ns against 2.507); the ECO stage's repair
+  leaves both, and why was not traced. The other 24 are the two buffers'
+  outputs, eight D pins of the point store's `next_start` and
+  `target_interval` registers with seven gates that drive them, and seven
+  more gate pins.
 - The release run (`make signoff` from a clean checkout, then
   `signoff run --release`) has not been made: nothing may be open for it.
 - The cell count is nearly twice the plan's 33,000, inside the ceiling.
@@ -200,14 +204,15 @@ board-timing` writes `doc/board_timing_slacks.rst` and `make pinout` writes
 `doc/pinout.rst` from the final database; both are generated files, committed
 with their generators.
 
-On this machine (15 cores) the fifth pass took, from the power grid stage
-on, 0.3 minutes for the grid, 7 for placement, scan stitching and the reset
-trees, 4 for the clock trees, 2 for shift hold, 6 for global routing, 46
-for detailed routing and 56 for the two ECO rounds (both at 12 threads),
-0.2 for the final database and 11 for the GDS: about 2 h 15 min from an
-empty build folder with synthesis (6 minutes). The whole sign-off run took
-85 minutes at `-j 10`, most of it in the kit's DRC decks, the views
-6 minutes and the own checks 4.
+On this machine (15 cores) the sixth pass took, from the power grid stage
+on, 0.1 minutes for the grid, 8 for placement, scan stitching and the reset
+trees, 2 for the clock trees, 1 for shift hold, 7 for global routing, 44
+for detailed routing and 55 for the two ECO rounds (both at 12 threads),
+0.2 for the final database and 10 for the GDS: about 2 h 15 min from an
+empty build folder with synthesis and the floorplan stages (about 7
+minutes). The whole
+sign-off run took 63 minutes at `-j 10`, most of it in the kit's DRC decks;
+the views took 7 minutes beside it and the own checks 4.
 
 ## Repository
 
