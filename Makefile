@@ -251,7 +251,7 @@ $(BUILD_DIR)/9_2_route.odb: $(BUILD_DIR)/9_1_grt.odb $(STAMPS)/route
 # ECO
 # Repair on extracted parasitics of the routed database, then incremental
 # routing, in rounds while they gain. One round takes 35 to 40 minutes here.
-export ECO_ROUNDS := 2
+export ECO_ROUNDS := 4
 export ECO_SETUP_MARGIN := 0.05
 export ECO_HOLD_MARGIN := 0.05
 export ECO_SLEW_MARGIN := 20

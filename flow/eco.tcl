@@ -90,6 +90,109 @@ proc violators {report section} {
   return [llength [lsort -unique $pins]]
 }
 
+# Pins over their slew or capacitance limit, from a violators report.
+proc violator_pins {report} {
+  set pins {}
+  set inside 0
+  foreach line [split [file_text $report] "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)$} $line -> name]} {
+      set inside [expr {$name in {slew capacitance}}]
+    } elseif {$inside && [regexp {^(\S+) .*VIOLATED} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# DRIVERS OF THE REMAINING VIOLATORS
+# repair_design judges nets from placement estimates on this database (and
+# from wire-load models where none are set: EST-0027). In the sixth full
+# pass it left 16 clock gates' scan-enable pins on two nets, each driven by
+# one sg13g2_buf_1 across 444 x 707 um, through both rounds, while the
+# extraction, like sign-off, read them 0.7 ns over the slew limit. Nets that
+# the last round changed are also judged from placement estimates until the
+# next extraction. So each round first resizes the driver of every pin that the
+# last extraction found over a slew or capacitance limit: a buffer, inverter
+# or gate of the same function with at least four times the drive (or the
+# largest there is), never a register, a clock-tree cell, a held cell or a pad.
+proc upsize_violator_drivers {report} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set barred {}
+  foreach pattern $::env(DONT_USE_CELLS) {
+    lappend barred $pattern
+  }
+  set drivers [dict create]
+  foreach name [violator_pins $report] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq {}} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq {}} {
+      puts "eco: $name has no net"
+      continue
+    }
+    set dbnet [sta::sta_to_db_net $net]
+    if {$dbnet eq "NULL" || [$dbnet getSigType] eq "CLOCK" || [$dbnet isSpecial]} {
+      puts "eco: $name is on a clock or supply net, left"
+      continue
+    }
+    foreach iterm [$dbnet getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  set resized 0
+  dict for {name inst} $drivers {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[$inst isDoNotTouch] || [$master isSequential] || [$master getType] ne "CORE"
+        || ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master_name -> family size]} {
+      puts "eco: $name ($master_name) left to repair_design"
+      continue
+    }
+    set best {}
+    set largest {}
+    foreach candidate [$db getLibs] {
+      foreach other [$candidate getMasters] {
+        set other_name [$other getName]
+        if {![regexp "^${family}_(\[0-9\]+)\$" $other_name -> other_size] || $other_size <= $size} {
+          continue
+        }
+        set allowed 1
+        foreach pattern $barred {
+          if {[string match $pattern $other_name]} {
+            set allowed 0
+          }
+        }
+        if {!$allowed} {
+          continue
+        }
+        if {$largest eq {} || $other_size > [lindex $largest 0]} {
+          set largest [list $other_size $other]
+        }
+        if {$other_size >= 4 * $size && ($best eq {} || $other_size < [lindex $best 0])} {
+          set best [list $other_size $other]
+        }
+      }
+    }
+    if {$best eq {}} {
+      set best $largest
+    }
+    if {$best eq {}} {
+      puts "eco: $name ($master_name) has no stronger variant, left to repair_design"
+      continue
+    }
+    puts "eco: $name $master_name -> [[lindex $best 1] getName] (drives a pin over its limit)"
+    $inst swapMaster [lindex $best 1]
+    incr resized
+  }
+  puts "eco: $resized drivers of pins over their slew or capacitance limit resized"
+  return $resized
+}
+
 proc file_text {name} {
   set channel [open $name]
   set text [read $channel]
@@ -149,12 +252,14 @@ proc worst_hold {figures} {
   return $worst
 }
 
-# A round goes on while any of the four figures still gains.
+# A round goes on while any of the figures still gains.
 proc improved {before after} {
   return [expr {[dict get $after setup_wns_core] > [dict get $before setup_wns_core] + 0.005
     || [worst_hold $after] > [worst_hold $before] + 0.005
     || [dict get $after setup_count] < [dict get $before setup_count]
-    || [dict get $after hold_count] < [dict get $before hold_count]}]
+    || [dict get $after hold_count] < [dict get $before hold_count]
+    || [dict get $after slew] + [dict get $after capacitance]
+       < [dict get $before slew] + [dict get $before capacitance]}]
 }
 
 proc misses {figures} {
@@ -277,6 +382,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [misses $figures] > 0} {incr 
   if {$round == 1} {
     isolate_lane_loads
   }
+  upsize_violator_drivers $::env(REPORTS)/9_3_eco_electrical.txt
   unset_dont_touch $clock_cells
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   set_dont_touch $clock_cells
