@@ -370,6 +370,7 @@ set figures [timing_figures "routed database"]
 report_figures $figures
 set summary [list [list 0 $figures 0 0 0 [expr {[clock seconds] - $started}]]]
 
+set stopped 0
 for {set round 1} {$round <= $::env(ECO_ROUNDS) && [misses $figures] > 0} {incr round} {
   set round_start [clock seconds]
   remove_fillers
@@ -382,6 +383,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [misses $figures] > 0} {incr 
   if {$round == 1} {
     isolate_lane_loads
   }
+  # A repair that stops with an error leaves this round's changes half made
+  # in memory. In the seventh full pass the third round's setup repair
+  # stopped so (RSZ-0074, "Failed to build tree from global routes" on a
+  # net that the second round had rerouted), and the stage's failure then
+  # deleted the second round's database as well. Such a round now ends the
+  # stage: the database of the last round that routed clean stands.
+  if {[catch {
   upsize_violator_drivers $::env(REPORTS)/9_3_eco_electrical.txt
   unset_dont_touch $clock_cells
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
@@ -403,6 +411,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [misses $figures] > 0} {incr 
   set_dont_touch $gate_cells
   set setup_after_hold [sta::worst_slack_scene [sta::find_scene func_slow] max]
   puts "eco: setup at func_slow [ns $setup_before_hold] ns before hold repair, [ns $setup_after_hold] ns after"
+  } message]} {
+    puts "eco: round $round stopped in repair: $message"
+    puts "eco: the database of round [expr {$round - 1}] stands"
+    set stopped $round
+    break
+  }
 
   # LEGALIZATION
   # Cells that kept their master are locked, so that only new and resized
@@ -507,13 +521,27 @@ foreach entry $summary {
     [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout] \
     $violations $added $changed [expr {$seconds / 60.0}]]
 }
+if {$stopped} {
+  puts $table "round $stopped stopped in repair; the database of round [expr {$stopped - 1}] stands"
+}
 close $table
 puts [file_text $reports/9_3_eco_rounds.txt]
 
 if {![file exists $build/9_3_eco.odb] || [file mtime $build/9_3_eco.odb] < $started} {
   error "eco: no round routed clean"
 }
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-  report_checks -path_delay min_max -scenes $scene -group_path_count 3 -format end > $reports/9_3_$scene.txt
+if {$stopped} {
+  # The session holds the stopped round's half-made changes, so its own
+  # reports would not describe the database that stands.
+  foreach name [concat [lmap scene {func_slow func_fast shift_slow shift_fast} {string cat 9_3_ $scene .txt}] 9_3_area.txt] {
+    set channel [open $reports/$name w]
+    puts $channel "Not written: round $stopped stopped in repair, and the database of round [expr {$stopped - 1}] stands (9_3_eco_rounds.txt)."
+    close $channel
+  }
+  puts "eco: round $stopped stopped; 9_3_eco.odb is round [expr {$stopped - 1}]'s"
+} else {
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    report_checks -path_delay min_max -scenes $scene -group_path_count 3 -format end > $reports/9_3_$scene.txt
+  }
+  tee -file $reports/9_3_area.txt {report_design_area}
 }
-tee -file $reports/9_3_area.txt {report_design_area}
