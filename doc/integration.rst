@@ -266,8 +266,15 @@ through scan.
 Open items
 ==========
 
-Each item stands in ``signoff/pending`` with its figure. All are from the
-sixth full pass.
+The items below, with their figures, are the sixth full pass's, whose
+database is the one these notes describe (``signoff/pending`` now holds the
+seventh pass's). The
+seventh full pass (*Seventh full pass* in the run records) came closer on setup
+(-0.139 ns on 9 endpoints) but widened the output window's misses
+(-0.523 ns setup at slow, -0.236 ns hold at fast) with clock offsets on the
+link's registers, and left 42 supply pins of those offset cells off the
+supply nets; its sign-off verdict was SIGNOFF FAIL, so it is not a
+hand-off candidate, and the offsets are out of the flow again.
 
 .. list-table::
    :header-rows: 1

@@ -1241,10 +1241,30 @@ enough), and gives about +0.16 ns for ``out_data[0]`` and +0.14 ns for
 ``out_data[4]`` on the sixth. For example, 0.12 ns at fast on the clock
 lane's falling-edge flop, 0.06 ns earlier on its rising-edge flop and 0.05
 to 0.1 ns later on the data lanes' rising-edge flops leave every check of
-these two lanes above +0.05 ns. Such offsets have not yet been built into
-the port tree. The path report shows no clock reconvergence credit on
-these paths, since the capture clock is the generated ``out_clk`` traced
-through the lane flop; credited, it would give hold R about 0.1 ns at fast.
+these two lanes above +0.05 ns. The path report shows no clock
+reconvergence credit on these paths, since the capture clock is the
+generated ``out_clk`` traced through the lane flop; credited, it would give
+hold R about 0.1 ns at fast.
+
+That estimate took each edge of ``out_clk`` from the flop that drives it in
+the circuit: the rising edge from the clock lane's rising-edge flop, the
+falling edge from its falling-edge flop. The timer does not: the clock
+lane's exclusive OR is not unate, so it derives each edge of ``out_clk``
+from either flop, and takes the later for hold and the earlier for setup.
+The seventh full pass built offsets (a delay on the clock lane's
+falling-edge flop of about 0.30 ns at fast, and on every data lane's flops)
+and read, on its sign-off run, hold R -0.236 ns at fast and setup F
+-0.523 ns at slow: its path report of the worst hold check takes the rising
+edge of ``out_clk`` from the falling edge of ``fe_clk`` through the delayed
+flop. With that tracing the clock lane's flops cannot be offset, offsets on
+the data lanes trade hold R at fast against setup F at slow at about 2.55
+to 1, and the sixth pass's figures then leave at best about -0.06 ns on
+both. The offsets are out of the flow again. What remains is to change how
+the edges of ``out_clk`` are derived: in the constraints, with a proof that
+each edge comes from one flop (a clock sense on the exclusive OR's output
+was tried on the seventh pass's database and changed nothing, since the
+generated clock's latency is traced through the flops and not propagated),
+or in the clock lane's logic.
 
 ``out_ready`` has 9.0 ns of input delay against ``out_clk`` at its pad, whose
 edge lags the internal ``fe_clk`` edge by the lane and the pad, about 4.8 ns at

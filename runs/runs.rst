@@ -188,6 +188,16 @@ judged only after the tree, and DRC only on a GDS.
      - 0 router violations, 0 antenna; DRC clean
      - 2,082,650 at placement
      - Sixth full pass: branch moves to convergence, strong leaves for far sinks, ECO on corner-scaled parasitics
+   * - seventh full pass, from the clock stage: link lane offsets, ECO resizing of violators' drivers, up to four ECO rounds (third stopped), whole sign-off with --record
+     - b8234b4
+     - GDS with seal ring and fill; whole sign-off
+     - -0.139 (extracted)
+     - -0.46
+     - met in the core (+0.005 at fast); output hold -0.236 at fast
+     - 0
+     - 0 router violations, 0 antenna; 42 supply pins off their nets (grid fails)
+     - 2,082,650 at placement
+     - Seventh full pass: link lane clock offsets, ECO driver sizing and four rounds
 
 The area is that of the placed standard cells and macros. The trial synthesis
 that set the ingress depth is recorded in *Trial synthesis and ingress depth*.

@@ -9,58 +9,68 @@ byte link with a forwarded clock. The core runs at 133 MHz with ten SRAMs
 inside a 72-pad ring. Configuration, pedestals and counters are reached over
 SPI.
 
-![Routed chip, sixth full pass](runs/final.png)
+![Routed chip, seventh full pass](runs/final.png)
 
 The chip has been taken through every stage to a GDS with seal ring and fill
-six times. The sixth full pass (commit 18cb3f9, *Sixth full pass* in
-`runs/`) moved the clock tree's branch buffers until none moved, gave the
-leaves that drive far sinks the strongest buffer, ran the ECO stage on an
-extraction scaled to each corner as sign-off scales it, and was judged by
-one whole sign-off run with `--record` (`runs/signoff.csv`). It is **not
-signed off**: setup at slow (-0.294 ns on 16 endpoints), the output window
-(-0.119 ns setup at slow, -0.111 ns hold at fast), slew on 40 pins and
-capacitance on 5 pins at slow miss. Each miss stands in `signoff/pending`
-with its figure and cause; the whole run's verdict is given below.
+seven times. The seventh full pass (flow of commit b8234b4, *Seventh full
+pass* in `runs/`) built clock offsets into the output link's registers,
+let the ECO stage resize the drivers of the pins that its extraction found
+over a limit, and allowed up to four ECO rounds; it was judged by one whole
+sign-off run with `--record`, which fails (`grid`); the chip is **not
+signed off**. Setup at slow improved to
+-0.139 ns on 9 endpoints, but the link offsets made the output window worse
+(-0.523 ns setup at slow, -0.236 ns hold at fast): the timer derives each
+edge of `out_clk` from either register of the clock lane, which the offsets
+did not allow for. The offset cells also kept their supply pins off the
+supply nets (they were held with dont_touch before the supplies were
+connected), which fails the `grid` check. Every other group passed or failed only on
+rows of `signoff/pending`, as far as the run had reported when these
+records were written; DRC and IR drop had not reported after 70 minutes,
+and the run's verdict line and `runs/signoff.csv` were not yet written. The offsets are
+out of the flow again (in the commit that records this pass), so the committed flow rebuilds
+the sixth pass's clock tree at the link with this pass's ECO stage; that
+combination has not been run. The hand-off documents (views, pinout, board
+timing, integration notes) stay at the sixth pass, the last pass that failed
+only on rows of `signoff/pending`.
 
 ## Targets and results
 
-The sixth-pass figures come from the flow of commit 18cb3f9 (`make gds` from
-the power grid stage on; the clock stage and everything after it ran a
-second time after a first start was dropped, *Sixth full pass* in `runs/`)
-and the whole sign-off run on its GDS with `--record`, in both modes at the
-slow, typical and fast corners on parasitics that sign-off extracted, then
-`make checks` and `make views` on the same database. The run's verdict was
-SIGNOFF OPEN: 27 groups passed, DRC and clock-pin slew among them, and only
-slack and electrical failed, each on rows of `signoff/pending`.
-The fifth pass (commit cfe9bdb, judged the same way) is given for
-comparison.
+The seventh-pass figures come from the flow of commit b8234b4 (`make gds`
+from the clock stage on, in the sixth pass's build folder, so placement,
+scan stitching and the reset trees are the sixth pass's; the ECO stage ran
+twice, *Seventh full pass* in `runs/`) and the whole sign-off run on its
+GDS with `--record`, in both modes at the slow, typical and fast corners on
+parasitics that sign-off extracted, then `make views` and the own check `port_clocks` on
+the same database. The sixth pass (commit 18cb3f9, judged the same way,
+verdict SIGNOFF OPEN, `runs/signoff.csv`) is given for comparison.
 
-| Target | Required | Sixth pass | Fifth pass | Run |
+| Target | Required | Seventh pass | Sixth pass | Run |
 |---|---|---|---|---|
 | Lookup latency per bank, RTL | at most 5 core cycles, equal in all banks | 5 in every bank (shortest and longest) | 5 in every bank (shortest and longest) | sign-off bench |
-| Lookup latency per bank, final netlist | same | 5 in every bank (shortest and longest) | 5 in every bank (longest) | sign-off gatesim |
+| Lookup latency per bank, final netlist | same | 5 in every bank (shortest and longest) | 5 in every bank (shortest and longest) | sign-off gatesim |
 | Accepted bytes at line rate | 100% | 100% | 100% | sign-off bench |
-| core_clk setup, func, slow | met | -0.294 ns, 16 endpoints, TNS -0.84 ns | -1.178 ns, 459 endpoints, TNS -94.1 ns | sign-off slack |
-| Hold, both modes, all corners | met | met in the core: +0.091 ns slow, +0.011 ns fast (shift); the link's output hold is the row below | met: +0.071 ns slow, +0.025 ns fast | sign-off slack |
+| core_clk setup, func, slow | met | -0.139 ns, 9 endpoints, TNS -0.46 ns | -0.294 ns, 16 endpoints, TNS -0.84 ns | sign-off slack |
+| Hold, both modes, all corners | met | met in the core (the ECO stage's figures: +0.068 ns slow, +0.005 ns fast); the link's output hold is the row below | met in the core: +0.091 ns slow, +0.011 ns fast (shift); the link's output hold is the row below | sign-off slack |
 | Reset recovery and removal, both modes | met | met | met | sign-off slack |
-| Output link window, 1 to 6 ns | met at every corner | -0.119 ns setup at slow (2 of 10 outputs), -0.111 ns hold at fast (9 of 10) | -0.311 ns (9), -0.193 ns (9) | sign-off slack |
-| Port-register skew, fe_clk | within 0.6 ns of the mean | 0.097 ns at slow (func) | 0.314 ns at slow (func) | sign-off clocks |
-| fe_clk insertion at the port registers | at most 3.3 ns slow, 1.35 ns fast | 2.982 ns slow, 1.185 ns fast | 3.134 ns slow, 1.255 ns fast | own check `port_clocks` |
-| Clock-pin slew at typical | at most 150 ps | 132.4 ps, 0 of 9,943 pins over | 156.9 ps on 3 of 9,943 pins | sign-off clocks |
-| Slew, capacitance at slow | Liberty and SDC limits | 40 and 5 pins over (capacitance met at typical) | 33 and 9 (4 at typical) | sign-off electrical |
-| Standard cells | 33,000 planned, 66,000 ceiling | 60,160 logic cells at synthesis, 83,687 placed | 60,160 logic cells at synthesis, 84,261 placed | sign-off size |
-| Core utilization | 52% at the floorplan | 51.97%, 63.55% final | 51.97%, 63.77% final | own check |
+| Output link window, 1 to 6 ns | met at every corner | -0.523 ns setup at slow (9 of 10 outputs), -0.236 ns hold at fast (9 of 10) | -0.119 ns setup at slow (2 of 10 outputs), -0.111 ns hold at fast (9 of 10) | sign-off slack |
+| Port-register skew, fe_clk | within 0.6 ns of the mean | passes (the link's registers listed as clocked apart) | 0.097 ns at slow (func) | sign-off clocks |
+| fe_clk insertion at the port registers | at most 3.3 ns slow, 1.35 ns fast | 2.963 ns slow, 1.182 ns fast | 2.982 ns slow, 1.185 ns fast | own check `port_clocks` |
+| Clock-pin slew at typical | at most 150 ps | passes (119.1 ps at most on the ECO stage's extraction) | 132.4 ps, 0 of 9,943 pins over | sign-off clocks |
+| Slew, capacitance at slow | Liberty and SDC limits | 14 and 5 pins over (worst 3.072 ns against 2.507, 323.8 fF against 300) | 40 and 5 pins over (capacitance met at typical) | sign-off electrical |
+| Supply pins on their nets | every supply pin on a supply net | 42 pins off (the 21 link offset cells) | met | sign-off grid |
+| Standard cells | 33,000 planned, 66,000 ceiling | passes; 60,160 logic cells at synthesis, placed count not read | 60,160 logic cells at synthesis, 83,687 placed | sign-off size |
+| Core utilization | 52% at the floorplan | not run on this pass | 51.97%, 63.55% final | own check |
 | Die | at most 6,680,000 um2 | 2,580 x 2,580 um (6,656,400 um2) | same | sign-off goals |
-| Detailed routing | no violation | 0 router violations, 0 antenna, 0 opens or shorts | 0 router violations, 0 antenna, 0 opens or shorts | sign-off routing, antenna |
-| Power at typical, workload | reported | 45.6 mW (16.1 mW in the clock network) | 45.7 mW | sign-off power |
-| Static IR drop | at most 3% per rail | 0.38% VDD, 0.38% VSS | 0.36% VDD, 0.38% VSS | sign-off ir |
-| Supply pad current | within each strap's EM limit | 9.85 mA worst against 299.7 mA | 9.8 mA worst against 340.2 mA | own check `pad_current` |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3% and 95% | 93.3% and 95% | sign-off mutants |
-| RTL coverage | 90% of lines and branches | 99.3% and 97.1% | 99.3% and 97.1% | sign-off coverage |
+| Detailed routing | no violation | routing 6 of 6 and antenna pass | 0 router violations, 0 antenna, 0 opens or shorts | sign-off routing, antenna |
+| Power at typical, workload | reported | passes (figure not read) | 45.6 mW (16.1 mW in the clock network) | sign-off power |
+| Static IR drop | at most 3% per rail | had not reported when these records were written | 0.38% VDD, 0.38% VSS | sign-off ir |
+| Supply pad current | within each strap's EM limit | not run (reads the ir group's currents) | 9.85 mA worst against 299.7 mA | own check `pad_current` |
+| Mutants caught | 85% of 30, 70% of 20 | passes | 93.3% and 95% | sign-off mutants |
+| RTL coverage | 90% of lines and branches | passes | 99.3% and 97.1% | sign-off coverage |
 | Final netlist against synthesis and RTL | proved | equiv and rtl pass | equiv and rtl pass | sign-off equiv, rtl |
-| LVS | clean | 24 of 24 items pass | pass | sign-off lvs |
-| DRC | clean | clean: 3 of 3 items pass, 0 markers | 5 markers (1 TV2.a, 4 TV2.b) at one strap | sign-off drc |
-| Hand-off views | build and read back | every view reads back; models within 0.244 ns | every view reads back; models within 0.239 ns | `make views` |
+| LVS | clean | 24 of 24 items pass | 24 of 24 items pass | sign-off lvs |
+| DRC | clean | had not reported when these records were written | clean: 3 of 3 items pass, 0 markers | sign-off drc |
+| Hand-off views | build and read back | every view reads back; models within 0.221 ns | every view reads back; models within 0.244 ns | `make views` |
 
 The lookup-latency monitors read over SPI give the shortest and longest
 lookup of each bank (*Lookup latency per bank* below).
@@ -90,6 +100,9 @@ figures on the RTL and the final netlist, and the fifth's bench the same
 shortest figures on the RTL. The sixth pass's whole sign-off run gave 5
 cycles, shortest and longest, in every bank on the RTL (bench) and in each
 of the eight gate-level runs of its final netlist that print the monitors.
+The seventh pass's run gave 5 cycles, shortest and longest, in every bank
+on the RTL (bench, case `latency`), and in each of the eight gate-level runs of its final
+netlist that print the monitors.
 
 ## RTL freeze
 
@@ -107,51 +120,55 @@ Closed:
   self-checking testbench, with mutants and coverage above their bars. The
   RTL is frozen.
 - Every flow stage from synthesis to a routed, filled GDS with seal ring, on
-  the locked outline, in one `make gds`, with two ECO rounds on an
+  the locked outline, in one `make gds`, with up to four ECO rounds on an
   extraction scaled to each corner as sign-off scales it (the stage's
-  figures equal sign-off's on the same database).
-- In the whole sign-off run of the sixth pass: DRC (clean, the TopVia2
-  markers gone), clock-pin slew, hold in both modes at every corner in the
-  core, reset recovery and removal, fe_clk port skew, the constraints,
-  exceptions, crossings, structure, equivalence, gate-level simulation, the
-  power grid, antennas, routing, power, IR drop and LVS. `runs/signoff.csv`
-  holds its figures.
-- The own checks all pass on the sixth pass, `port_clocks` among them.
+  figures equal sign-off's on the same database). A round that stops with
+  an error ends the stage, and the last clean round's database stands.
+- In the whole sign-off run of the seventh pass: clock-pin slew, fe_clk
+  port skew, hold in both modes at every corner in the core, reset
+  recovery and removal, the constraints, exceptions, crossings, structure,
+  equivalence, gate-level simulation, antennas, routing, power and LVS; DRC and IR drop had not reported when these records were
+  written. `runs/signoff.csv` still holds the sixth pass's figures.
 - Hand-off views (`make views`): GDS, LEF abstract, netlists with and
   without supplies, SPEF and a Liberty model at each corner, and each
-  mode's SDC, each read back by the tool that uses it.
-- Pinout (`doc/pinout.rst`, generated from the final database), board-timing
-  sheet (`doc/board_timing.rst`, its slacks generated by `make
-  board-timing`) and integration notes (`doc/integration.rst`).
+  mode's SDC, each read back by the tool that uses it (seventh pass: every
+  view reads back, models within 0.208, 0.140 and 0.221 ns at slow,
+  typical and fast).
+- Pinout (`doc/pinout.rst`, generated from the final database; unchanged by
+  the seventh pass), board-timing sheet (`doc/board_timing.rst`, its
+  slacks generated by `make board-timing`) and integration notes
+  (`doc/integration.rst`), all from the sixth pass.
 
-Open (each with its figure and cause in `signoff/pending`):
-- Setup at slow, -0.294 ns, 16 endpoints, TNS -0.84 ns (fifth pass
-  -1.178 ns, 459). The ECO stage now repairs on sign-off's own view of the
-  parasitics, and its second round took setup from -0.628 ns and 296
-  endpoints to -0.294 ns and 16; it stops after two rounds so that the
-  flow and the whole sign-off run fit in one session. The worst path runs
-  inside bank 1, from `lookup_slot[0]` to `resolve_snapshot_keeps`.
-- The output window: -0.119 ns setup at slow (2 of 10 outputs) and
-  -0.111 ns hold at fast (9 of 10); fifth pass -0.311 and -0.193 ns. The
-  out_clk pad's rising edge is about 0.37 ns slower than its falling edge at
-  fast, so of each lane's four checks, hold at the rising edge and setup at
-  the falling edge miss or nearly miss while the other two pass by 0.29 to
-  0.41 ns. This pass's tree clocked the link's rising-edge flops within
-  0.01 ns of its falling-edge flops (0.22 ns later in the fifth pass, both
-  at the clock stage), and the worst output setup rose by 0.19 ns. Moving slack between the checks costs about 2.55 times as much at
-  slow as it gains at fast, but on this pass's figures clock offsets on the
-  clock lane's two flops and on the data lanes' rising-edge flops would
-  leave every check above about +0.05 ns (specification, section Output
-  window); they are not yet built into the port tree.
-- Slew on 40 pins and capacitance on 5 pins at slow (capacitance at
-  typical is now met). Sixteen of the slew pins are scan-enable inputs of
-  clock gates on two nets, each driven by one `sg13g2_buf_1` that an
-  earlier repair added (`fanout15463`, whose eight loads spread over
-  444 x 707 um, reads 3.24 ns against 2.507); the ECO stage's repair
-  leaves both, and why was not traced. The other 24 are the two buffers'
-  outputs, eight D pins of the point store's `next_start` and
-  `target_interval` registers with seven gates that drive them, and seven
-  more gate pins.
+Open (each with its figure and cause in `signoff/pending`, except the
+supply pins, which are a flow fault and have no row):
+- Setup at slow, -0.139 ns, 9 endpoints, TNS -0.46 ns (sixth pass
+  -0.294 ns, 16). The ECO stage's third round stopped in setup repair with
+  `RSZ-0074` (no tree from global routes for a net that the second round
+  had rerouted), so the second round's database stands. The worst path
+  ends in the point builder's `entry_charge[10]`, through an
+  `sg13g2_o21ai_1` that drives 131 fF with 1.95 ns of slew: a gate that
+  the second round changed and judged from placement.
+- The output window: -0.523 ns setup at slow and -0.236 ns hold at fast,
+  9 of 10 outputs each (sixth pass -0.119 and -0.111 ns). The clock lane's
+  exclusive OR is not unate, so the timer derives each edge of `out_clk`
+  from either of the lane's registers and takes the later for hold and the
+  earlier for setup; the delay that this pass put on the clock lane's
+  falling-edge register therefore moved both edges' late arrival, where
+  the plan had assumed each edge came only from its own register. With
+  that tracing, offsets on the data lanes alone leave at best about
+  -0.06 ns on the sixth pass's figures (specification, section Output
+  window). The offsets are out of the flow again; a fix must change how
+  the edges of `out_clk` are derived.
+- Supply pins: the 21 link offset cells were given dont_touch before the
+  clock stage connected the supplies, so their 42 supply pins are on no
+  net (sign-off `grid` fails). The cells are gone from the flow with the
+  offsets.
+- Slew on 14 pins and capacitance on 5 pins at slow (sixth pass 40 and 5).
+  The two `sg13g2_buf_1` on the clock gates' scan-enable nets are now
+  `sg13g2_buf_4` and those pins pass; the worst slew is the point store's
+  `next_start[4]` (3.072 ns against 2.507), and the worst capacitance a
+  buffer that the second round added (`fanout19252`, 323.8 fF against
+  300).
 - The release run (`make signoff` from a clean checkout, then
   `signoff run --release`) has not been made: nothing may be open for it.
 - The cell count is nearly twice the plan's 33,000, inside the ceiling.
@@ -204,15 +221,18 @@ board-timing` writes `doc/board_timing_slacks.rst` and `make pinout` writes
 `doc/pinout.rst` from the final database; both are generated files, committed
 with their generators.
 
-On this machine (15 cores) the sixth pass took, from the power grid stage
-on, 0.1 minutes for the grid, 8 for placement, scan stitching and the reset
-trees, 2 for the clock trees, 1 for shift hold, 7 for global routing, 44
-for detailed routing and 55 for the two ECO rounds (both at 12 threads),
-0.2 for the final database and 10 for the GDS: about 2 h 15 min from an
-empty build folder with synthesis and the floorplan stages (about 7
-minutes). The whole
-sign-off run took 63 minutes at `-j 10`, most of it in the kit's DRC decks;
-the views took 7 minutes beside it and the own checks 4.
+On this machine (15 cores) the seventh pass took, from the clock stage on,
+3 minutes for the clock trees, 1 for shift hold, 5 for global routing, 37
+for detailed routing and 48 for the ECO stage (two rounds and a third that
+stopped; the first start took 54 before it failed), both at 12 threads,
+0.2 for the final database and 9 for the GDS. The sixth pass took 0.1
+minutes for the power grid and 8 for placement, scan stitching and the reset
+trees; with synthesis and the floorplan stages (about 7 minutes), a `make
+gds` from an empty build folder takes about 2 h. The whole sign-off run took
+more than 70 minutes at `-j 10` (the sixth pass's took 63), most of it in
+the kit's DRC decks; the
+views took 4 minutes beside it. Of the own checks only `port_clocks` was
+run on this pass (it passes).
 
 ## Repository
 
