@@ -195,7 +195,7 @@ judged only after the tree, and DRC only on a GDS.
      - -0.46
      - met in the core (+0.005 at fast); output hold -0.236 at fast
      - 0
-     - 0 router violations, 0 antenna; 42 supply pins off their nets (grid fails)
+     - 0 router violations, 0 antenna; DRC clean; 42 supply pins off their nets (grid fails, ir stops)
      - 2,082,650 at placement
      - Seventh full pass: link lane clock offsets, ECO driver sizing and four rounds
 

@@ -215,11 +215,19 @@ Whole sign-off run
 
 ``signoff run signoff/pixel_aggregator.toml --record -j 10`` on this GDS,
 started at 16:12, with ``signoff/pending`` written beforehand from the ECO
-stage's extraction (one corner per session, OpenSTA). When these records
-were written, 70 minutes in, every group but DRC and IR drop had reported,
-the verdict line had not been printed, and ``runs/signoff.csv`` had not
-been rewritten; with ``grid`` failing, the verdict cannot be better than
-SIGNOFF FAIL. The groups that had reported:
+stage's extraction (one corner per session, OpenSTA). It took 72 minutes
+(to 17:24) and wrote ``runs/signoff.csv``. Its verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL pixel_aggregator (not signed off): 25 passed; failed: grid, ir;
+   open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+   ERROR ir   0 of 1 items passed: the current of u_link_offset_rise_stage_0_0 and
+              20 more cannot be counted, since their supply pins are on no supply net
+   PASS  drc  3 of 3 items passed
+
+The other groups:
 
 .. code-block:: text
 

@@ -16,17 +16,17 @@ seven times. The seventh full pass (flow of commit b8234b4, *Seventh full
 pass* in `runs/`) built clock offsets into the output link's registers,
 let the ECO stage resize the drivers of the pins that its extraction found
 over a limit, and allowed up to four ECO rounds; it was judged by one whole
-sign-off run with `--record`, which fails (`grid`); the chip is **not
-signed off**. Setup at slow improved to
+sign-off run with `--record` (`runs/signoff.csv`). Its verdict is
+**SIGNOFF FAIL** (25 groups passed; failed: grid, ir; open: slack,
+electrical), and the chip is **not signed off**. Setup at slow improved to
 -0.139 ns on 9 endpoints, but the link offsets made the output window worse
 (-0.523 ns setup at slow, -0.236 ns hold at fast): the timer derives each
 edge of `out_clk` from either register of the clock lane, which the offsets
 did not allow for. The offset cells also kept their supply pins off the
 supply nets (they were held with dont_touch before the supplies were
-connected), which fails the `grid` check. Every other group passed or failed only on
-rows of `signoff/pending`, as far as the run had reported when these
-records were written; DRC and IR drop had not reported after 70 minutes,
-and the run's verdict line and `runs/signoff.csv` were not yet written. The offsets are
+connected), which fails the `grid` check and stops the IR-drop analysis
+(it cannot count those cells' current). DRC is clean, and every other
+group passed or failed only on rows of `signoff/pending`. The offsets are
 out of the flow again (in the commit that records this pass), so the committed flow rebuilds
 the sixth pass's clock tree at the link with this pass's ECO stage; that
 combination has not been run. The hand-off documents (views, pinout, board
@@ -42,7 +42,7 @@ twice, *Seventh full pass* in `runs/`) and the whole sign-off run on its
 GDS with `--record`, in both modes at the slow, typical and fast corners on
 parasitics that sign-off extracted, then `make views` and the own check `port_clocks` on
 the same database. The sixth pass (commit 18cb3f9, judged the same way,
-verdict SIGNOFF OPEN, `runs/signoff.csv`) is given for comparison.
+verdict SIGNOFF OPEN) is given for comparison.
 
 | Target | Required | Seventh pass | Sixth pass | Run |
 |---|---|---|---|---|
@@ -63,13 +63,13 @@ verdict SIGNOFF OPEN, `runs/signoff.csv`) is given for comparison.
 | Die | at most 6,680,000 um2 | 2,580 x 2,580 um (6,656,400 um2) | same | sign-off goals |
 | Detailed routing | no violation | routing 6 of 6 and antenna pass | 0 router violations, 0 antenna, 0 opens or shorts | sign-off routing, antenna |
 | Power at typical, workload | reported | passes (figure not read) | 45.6 mW (16.1 mW in the clock network) | sign-off power |
-| Static IR drop | at most 3% per rail | had not reported when these records were written | 0.38% VDD, 0.38% VSS | sign-off ir |
+| Static IR drop | at most 3% per rail | not measured: the check stopped on the offset cells' unconnected supply pins | 0.38% VDD, 0.38% VSS | sign-off ir |
 | Supply pad current | within each strap's EM limit | not run (reads the ir group's currents) | 9.85 mA worst against 299.7 mA | own check `pad_current` |
 | Mutants caught | 85% of 30, 70% of 20 | passes | 93.3% and 95% | sign-off mutants |
 | RTL coverage | 90% of lines and branches | passes | 99.3% and 97.1% | sign-off coverage |
 | Final netlist against synthesis and RTL | proved | equiv and rtl pass | equiv and rtl pass | sign-off equiv, rtl |
 | LVS | clean | 24 of 24 items pass | 24 of 24 items pass | sign-off lvs |
-| DRC | clean | had not reported when these records were written | clean: 3 of 3 items pass, 0 markers | sign-off drc |
+| DRC | clean | clean: 3 of 3 items pass | clean: 3 of 3 items pass, 0 markers | sign-off drc |
 | Hand-off views | build and read back | every view reads back; models within 0.221 ns | every view reads back; models within 0.244 ns | `make views` |
 
 The lookup-latency monitors read over SPI give the shortest and longest
@@ -127,8 +127,8 @@ Closed:
 - In the whole sign-off run of the seventh pass: clock-pin slew, fe_clk
   port skew, hold in both modes at every corner in the core, reset
   recovery and removal, the constraints, exceptions, crossings, structure,
-  equivalence, gate-level simulation, antennas, routing, power and LVS; DRC and IR drop had not reported when these records were
-  written. `runs/signoff.csv` still holds the sixth pass's figures.
+  equivalence, gate-level simulation, antennas, routing, power and LVS
+  and DRC. `runs/signoff.csv` holds its figures.
 - Hand-off views (`make views`): GDS, LEF abstract, netlists with and
   without supplies, SPEF and a Liberty model at each corner, and each
   mode's SDC, each read back by the tool that uses it (seventh pass: every
@@ -161,7 +161,8 @@ supply pins, which are a flow fault and have no row):
   the edges of `out_clk` are derived.
 - Supply pins: the 21 link offset cells were given dont_touch before the
   clock stage connected the supplies, so their 42 supply pins are on no
-  net (sign-off `grid` fails). The cells are gone from the flow with the
+  net (sign-off `grid` fails, and `ir` stops on those cells, so the IR
+  drop of this pass is not measured). The cells are gone from the flow with the
   offsets.
 - Slew on 14 pins and capacitance on 5 pins at slow (sixth pass 40 and 5).
   The two `sg13g2_buf_1` on the clock gates' scan-enable nets are now
@@ -229,8 +230,7 @@ stopped; the first start took 54 before it failed), both at 12 threads,
 minutes for the power grid and 8 for placement, scan stitching and the reset
 trees; with synthesis and the floorplan stages (about 7 minutes), a `make
 gds` from an empty build folder takes about 2 h. The whole sign-off run took
-more than 70 minutes at `-j 10` (the sixth pass's took 63), most of it in
-the kit's DRC decks; the
+72 minutes at `-j 10`, most of it in the kit's DRC decks; the
 views took 4 minutes beside it. Of the own checks only `port_clocks` was
 run on this pass (it passes).
 
