@@ -18,6 +18,8 @@ CORNERS = [
     ("fast_1p32V_m40C", "LIBS_FAST", 1.35),
 ]
 GROUPS = FE_INPUT_GROUPS + ["out_ready", "spi_in", "link", "spi_miso"]
+# Lane 9 of the output link carries out_clk.
+CLOCK_LANE = "_stage[9]"
 
 parser = argparse.ArgumentParser(description="Clock insertion and spread at the port registers, one session per corner.")
 parser.add_argument("--odb", default=f"{BUILD_DIR}/9_final.odb")
@@ -162,6 +164,22 @@ try:
             if len(edges) > 1:
                 parts = [(f"{group} {edge}", edge, [entry for entry in entries if entry[2] == edge]) for edge in edges]
                 lines.append(row(group, entries, ",".join(edges), "reported, edges judged apart"))
+            # The link's registers are clocked apart on purpose (the clock
+            # stage's link lane offsets): the clock lane's registers are
+            # reported alone, and the data and frame lanes of each edge are
+            # judged together, so that a lane that drifts from the others
+            # still fails.
+            if group == "link":
+                judged = []
+                for name, edge, part in parts:
+                    clock_lane = [entry for entry in part if CLOCK_LANE in entry[0]]
+                    data_lanes = [entry for entry in part if CLOCK_LANE not in entry[0]]
+                    if not data_lanes:
+                        raise RuntimeError(f"{corner}: no data lane register in {name}")
+                    if clock_lane:
+                        lines.append(row(f"{name} clock", clock_lane, edge, "reported, clocked apart"))
+                    judged.append((f"{name} data", edge, data_lanes))
+                parts = judged
             for name, edge, part in parts:
                 problems = []
                 spread = summary(part)[3]
@@ -188,7 +206,7 @@ except Exception as error:
 
 bounds = " and ".join(f"{insertion_max} ns at {corner}" for corner, variable, insertion_max in CORNERS)
 lines.append(f"Bounds: fe_clk insertion at the registers of {', '.join(FE_INPUT_GROUPS)} under {bounds}, and a "
-             f"spread of at most {GROUP_SPREAD_MAX_NS} ns within each port group (each edge of the link) at every corner.")
+             f"spread of at most {GROUP_SPREAD_MAX_NS} ns within each port group (each edge of the link's data and frame lanes) at every corner.")
 if failures:
     lines.append("")
     lines.append("Failed:")

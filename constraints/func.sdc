@@ -4,8 +4,18 @@ create_clock -name fe_clk -period 20.0 [get_ports fe_clk]
 create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]
 
 # The forwarded clock is defined on its output port, so that the link budgets
-# count from the edge that the board receives.
-create_generated_clock -name out_clk -source [get_ports fe_clk] -divide_by 1 [get_ports out_clk]
+# count from the edge that the board receives. Its waveform is fe_clk's
+# (rising at fe_clk's edge 1, falling at edge 2, rising at edge 3); it is
+# written with -edges rather than -divide_by 1 because the timer then takes
+# each out_clk edge's latency only from the fe_clk edge of the same sense.
+# The clock lane's exclusive OR is not unate, and with -divide_by 1 the
+# rising edge of out_clk was also traced from the falling edge of fe_clk
+# through the lane's falling-edge register, which never moves on a rising
+# edge of out_clk: the lane's rising-edge register sets lane 9 high at each
+# rising edge of fe_clk, and its falling-edge register sets it low at each
+# falling edge (specification, section Output window; the testbench asserts
+# it at every edge).
+create_generated_clock -name out_clk -source [get_ports fe_clk] -edges {1 2 3} [get_ports out_clk]
 
 set_clock_uncertainty -setup 0.2 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]

@@ -1248,23 +1248,39 @@ hold R about 0.1 ns at fast.
 
 That estimate took each edge of ``out_clk`` from the flop that drives it in
 the circuit: the rising edge from the clock lane's rising-edge flop, the
-falling edge from its falling-edge flop. The timer does not: the clock
-lane's exclusive OR is not unate, so it derives each edge of ``out_clk``
-from either flop, and takes the later for hold and the earlier for setup.
-The seventh full pass built offsets (a delay on the clock lane's
-falling-edge flop of about 0.30 ns at fast, and on every data lane's flops)
-and read, on its sign-off run, hold R -0.236 ns at fast and setup F
--0.523 ns at slow: its path report of the worst hold check takes the rising
-edge of ``out_clk`` from the falling edge of ``fe_clk`` through the delayed
-flop. With that tracing the clock lane's flops cannot be offset, offsets on
-the data lanes trade hold R at fast against setup F at slow at about 2.55
-to 1, and the sixth pass's figures then leave at best about -0.06 ns on
-both. The offsets are out of the flow again. What remains is to change how
-the edges of ``out_clk`` are derived: in the constraints, with a proof that
-each edge comes from one flop (a clock sense on the exclusive OR's output
-was tried on the seventh pass's database and changed nothing, since the
-generated clock's latency is traced through the flops and not propagated),
-or in the clock lane's logic.
+falling edge from its falling-edge flop. The timer did not while the clock
+was written with ``-divide_by 1``: the clock lane's exclusive OR is not
+unate, so it derived each edge of ``out_clk`` from either flop, and took the
+later for hold and the earlier for setup. The seventh full pass built offsets
+(a delay on the clock lane's falling-edge flop of about 0.30 ns at fast, and
+on every data lane's flops) and read, on its sign-off run, hold R -0.236 ns
+at fast and setup F -0.523 ns at slow: its path report of the worst hold
+check takes the rising edge of ``out_clk`` from the falling edge of
+``fe_clk`` through the delayed flop. A clock sense on the exclusive OR's
+output changed nothing, since the generated clock's latency is traced
+through the flops and not propagated.
+
+The func constraints now write ``out_clk`` with ``-edges {1 2 3}``: the same
+waveform (rising at ``fe_clk``'s first edge, falling at its second, rising
+at its third), with which the timer takes the latency of each ``out_clk``
+edge only from the ``fe_clk`` edge of the same sense. That is the circuit's
+behaviour. Lane 9's rising-edge flop loads the inverse of its falling-edge
+flop at each rising edge of ``fe_clk``, so the exclusive OR goes high, and
+the falling-edge flop loads the rising-edge flop's value at each falling
+edge, so it goes low; neither flop moves at the other edge. The testbench
+asserts it at every edge of ``out_clk`` outside a reset: the edge comes while
+``fe_clk`` has the same level, less than half a period after the ``fe_clk``
+edge. The assertion fails on a copy of the RTL with lane 9's two constant
+inputs swapped (``out_clk`` inverted). This is a clock definition, not a
+timing exception; it removes the pessimism of the other tracing and adds no
+optimism, since every path that it leaves out belongs to an edge that the
+circuit cannot make.
+
+On the seventh pass's final database, with its ECO stage's extraction and
+one corner per OpenSTA session, the same SDC with ``-edges`` gives setup F
++0.113 ns at slow (``out_frame``) and hold +0.139 ns at fast
+(``out_data[4]``), against -0.523 and -0.236 ns with ``-divide_by 1``. The
+clock stage's link lane offsets are therefore back in the flow.
 
 ``out_ready`` has 9.0 ns of input delay against ``out_clk`` at its pad, whose
 edge lags the internal ``fe_clk`` edge by the lane and the pad, about 4.8 ns at

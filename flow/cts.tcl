@@ -332,6 +332,81 @@ set_dont_touch $clock_cells
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 fe_port_balance sg13g2_buf_2 8 0.07
+
+# LINK LANE OFFSETS
+# Each lane of the output link has four output checks: data launched on the
+# rising edge of fe_clk is held past the rising edge of out_clk (fast corner)
+# and set up before its falling edge (slow corner), and data launched on the
+# falling edge likewise against the falling and the next rising edge. The
+# out_clk pad rises later than it falls, so in the sixth full pass with all
+# lanes clocked alike the first two checks missed (hold -0.058 to -0.111 ns,
+# setup -0.119 to +0.073 ns) while the other two passed by 0.29 to 0.42 ns.
+# Delay in front of a register's clock pin moves margin between the two
+# checks of its edge: later rising-edge data registers gain hold at the
+# rising edge and lose setup at the falling edge, a later falling-edge
+# register of the clock lane (lane 9) gains setup for the rising-edge data and
+# loses hold for the falling-edge data, and a later falling-edge data
+# register gains hold at the falling edge and loses setup at the next rising
+# edge. With each cell's delay in front of one clock pin measured on this
+# database at both corners (fast / slow: sg13g2_buf_1 0.054 / 0.137 ns,
+# sg13g2_dlygate4sd1_1 0.096 / 0.246, sg13g2_dlygate4sd2_1 0.137 / 0.329,
+# sg13g2_dlygate4sd3_1 0.271 / 0.630), the chains below raise the sixth
+# pass's worst of the four checks in every lane from -0.119 ns to about
+# +0.125 ns. Lane 4, whose path to its pad is about 0.05 ns (fast) and
+# 0.15 ns (slow) longer than the others', gets less delay on its rising-edge
+# register. The placement and the port tree are those of that pass, so its
+# figures stand until the link's placement changes; the registers are listed
+# as clocked apart in the sign-off configuration.
+set link_offsets {
+  rise_stage 0 sg13g2_dlygate4sd3_1
+  rise_stage 1 sg13g2_dlygate4sd3_1
+  rise_stage 2 sg13g2_dlygate4sd3_1
+  rise_stage 3 sg13g2_dlygate4sd3_1
+  rise_stage 4 {sg13g2_buf_1 sg13g2_dlygate4sd2_1}
+  rise_stage 5 sg13g2_dlygate4sd3_1
+  rise_stage 6 sg13g2_dlygate4sd3_1
+  rise_stage 7 sg13g2_dlygate4sd3_1
+  rise_stage 8 sg13g2_dlygate4sd3_1
+  fall_stage 0 sg13g2_dlygate4sd1_1
+  fall_stage 1 sg13g2_dlygate4sd1_1
+  fall_stage 2 sg13g2_dlygate4sd1_1
+  fall_stage 3 sg13g2_dlygate4sd1_1
+  fall_stage 4 sg13g2_buf_1
+  fall_stage 5 sg13g2_dlygate4sd1_1
+  fall_stage 6 sg13g2_dlygate4sd1_1
+  fall_stage 7 sg13g2_dlygate4sd1_1
+  fall_stage 8 sg13g2_dlygate4sd1_1
+  fall_stage 9 {sg13g2_buf_1 sg13g2_dlygate4sd3_1}
+}
+set block [ord::get_db_block]
+set offset_cells 0
+foreach {stage lane chain} $link_offsets {
+  set register {}
+  foreach inst [$block getInsts] {
+    if {[string match "u_core.u_output_link.${stage}?${lane}?*" [plain_name $inst]]
+        && [$inst findITerm CLK] ne "NULL"} {
+      lappend register $inst
+    }
+  }
+  if {[llength $register] != 1} {
+    error "cts: [llength $register] registers found for the link's $stage $lane"
+  }
+  set pin [$register findITerm CLK]
+  set input [$pin getNet]
+  lassign [$register getLocation] x y
+  set k 0
+  foreach master $chain {
+    set output [new_net $block link_offset_${stage}_${lane}_$k]
+    set cell [new_cell $block $master u_link_offset_${stage}_${lane}_$k $x $y $input $output]
+    $cell setDoNotTouch 1
+    set input $output
+    incr k
+    incr offset_cells
+  }
+  $pin disconnect
+  $pin connect $input
+}
+puts "cts: $offset_cells cells offset the clocks of [expr {[llength $link_offsets] / 3}] link registers"
 detailed_placement
 
 # With both corners loaded, the forwarded clock takes its latency from the

@@ -48,6 +48,11 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 name = ["u_pad_out_data_*/pad", "u_pad_out_frame/pad", "u_pad_out_clk/pad", "u_pad_spi_miso/pad"]
 reason = "The 10 pF board load is above the output pads' Liberty capacitance and transition limits, but inside their delay tables, so these pins are held to the limits in the SDC."
 
+# LINK LANE OFFSETS
+[[timing.offset]]
+name = ["u_core.u_output_link.rise_stage*", "u_core.u_output_link.fall_stage*"]
+reason = "The output link's DDR registers are clocked apart on purpose: delay cells in front of their clock pins (the clock stage's link lane offsets) move margin between each lane's two output checks of one edge, because the out_clk pad rises later than it falls. Their output window is judged by output_setup and output_hold against out_clk."
+
 # RESETS
 [[crossing]]
 scheme = "other"

@@ -177,6 +177,31 @@ module pixel_aggregator_tb;
     end
   end
 
+  // FORWARDED CLOCK EDGES
+  // out_clk rises only while fe_clk is high and falls only while it is low,
+  // less than half a period after that fe_clk edge: each edge of out_clk is
+  // launched by the fe_clk edge of the same sense, which is how the func
+  // constraints time the forwarded clock. A reset that clears the lane is
+  // the one other cause of a falling edge: the pin reset, or a front-end
+  // soft reset, which any control register write with its bit set holds.
+  logic out_clk_last;
+  bit   fe_reset_written;
+  initial begin
+    out_clk_last     = 1'bx;
+    fe_reset_written = 1'b0;
+  end
+  always @(out_clk) begin
+    if ((out_clk_last === 1'b0 || out_clk_last === 1'b1)
+        && (out_clk === 1'b0 || out_clk === 1'b1)
+        && !reset_active && !(fe_reset_written && !out_clk)) begin
+      if (fe_clk !== out_clk || $realtime - fe_edge_time >= FE_PERIOD / 2.0) begin
+        fail($sformatf("out_clk %s %0.3f ns after an fe_clk edge with fe_clk %b",
+                       out_clk ? "rose" : "fell", $realtime - fe_edge_time, fe_clk));
+      end
+    end
+    out_clk_last = out_clk;
+  end
+
   // WATCHDOG
   always @(posedge fe_clk) begin
     idle_cycles++;
@@ -405,6 +430,9 @@ module pixel_aggregator_tb;
 
   task automatic spi_write(input logic [6:0] address, input logic [15:0] data);
     logic [15:0] unused;
+    if (address == REG_CONTROL) begin
+      fe_reset_written = (data & CONTROL_FE_RESET) != 0;
+    end
     spi_frame({1'b1, address, 8'h00, data}, 32, unused);
   endtask
 
