@@ -380,6 +380,7 @@ set link_offsets {
 }
 set block [ord::get_db_block]
 set offset_cells 0
+set offset_insts {}
 foreach {stage lane chain} $link_offsets {
   set register {}
   foreach inst [$block getInsts] {
@@ -398,7 +399,7 @@ foreach {stage lane chain} $link_offsets {
   foreach master $chain {
     set output [new_net $block link_offset_${stage}_${lane}_$k]
     set cell [new_cell $block $master u_link_offset_${stage}_${lane}_$k $x $y $input $output]
-    $cell setDoNotTouch 1
+    lappend offset_insts $cell
     set input $output
     incr k
     incr offset_cells
@@ -406,7 +407,19 @@ foreach {stage lane chain} $link_offsets {
   $pin disconnect
   $pin connect $input
 }
-puts "cts: $offset_cells cells offset the clocks of [expr {[llength $link_offsets] / 3}] link registers"
+# The supplies are joined before dont_touch is set, since global_connect
+# leaves a dont_touch instance's supply pins on no net; every offset cell's
+# supply pins are then checked.
+global_connect
+foreach cell $offset_insts {
+  foreach iterm [$cell getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "cts: supply pin [[$iterm getMTerm] getName] of [$cell getName] is on no net"
+    }
+  }
+  $cell setDoNotTouch 1
+}
+puts "cts: $offset_cells cells offset the clocks of [expr {[llength $link_offsets] / 3}] link registers, supplies joined"
 detailed_placement
 
 # With both corners loaded, the forwarded clock takes its latency from the
