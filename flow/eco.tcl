@@ -321,6 +321,47 @@ proc detailed_route_checked {} {
 # lanes), which cost that lane 0.4 ns of its output window. A buffer beside
 # the register takes over every load farther than LANE_LOAD_REACH, so that
 # the register sees the same small load in every lane.
+# WIRES SET ASIDE DURING REPAIR
+# The resizer builds a net's buffer tree from its routed wire wherever the
+# net has one. Within a round, a net that an earlier repair changed keeps its
+# old wire until the round reroutes it, and a tree built from that wire misses
+# pins: in the seventh full pass the third round's setup repair stopped so
+# (RSZ-0074, "found route to 1 pins, expected 2" on a net behind a cell that
+# the same round had changed). Every wire is therefore set aside while the
+# repairs run, so that each tree comes from placement, and returned before the
+# changed nets are rerouted. The extraction's parasitics stay on the nets that
+# no repair touches; the stage prints the worst slack before and after as a
+# check.
+proc set_wires_aside {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $wire detach
+      lappend held [$net getName] $wire
+    }
+  }
+  return $held
+}
+
+proc put_wires_back {held} {
+  set block [ord::get_db_block]
+  set back 0
+  set dropped 0
+  foreach {name wire} $held {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+      $wire attach $net
+      $net setWireOrdered 0
+      incr back
+    } else {
+      odb::dbWire_destroy $wire
+      incr dropped
+    }
+  }
+  puts "eco: $back wires put back, $dropped dropped with their nets"
+}
+
 proc isolate_lane_loads {} {
   set block [ord::get_db_block]
   set reach [expr {$::env(LANE_LOAD_REACH) * [$block getDbUnitsPerMicron]}]
@@ -389,6 +430,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [misses $figures] > 0} {incr 
   # net that the second round had rerouted), and the stage's failure then
   # deleted the second round's database as well. Such a round now ends the
   # stage: the database of the last round that routed clean stands.
+  set slack_held [sta::worst_slack_scene [sta::find_scene func_slow] max]
+  set held_wires [set_wires_aside]
+  set slack_aside [sta::worst_slack_scene [sta::find_scene func_slow] max]
+  puts "eco: [expr {[llength $held_wires] / 2}] wires set aside, setup at func_slow [ns $slack_held] ns before, [ns $slack_aside] ns after"
+  if {abs($slack_aside - $slack_held) > 1e-12} {
+    error "eco: setting the wires aside changed the extracted slack"
+  }
   if {[catch {
   upsize_violator_drivers $::env(REPORTS)/9_3_eco_electrical.txt
   unset_dont_touch $clock_cells
@@ -417,6 +465,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [misses $figures] > 0} {incr 
     set stopped $round
     break
   }
+  put_wires_back $held_wires
 
   # LEGALIZATION
   # Cells that kept their master are locked, so that only new and resized
