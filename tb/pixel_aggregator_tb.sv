@@ -184,6 +184,9 @@ module pixel_aggregator_tb;
   // constraints time the forwarded clock. A reset that clears the lane is
   // the one other cause of a falling edge: the pin reset, or a front-end
   // soft reset, which any control register write with its bit set holds.
+  // Before the first fe_clk edge the lane holds whatever its flops started
+  // with (the gate-level runs start them at random or all ones), so the
+  // check begins at that edge.
   logic out_clk_last;
   bit   fe_reset_written;
   initial begin
@@ -193,7 +196,7 @@ module pixel_aggregator_tb;
   always @(out_clk) begin
     if ((out_clk_last === 1'b0 || out_clk_last === 1'b1)
         && (out_clk === 1'b0 || out_clk === 1'b1)
-        && !reset_active && !(fe_reset_written && !out_clk)) begin
+        && fe_edge_time > 0.0 && !reset_active && !(fe_reset_written && !out_clk)) begin
       if (fe_clk !== out_clk || $realtime - fe_edge_time >= FE_PERIOD / 2.0) begin
         fail($sformatf("out_clk %s %0.3f ns after an fe_clk edge with fe_clk %b",
                        out_clk ? "rose" : "fell", $realtime - fe_edge_time, fe_clk));
