@@ -250,9 +250,12 @@ $(BUILD_DIR)/9_2_route.odb: $(BUILD_DIR)/9_1_grt.odb $(STAMPS)/route
 
 # ECO
 # Repair on extracted parasitics of the routed database, then incremental
-# routing, in rounds while they gain. One round takes 35 to 40 minutes here.
+# routing, in rounds while they gain. One round takes 12 to 40 minutes here.
+# Nets that a round's setup repair changes are judged from placement until
+# the next extraction, and in the eighth full pass they read 0.1 to 0.3 ns
+# slower once routed, so the setup margin is 0.15 ns.
 export ECO_ROUNDS := 4
-export ECO_SETUP_MARGIN := 0.05
+export ECO_SETUP_MARGIN := 0.15
 export ECO_HOLD_MARGIN := 0.05
 export ECO_SLEW_MARGIN := 20
 export ECO_CAP_MARGIN := 20

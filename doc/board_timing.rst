@@ -105,14 +105,12 @@ each lane.
      - -1.0 ns output delay, min
      - 10 pF
 
-On the sixth full pass the window is missed at slow and at fast: a change
-reaches the pad up to 0.119 ns later than the budget at slow
-(``out_data[4]``, launched on the rising edge; 2 of the 10 outputs miss)
-and up to 0.111 ns earlier at fast (``out_data[2]``; 9 of the 10 miss). The
-misses and their causes are open items, listed in *Pixel aggregator
-integration notes*. Until they close, the board's receiver must allow a
-window of 3.88 ns before each edge to 0.89 ns after it, or be run only
-where the window holds.
+On the eighth full pass the window holds at every corner: a change reaches
+the pad at least 0.111 ns inside the setup budget at slow (``out_frame``,
+launched on the rising edge and captured at the falling edge of
+``out_clk``) and at least 0.138 ns inside the hold budget at fast
+(``out_data[7]``, at the falling edge). Each lane's four checks are in the
+section Measured slack.
 
 ``out_clk`` runs whenever the front-end domain is out of reset. Between points
 ``out_frame`` is low and ``out_data`` is 0.
@@ -260,8 +258,8 @@ data and may change at any time.
      - 10.0 ns
      - sg13g2_buf_4
 
-The second full pass's own check ``scan_shift`` shifted a pattern through 8
-chains of 1,241 to 1,242 flops. One load of the longest chain therefore takes
+The eighth full pass's scan stitching gave 8
+chains of 1,241 to 1,242 flops, and its own check ``scan_shift`` shifted a pattern through each. One load of the longest chain therefore takes
 1,242 cycles, 49.7 us at 40 ns.
 
 

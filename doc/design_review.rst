@@ -146,9 +146,13 @@ First review
        for both edges at both corners. DDR flops, lines and pads together at
        the east edge.
      - derived in Sizes and margins, Output window. First full pass: the
-       sign-off run misses the window by 1.94 ns at slow and 0.46 ns at fast,
-       because one lane's delay-line cells were placed apart. Open until the
-       lines are held beside their pads.
+       sign-off run missed the window by 1.94 ns at slow and 0.46 ns at
+       fast, because one lane's delay-line cells were placed apart; the
+       lanes are now packed at their pads (floorplan check). Eighth full
+       pass, with ``out_clk`` written as ``-edges {1 2 3}`` (each edge timed
+       from the fe_clk edge that makes it, asserted in the bench) and clock
+       offsets on the link's flops: met at every corner in its whole
+       sign-off run (output setup and output hold).
    * - B4
      - One-sample waveforms at line rate make twice the link's 16.7 M
        points/s, so a line-rate target could not hold for short waveforms.
@@ -298,3 +302,30 @@ findings.
        the link east of it, and the point builder, then SPI, the register
        file and the reset and test logic west of the tables.
      - placement picture of the second full pass
+
+Later full passes
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - In the seventh full pass the link's output checks missed by
+       0.523 ns (setup, slow) and 0.236 ns (hold, fast) after clock offsets
+       on the link's flops that were predicted to pass. With ``out_clk``
+       written as ``-divide_by 1``, the timer traced its rising edge from the
+       falling edge of ``fe_clk`` through the clock lane's falling-edge flop
+       as well, since the lane's exclusive OR is not unate.
+     - serious
+     - ``out_clk`` is written as ``-edges {1 2 3}`` (the same waveform), so
+       each edge's latency comes only from the ``fe_clk`` edge of the same
+       sense, which is how the lane works (specification, Output window).
+     - bench assertion at every ``out_clk`` edge (fails on a copy of the
+       RTL with the clock lane's constants swapped); sign-off output window
+       of the eighth full pass

@@ -9,10 +9,10 @@ included, and goes into a 72-pin QFN (*Pixel aggregator pinout*). The design
 is not yet signed off. The items still open are listed at the end with their
 figures.
 
-Figures on this page come from the sixth full pass (run record *Sixth full
-pass: branch moves to convergence, strong leaves for far sinks, ECO on
-corner-scaled parasitics*: the flow of commit 18cb3f9, judged by one whole
-sign-off run with ``--record``, then ``make views`` and ``make checks``)
+Figures on this page come from the eighth full pass (run record *Eighth full
+pass: out_clk timed edge by edge, link offsets back, ECO rounds run on*: the
+flow of commit e1e447a, judged by one whole sign-off run with ``--record``,
+then ``make views``, ``make board-timing`` and ``make checks``)
 unless another run is named.
 
 
@@ -73,13 +73,12 @@ The views have these known limits:
 * The slow and fast SPEF are the nominal extraction scaled, not an
   extraction with corner rules, since the platform ships none.
 * The Liberty model keeps one capacitance for each pin and only late
-  clock-to-output delays. On the final database of the sixth full pass
-  (``make views``) it read ``out_ready``'s hold 0.239 ns (slow) and
-  0.174 ns (typical) better than the flat chip, and its setup at fast
-  0.244 ns worse; every other port checked was within 0.174 ns (the link
-  outputs at slow). A parent
-  that times this chip by the model should keep 0.25 ns of margin on
-  ``out_ready``.
+  clock-to-output delays. On the final database of the eighth full pass
+  (``make views``) it read ``out_ready``'s hold 0.149 ns (slow) and
+  0.093 ns (typical) better than the flat chip, and its setup at fast
+  0.124 ns worse; every port checked was within 0.167 ns (``out_data[7]``
+  setup at fast). A parent that times this chip by the model should keep
+  0.2 ns of margin on ``out_ready`` and the link outputs.
 * The model does not carry ``out_clk``: the parent defines the forwarded
   clock on the ``out_clk`` pin, as ``constraints/func.sdc`` does.
 
@@ -160,32 +159,32 @@ through the corners.
      - Result
      - Source
    * - power at typical, workload
-     - 45.6 mW, of which 16.1 mW in the clock network and 7.8 mW in the
+     - 45.7 mW, of which 16.2 mW in the clock network and 7.8 mW in the
        pads
      - sign-off power
    * - current into the core
-     - 31.5 mA on VDD, 31.5 mA on VSS
+     - 31.6 mA on VDD, 31.6 mA on VSS
      - own check ``pad_current`` (from sign-off's IR analysis)
    * - current of each VDD pad (limit of its strap)
-     - east 6.32 mA (340.2), north 8.63 mA (480.0), south 9.31 mA (480.0),
-       west 7.26 mA (340.2)
+     - east 6.34 mA (340.2), north 8.64 mA (480.0), south 9.33 mA (480.0),
+       west 7.27 mA (340.2)
      - own check ``pad_current``
    * - current of each VSS pad (limit of its strap)
-     - east 6.34 mA (372.6), north 7.63 mA (340.2), south 9.85 mA (299.7),
-       west 7.70 mA (340.2)
+     - east 6.36 mA (372.6), north 7.65 mA (340.2), south 9.87 mA (299.7),
+       west 7.71 mA (340.2)
      - own check ``pad_current``
    * - current of the IOVDD and IOVSS pads
      - not measured: sign-off's IR analysis leaves the pads' own current out
      -
    * - static IR drop
-     - 0.38% on VDD (4.5 mV), 0.38% on VSS (4.6 mV), against 3%
+     - 0.38% on VDD (4.5 mV), 0.39% on VSS (4.6 mV), against 3%
      - sign-off ir
 
 The limits are the DC electromigration limits of each pad's strap to the
 core ring, taken at its weakest part (the strap's width or its via array).
 The specification's 3% is the whole budget for one flat level. In a larger
 design the drop from the parent's grid to our supply pads adds to ours, so
-the 3% must then be shared out between the levels: our 0.38% leaves 2.62%
+the 3% must then be shared out between the levels: our 0.39% leaves 2.61%
 for the parent.
 
 
@@ -255,7 +254,7 @@ chains enter on eight front-end data pads and leave on ``out_data[7:0]``
 through scan muxes that ``test_mode`` selects. ``out_clk`` and ``out_frame``
 are driven low. The tester budget is 10 ns each way on the scan pads.
 
-The sixth full pass stitched 8 chains of 1,241 to 1,242 flops, and the own
+The eighth full pass stitched 8 chains of 1,241 to 1,242 flops, and the own
 check ``scan_shift`` shifted a pattern through each in exactly its listed
 length, with every input that is not a scan input changing at random. Which
 pad feeds which chain is set at stitching and is listed in *Pixel aggregator
@@ -266,15 +265,14 @@ through scan.
 Open items
 ==========
 
-The items below, with their figures, are the sixth full pass's, whose
-database is the one these notes describe (``signoff/pending`` now holds the
-seventh pass's). The
-seventh full pass (*Seventh full pass* in the run records) came closer on setup
-(-0.139 ns on 9 endpoints) but widened the output window's misses
-(-0.523 ns setup at slow, -0.236 ns hold at fast) with clock offsets on the
-link's registers, and left 42 supply pins of those offset cells off the
-supply nets; its sign-off verdict was SIGNOFF FAIL, so it is not a
-hand-off candidate, and the offsets are out of the flow again.
+The items below, with their figures, are the eighth full pass's, whose
+database these notes describe; each is a row of ``signoff/pending``. Its
+whole sign-off run (SIGNOFF FAIL) also failed the gate-level simulation, on
+the bench's new ``out_clk`` edge assertion at 0 ns, before the lane's flops
+had seen an edge; with the assertion starting at the first ``fe_clk`` edge,
+the gate-level runs pass (``signoff run --only bench,gatesim,mutants`` on
+the same layout). The output window, open on the sixth and seventh passes,
+is met.
 
 .. list-table::
    :header-rows: 1
@@ -284,28 +282,20 @@ hand-off candidate, and the offsets are out of the flow again.
      - Figure
      - Cause
    * - ``core_clk`` setup, ``func``, slow
-     - -0.294 ns, 16 endpoints, TNS -0.84 ns
-     - the ECO stage ends after two rounds, and its second round still
-       gained (from -0.628 ns and 296 endpoints); worst path inside bank 1,
-       ``lookup_slot[0]`` into ``resolve_snapshot_keeps``
-   * - output setup, ``func``, slow
-     - -0.119 ns, 2 of 10 link outputs
-     - the ``out_clk`` pad falls faster than it rises, so setup at the
-       falling edge and hold at the rising edge carry the lanes' shortfall
-       while the other two checks pass by 0.29 to 0.41 ns; clock offsets
-       on the link's flops that would share it out are not yet built
-   * - output hold, ``func``, fast
-     - -0.111 ns, 9 of 10 link outputs
-     - as for output setup
+     - -0.061 ns, 4 endpoints, TNS -0.14 ns
+     - the ECO stage's repairs stop at their margin on placement estimates
+       of the nets they change, which read 0.1 to 0.3 ns slower once routed;
+       worst path inside bank 1, ``lookup_slot[1]`` into
+       ``resolve_snapshot_keeps``
    * - slew at slow
-     - 40 pins over in each mode, worst 3.242 ns against 2.507 ns
-     - 16 are clock gates' scan-enable inputs on two nets, each driven by
-       one ``sg13g2_buf_1`` that the ECO stage's repair leaves; the rest
-       are those buffers' outputs and the point store's ``next_start`` and
-       ``target_interval`` logic
+     - 16 pins over in each mode, worst 3.072 ns against 2.507 ns
+     - outputs of ``sg13g2_o21ai_1`` and ``sg13g2_a21oi_2`` gates in the
+       point store with no stronger variant, driving long routed nets that
+       ``repair_design`` judges from placement
    * - capacitance at slow
-     - 5 pins over, worst 318.6 fF against 300 fF; met at typical
-     - not traced
+     - 4 pins over, worst 306.5 fF against 300 fF; met at typical and fast
+     - a register output in bank 0 and three SRAM data outputs (68.5 fF
+       against 64 fF), left for the same reason
 
 The release run has not been made. The cell count, about 60,000
 logic cells at synthesis against the 33,000 of the plan, stays inside the

@@ -1280,7 +1280,13 @@ On the seventh pass's final database, with its ECO stage's extraction and
 one corner per OpenSTA session, the same SDC with ``-edges`` gives setup F
 +0.113 ns at slow (``out_frame``) and hold +0.139 ns at fast
 (``out_data[4]``), against -0.523 and -0.236 ns with ``-divide_by 1``. The
-clock stage's link lane offsets are therefore back in the flow.
+clock stage's link lane offsets are therefore back in the flow. The eighth
+full pass, built with both, met the window in its whole sign-off run:
+output setup +0.111 ns at slow (``out_frame``) and output hold +0.138 ns at
+fast (``out_data[7]``); per edge, hold at the rising edge +0.195 ns (fast),
+setup at the falling edge +0.111 ns (slow), hold at the falling edge
++0.138 ns (fast) and setup at the rising edge +0.432 ns (slow), from ``make
+board-timing`` on that run's parasitics.
 
 ``out_ready`` has 9.0 ns of input delay against ``out_clk`` at its pad, whose
 edge lags the internal ``fe_clk`` edge by the lane and the pad, about 4.8 ns at

@@ -115,6 +115,67 @@ proc violator_pins {report} {
 # last extraction found over a slew or capacitance limit: a buffer, inverter
 # or gate of the same function with at least four times the drive (or the
 # largest there is), never a register, a clock-tree cell, a held cell or a pad.
+# A buffer of the given master at (x, y), driven from net, that takes over
+# the given load pins on a net of its own.
+proc buffer_loads {master name net_name x y net loads} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block $net_name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  return $buffer
+}
+
+# A driver that cannot be resized (a gate with no stronger variant, a
+# register or an SRAM output) gets an sg13g2_buf_4 beside it that takes over
+# all of its net's loads. In the eighth full pass four rounds left 16 slew
+# pins on the outputs of sg13g2_o21ai_1 and sg13g2_a21oi_2 gates in the point
+# store and 4 capacitance pins on a register and three SRAM outputs:
+# repair_design judges those nets from placement estimates, on which they
+# pass. Nets of clocks and supplies, held nets and nets that reach a port
+# are left.
+proc buffer_driver_output {inst outputs index} {
+  set block [ord::get_db_block]
+  if {[string match PAD* [[$inst getMaster] getType]]} {
+    puts "eco: [$inst getName] is a pad, left"
+    return 0
+  }
+  set count 0
+  foreach output $outputs {
+    set net [$output getNet]
+    if {[$net getSigType] eq "CLOCK" || [$net isSpecial] || [$net isDoNotTouch]
+        || [llength [$net getBTerms]] > 0} {
+      puts "eco: [$inst getName]/[[$output getMTerm] getName] is on a clock, held or port net, left"
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $output && [$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    set name eco_drive_buffer_$index
+    while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+      set name eco_drive_buffer_[incr index]
+    }
+    incr index
+    lassign [$output getAvgXY] found x y
+    buffer_loads [[ord::get_db] findMaster sg13g2_buf_4] $name ${name}_net $x $y $net $loads
+    puts "eco: [$inst getName]/[[$output getMTerm] getName] drives [llength $loads] loads through $name"
+    incr count
+  }
+  return $count
+}
+
 proc upsize_violator_drivers {report} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -123,6 +184,7 @@ proc upsize_violator_drivers {report} {
     lappend barred $pattern
   }
   set drivers [dict create]
+  set outputs [dict create]
   foreach name [violator_pins $report] {
     set pin [get_pins -quiet $name]
     if {$pin eq {}} {
@@ -140,17 +202,26 @@ proc upsize_violator_drivers {report} {
     }
     foreach iterm [$dbnet getITerms] {
       if {[$iterm getIoType] eq "OUTPUT"} {
-        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+        set driver_name [[$iterm getInst] getName]
+        dict set drivers $driver_name [$iterm getInst]
+        if {![dict exists $outputs $driver_name] || $iterm ni [dict get $outputs $driver_name]} {
+          dict lappend outputs $driver_name $iterm
+        }
       }
     }
   }
   set resized 0
+  set buffered 0
   dict for {name inst} $drivers {
     set master [$inst getMaster]
     set master_name [$master getName]
-    if {[$inst isDoNotTouch] || [$master isSequential] || [$master getType] ne "CORE"
+    if {[$inst isDoNotTouch]} {
+      puts "eco: $name ($master_name) is held, left"
+      continue
+    }
+    if {[$master isSequential] || [$master getType] ne "CORE"
         || ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master_name -> family size]} {
-      puts "eco: $name ($master_name) left to repair_design"
+      incr buffered [buffer_driver_output $inst [dict get $outputs $name] $buffered]
       continue
     }
     set best {}
@@ -182,15 +253,15 @@ proc upsize_violator_drivers {report} {
       set best $largest
     }
     if {$best eq {}} {
-      puts "eco: $name ($master_name) has no stronger variant, left to repair_design"
+      incr buffered [buffer_driver_output $inst [dict get $outputs $name] $buffered]
       continue
     }
     puts "eco: $name $master_name -> [[lindex $best 1] getName] (drives a pin over its limit)"
     $inst swapMaster [lindex $best 1]
     incr resized
   }
-  puts "eco: $resized drivers of pins over their slew or capacitance limit resized"
-  return $resized
+  puts "eco: $resized drivers of pins over their slew or capacitance limit resized, $buffered buffered"
+  return [expr {$resized + $buffered}]
 }
 
 proc file_text {name} {
@@ -389,16 +460,7 @@ proc isolate_lane_loads {} {
     if {![llength $far]} {
       continue
     }
-    set buffer [odb::dbInst_create $block $master link_lane_load_$count]
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    set far_net [odb::dbNet_create $block link_lane_load_net_$count]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $far_net
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $far_net
-    }
+    buffer_loads $master link_lane_load_$count link_lane_load_net_$count {*}[$inst getLocation] $net $far
     puts "eco: [llength $far] far load(s) of $name behind link_lane_load_$count"
     incr count
   }

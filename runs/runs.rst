@@ -198,6 +198,16 @@ judged only after the tree, and DRC only on a GDS.
      - 0 router violations, 0 antenna; DRC clean; 42 supply pins off their nets (grid fails, ir stops)
      - 2,082,650 at placement
      - Seventh full pass: link lane clock offsets, ECO driver sizing and four rounds
+   * - eighth full pass, from scan insertion: out_clk written with -edges, link lane offsets with supplies joined, ECO wires set aside (four rounds), whole sign-off with --record
+     - e1e447a
+     - GDS with seal ring and fill; whole sign-off
+     - -0.061 (extracted)
+     - -0.14
+     - met (+0.005 at fast); output hold +0.138 at fast, output setup +0.111 at slow
+     - 0
+     - 0 router violations, 0 antenna; DRC clean; grid and IR pass; gatesim failed on a bench assertion fault (fixed in 9ab93ea, rerun passes)
+     - 2,082,650 at placement
+     - Eighth full pass: out_clk timed edge by edge, link offsets back, ECO rounds run on
 
 The area is that of the placed standard cells and macros. The trial synthesis
 that set the ingress depth is recorded in *Trial synthesis and ingress depth*.

@@ -9,68 +9,63 @@ byte link with a forwarded clock. The core runs at 133 MHz with ten SRAMs
 inside a 72-pad ring. Configuration, pedestals and counters are reached over
 SPI.
 
-![Routed chip, seventh full pass](runs/final.png)
+![Routed chip, eighth full pass](runs/final.png)
 
 The chip has been taken through every stage to a GDS with seal ring and fill
-seven times. The seventh full pass (flow of commit b8234b4, *Seventh full
-pass* in `runs/`) built clock offsets into the output link's registers,
-let the ECO stage resize the drivers of the pins that its extraction found
-over a limit, and allowed up to four ECO rounds; it was judged by one whole
-sign-off run with `--record` (`runs/signoff.csv`). Its verdict is
-**SIGNOFF FAIL** (25 groups passed; failed: grid, ir; open: slack,
-electrical), and the chip is **not signed off**. Setup at slow improved to
--0.139 ns on 9 endpoints, but the link offsets made the output window worse
-(-0.523 ns setup at slow, -0.236 ns hold at fast): the timer derives each
-edge of `out_clk` from either register of the clock lane, which the offsets
-did not allow for. The offset cells also kept their supply pins off the
-supply nets (they were held with dont_touch before the supplies were
-connected), which fails the `grid` check and stops the IR-drop analysis
-(it cannot count those cells' current). DRC is clean, and every other
-group passed or failed only on rows of `signoff/pending`. The offsets are
-out of the flow again (in the commit that records this pass), so the committed flow rebuilds
-the sixth pass's clock tree at the link with this pass's ECO stage; that
-combination has not been run. The hand-off documents (views, pinout, board
-timing, integration notes) stay at the sixth pass, the last pass that failed
-only on rows of `signoff/pending`.
+eight times. The eighth full pass (flow of commit e1e447a, *Eighth full
+pass* in `runs/`) times each edge of the forwarded clock `out_clk` from the
+`fe_clk` edge that makes it (`-edges {1 2 3}` in the func constraints, with a
+bench assertion), puts the link lane clock offsets back with their supplies
+joined, and lets the ECO stage run all four of its rounds. It was judged by
+one whole sign-off run with `--record` (`runs/signoff.csv`). Its verdict is
+**SIGNOFF FAIL** (26 groups passed; failed: gatesim, on a fault of the bench's new assertion, since fixed and rerun; open: slack, electrical), and the chip is **not signed off**: setup at slow misses by
+0.061 ns on 4 endpoints, 16 pins are over their slew limit and 4 over their
+capacitance limit, each a row of `signoff/pending`. The output window is met
+at every corner (+0.111 ns setup at slow, +0.138 ns hold at fast on the ECO
+stage's extraction), the supply grid is whole, and DRC and LVS are clean.
+The hand-off documents (views, pinout, board timing, integration notes) are
+from this pass, which replaces the sixth as the hand-off candidate.
 
 ## Targets and results
 
-The seventh-pass figures come from the flow of commit b8234b4 (`make gds`
-from the clock stage on, in the sixth pass's build folder, so placement,
-scan stitching and the reset trees are the sixth pass's; the ECO stage ran
-twice, *Seventh full pass* in `runs/`) and the whole sign-off run on its
-GDS with `--record`, in both modes at the slow, typical and fast corners on
-parasitics that sign-off extracted, then `make views` and the own check `port_clocks` on
-the same database. The sixth pass (commit 18cb3f9, judged the same way,
-verdict SIGNOFF OPEN) is given for comparison.
+The eighth-pass figures come from the flow of commit e1e447a (`make route`
+then `make gds` in the seventh pass's build folder: every stage from scan
+insertion on ran again, since the func constraints changed; synthesis, the
+floorplan, the pads and the macros have unchanged inputs) and the whole
+sign-off run on its GDS with `--record`, in both modes at the slow, typical
+and fast corners on parasitics that sign-off extracted, then `make views`,
+`make board-timing`, `make pinout` and `make checks` on the same database.
+The seventh pass (commit b8234b4, verdict SIGNOFF FAIL) is given for
+comparison.
 
-| Target | Required | Seventh pass | Sixth pass | Run |
+| Target | Required | Eighth pass | Seventh pass | Run |
 |---|---|---|---|---|
-| Lookup latency per bank, RTL | at most 5 core cycles, equal in all banks | 5 in every bank (shortest and longest) | 5 in every bank (shortest and longest) | sign-off bench |
-| Lookup latency per bank, final netlist | same | 5 in every bank (shortest and longest) | 5 in every bank (shortest and longest) | sign-off gatesim |
+| Lookup latency per bank, RTL | at most 5 core cycles, equal in all banks | 5 in every bank (shortest and longest) | 5 in every bank | sign-off bench |
+| Lookup latency per bank, final netlist | same | 5 in every bank (shortest and longest), in each of the 8 gate-level runs that print the monitors | 5 in every bank | sign-off gatesim, rerun alone (below) |
 | Accepted bytes at line rate | 100% | 100% | 100% | sign-off bench |
-| core_clk setup, func, slow | met | -0.139 ns, 9 endpoints, TNS -0.46 ns | -0.294 ns, 16 endpoints, TNS -0.84 ns | sign-off slack |
-| Hold, both modes, all corners | met | met in the core (the ECO stage's figures: +0.068 ns slow, +0.005 ns fast); the link's output hold is the row below | met in the core: +0.091 ns slow, +0.011 ns fast (shift); the link's output hold is the row below | sign-off slack |
+| Gate-level simulation | every case passes | failed in the whole run: all 24 items stopped at 0 ns on the bench's new `out_clk` edge assertion, which judged the lane's random starting level; with the assertion starting at the first fe_clk edge (commit 9ab93ea), `--only bench,gatesim,mutants` passes 17, 24 and 2 of 2 items | passes | sign-off gatesim |
+| core_clk setup, func, slow | met | -0.061 ns, 4 endpoints, TNS -0.14 ns | -0.139 ns, 9 endpoints | sign-off slack |
+| Hold, both modes, all corners | met | met: +0.068 ns slow, +0.005 ns fast (func and shift) | met in the core | sign-off slack |
 | Reset recovery and removal, both modes | met | met | met | sign-off slack |
-| Output link window, 1 to 6 ns | met at every corner | -0.523 ns setup at slow (9 of 10 outputs), -0.236 ns hold at fast (9 of 10) | -0.119 ns setup at slow (2 of 10 outputs), -0.111 ns hold at fast (9 of 10) | sign-off slack |
-| Port-register skew, fe_clk | within 0.6 ns of the mean | passes (the link's registers listed as clocked apart) | 0.097 ns at slow (func) | sign-off clocks |
-| fe_clk insertion at the port registers | at most 3.3 ns slow, 1.35 ns fast | 2.963 ns slow, 1.182 ns fast | 2.982 ns slow, 1.185 ns fast | own check `port_clocks` |
-| Clock-pin slew at typical | at most 150 ps | passes (119.1 ps at most on the ECO stage's extraction) | 132.4 ps, 0 of 9,943 pins over | sign-off clocks |
-| Slew, capacitance at slow | Liberty and SDC limits | 14 and 5 pins over (worst 3.072 ns against 2.507, 323.8 fF against 300) | 40 and 5 pins over (capacitance met at typical) | sign-off electrical |
-| Supply pins on their nets | every supply pin on a supply net | 42 pins off (the 21 link offset cells) | met | sign-off grid |
-| Standard cells | 33,000 planned, 66,000 ceiling | passes; 60,160 logic cells at synthesis, placed count not read | 60,160 logic cells at synthesis, 83,687 placed | sign-off size |
-| Core utilization | 52% at the floorplan | not run on this pass | 51.97%, 63.55% final | own check |
+| Output link window, 1 to 6 ns | met at every corner | met: output setup +0.111 ns at slow (`out_frame`), output hold +0.138 ns at fast (`out_data[7]`) | -0.523 ns setup at slow, -0.236 ns hold at fast | sign-off slack |
+| Port-register skew, fe_clk | within 0.6 ns of the mean | 0.073 ns slow, 0.117 ns fast (the link's registers listed as clocked apart) | passes | sign-off clocks |
+| fe_clk insertion at the port registers | at most 3.3 ns slow, 1.35 ns fast | 2.963 ns slow, 1.182 ns fast (largest spread 0.201 ns) | 2.963 ns slow, 1.182 ns fast | own check `port_clocks` |
+| Clock-pin slew at typical | at most 150 ps | 119.1 ps, 0 of 9,943 pins over | passes | sign-off clocks |
+| Slew, capacitance at slow | Liberty and SDC limits | 16 and 4 pins over (worst 3.072 ns against 2.507, 306.5 fF against 300) | 14 and 5 | sign-off electrical |
+| Supply pins on their nets | every supply pin on a supply net | met | 42 pins off | sign-off grid |
+| Standard cells | 33,000 planned, 66,000 ceiling | 60,160 logic cells, 83,741 placed | 60,160 logic cells | sign-off size |
+| Core utilization | 52% at the floorplan | 51.97%, 63.57% final | not run | own check |
 | Die | at most 6,680,000 um2 | 2,580 x 2,580 um (6,656,400 um2) | same | sign-off goals |
-| Detailed routing | no violation | routing 6 of 6 and antenna pass | 0 router violations, 0 antenna, 0 opens or shorts | sign-off routing, antenna |
-| Power at typical, workload | reported | passes (figure not read) | 45.6 mW (16.1 mW in the clock network) | sign-off power |
-| Static IR drop | at most 3% per rail | not measured: the check stopped on the offset cells' unconnected supply pins | 0.38% VDD, 0.38% VSS | sign-off ir |
-| Supply pad current | within each strap's EM limit | not run (reads the ir group's currents) | 9.85 mA worst against 299.7 mA | own check `pad_current` |
-| Mutants caught | 85% of 30, 70% of 20 | passes | 93.3% and 95% | sign-off mutants |
-| RTL coverage | 90% of lines and branches | passes | 99.3% and 97.1% | sign-off coverage |
-| Final netlist against synthesis and RTL | proved | equiv and rtl pass | equiv and rtl pass | sign-off equiv, rtl |
-| LVS | clean | 24 of 24 items pass | 24 of 24 items pass | sign-off lvs |
-| DRC | clean | clean: 3 of 3 items pass | clean: 3 of 3 items pass, 0 markers | sign-off drc |
-| Hand-off views | build and read back | every view reads back; models within 0.221 ns | every view reads back; models within 0.244 ns | `make views` |
+| Detailed routing | no violation | 0 violations, 0 opens or shorts, 0 antenna | routing and antenna pass | sign-off routing, antenna |
+| Power at typical, workload | reported | 45.7 mW (16.2 mW in the clock network) | not read | sign-off power |
+| Static IR drop | at most 3% per rail | 0.38% VDD, 0.39% VSS | not measured | sign-off ir |
+| Supply pad current | within each strap's EM limit | 9.9 mA worst against 299.7 mA | not run | own check `pad_current` |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3% and 95% | passes | sign-off mutants |
+| RTL coverage | 90% of lines and branches | 99.3% and 97.1% | passes | sign-off coverage |
+| Final netlist against synthesis and RTL | proved | equiv and rtl pass | pass | sign-off equiv, rtl |
+| LVS | clean | 24 of 24 items pass | 24 of 24 | sign-off lvs |
+| DRC | clean | clean: 3 of 3 items pass | clean | sign-off drc |
+| Hand-off views | build and read back | every view reads back; models within 0.149, 0.155 and 0.167 ns | models within 0.221 ns | `make views` |
 
 The lookup-latency monitors read over SPI give the shortest and longest
 lookup of each bank (*Lookup latency per bank* below).
@@ -102,7 +97,11 @@ cycles, shortest and longest, in every bank on the RTL (bench) and in each
 of the eight gate-level runs of its final netlist that print the monitors.
 The seventh pass's run gave 5 cycles, shortest and longest, in every bank
 on the RTL (bench, case `latency`), and in each of the eight gate-level runs of its final
-netlist that print the monitors.
+netlist that print the monitors. The eighth pass's whole run gave the same on the RTL; its gate-level
+runs stopped on the bench's assertion fault (see the open list), and the
+rerun `signoff run --only bench,gatesim,mutants` on the same layout gave 5
+cycles, shortest and longest, in every bank in each of the eight gate-level
+runs that print the monitors.
 
 ## RTL freeze
 
@@ -114,7 +113,7 @@ report, a review finding or a failing test.
 
 Closed:
 - Specification, interface description and the design review table, with
-  every finding of both reviews and of the first full pass settled and
+  every finding of both reviews and of the full passes settled and
   covered by a bench run or a flow run.
 - Python reference model, generated test cases, full RTL and a
   self-checking testbench, with mutants and coverage above their bars. The
@@ -124,52 +123,46 @@ Closed:
   extraction scaled to each corner as sign-off scales it (the stage's
   figures equal sign-off's on the same database). A round that stops with
   an error ends the stage, and the last clean round's database stands.
-- In the whole sign-off run of the seventh pass: clock-pin slew, fe_clk
-  port skew, hold in both modes at every corner in the core, reset
-  recovery and removal, the constraints, exceptions, crossings, structure,
-  equivalence, gate-level simulation, antennas, routing, power and LVS
-  and DRC. `runs/signoff.csv` holds its figures.
+- In the whole sign-off run of the eighth pass: the output window at every
+  corner, clock-pin slew, fe_clk port skew, hold in both modes at every
+  corner, reset recovery and removal, the supply grid and IR drop, the
+  constraints, exceptions, crossings, structure, equivalence, antennas,
+  routing, power, LVS and DRC. `runs/signoff.csv` holds its figures.
 - Hand-off views (`make views`): GDS, LEF abstract, netlists with and
   without supplies, SPEF and a Liberty model at each corner, and each
-  mode's SDC, each read back by the tool that uses it (seventh pass: every
-  view reads back, models within 0.208, 0.140 and 0.221 ns at slow,
+  mode's SDC, each read back by the tool that uses it (eighth pass: every
+  view reads back, models within 0.149, 0.155 and 0.167 ns at slow,
   typical and fast).
-- Pinout (`doc/pinout.rst`, generated from the final database; unchanged by
-  the seventh pass), board-timing sheet (`doc/board_timing.rst`, its
-  slacks generated by `make board-timing`) and integration notes
-  (`doc/integration.rst`), all from the sixth pass.
+- Pinout (`doc/pinout.rst`, generated from the final database), board-timing
+  sheet (`doc/board_timing.rst`, its slacks generated by `make
+  board-timing`) and integration notes (`doc/integration.rst`), from the
+  eighth pass.
 
-Open (each with its figure and cause in `signoff/pending`, except the
-supply pins, which are a flow fault and have no row):
-- Setup at slow, -0.139 ns, 9 endpoints, TNS -0.46 ns (sixth pass
-  -0.294 ns, 16). The ECO stage's third round stopped in setup repair with
-  `RSZ-0074` (no tree from global routes for a net that the second round
-  had rerouted), so the second round's database stands. The worst path
-  ends in the point builder's `entry_charge[10]`, through an
-  `sg13g2_o21ai_1` that drives 131 fF with 1.95 ns of slew: a gate that
-  the second round changed and judged from placement.
-- The output window: -0.523 ns setup at slow and -0.236 ns hold at fast,
-  9 of 10 outputs each (sixth pass -0.119 and -0.111 ns). The clock lane's
-  exclusive OR is not unate, so the timer derives each edge of `out_clk`
-  from either of the lane's registers and takes the later for hold and the
-  earlier for setup; the delay that this pass put on the clock lane's
-  falling-edge register therefore moved both edges' late arrival, where
-  the plan had assumed each edge came only from its own register. With
-  that tracing, offsets on the data lanes alone leave at best about
-  -0.06 ns on the sixth pass's figures (specification, section Output
-  window). The offsets are out of the flow again; a fix must change how
-  the edges of `out_clk` are derived.
-- Supply pins: the 21 link offset cells were given dont_touch before the
-  clock stage connected the supplies, so their 42 supply pins are on no
-  net (sign-off `grid` fails, and `ir` stops on those cells, so the IR
-  drop of this pass is not measured). The cells are gone from the flow with the
-  offsets.
-- Slew on 14 pins and capacitance on 5 pins at slow (sixth pass 40 and 5).
-  The two `sg13g2_buf_1` on the clock gates' scan-enable nets are now
-  `sg13g2_buf_4` and those pins pass; the worst slew is the point store's
-  `next_start[4]` (3.072 ns against 2.507), and the worst capacitance a
-  buffer that the second round added (`fanout19252`, 323.8 fF against
-  300).
+Open (each with its figure and cause in `signoff/pending`, except where
+said):
+- Setup at slow, -0.061 ns, 4 endpoints, TNS -0.14 ns (seventh pass
+  -0.139 ns, 9), worst path inside bank 1 from `lookup_slot[1]` into
+  `resolve_snapshot_keeps`. The ECO stage ran all four rounds; each
+  round's repair stops at its +0.05 ns margin on placement estimates of
+  the nets that it changes, and those nets read 0.1 to 0.3 ns slower once
+  routed, and the stage keeps its last round rather than its best.
+- Slew on 16 pins and capacitance on 4 pins at slow (seventh pass 14 and
+  5): outputs of `sg13g2_o21ai_1` and `sg13g2_a21oi_2` gates in the point
+  store that have no stronger variant (worst `next_start[4]`, 3.072 ns
+  against 2.507), a register output (306.5 fF against 300) and three SRAM
+  data outputs (68.5 fF against 64). `repair_design` judges those nets from
+  placement estimates, on which they pass. Since this pass the ECO stage
+  puts an `sg13g2_buf_4` beside each such driver and repairs setup to a
+  0.15 ns margin; one round of the changed stage on this pass's database,
+  in a scratch folder, left no slew or capacitance pin over and setup at
+  -0.056 ns on 2 endpoints (run record *Eighth full pass*). The changed
+  stage has not been through a full pass, so the committed flow no longer
+  reproduces this pass's ECO stage exactly.
+- The whole sign-off run's gate-level simulation failed on the bench (its
+  new `out_clk` assertion judged the lane's random starting level at
+  0 ns); the fix (commit 9ab93ea) passed `signoff run --only
+  bench,gatesim,mutants` on the same layout, but the whole run with
+  `--record` has not been repeated, so `runs/signoff.csv` shows the failure.
 - The release run (`make signoff` from a clean checkout, then
   `signoff run --release`) has not been made: nothing may be open for it.
 - The cell count is nearly twice the plan's 33,000, inside the ceiling.
@@ -222,17 +215,16 @@ board-timing` writes `doc/board_timing_slacks.rst` and `make pinout` writes
 `doc/pinout.rst` from the final database; both are generated files, committed
 with their generators.
 
-On this machine (15 cores) the seventh pass took, from the clock stage on,
-3 minutes for the clock trees, 1 for shift hold, 5 for global routing, 37
-for detailed routing and 48 for the ECO stage (two rounds and a third that
-stopped; the first start took 54 before it failed), both at 12 threads,
-0.2 for the final database and 9 for the GDS. The sixth pass took 0.1
-minutes for the power grid and 8 for placement, scan stitching and the reset
-trees; with synthesis and the floorplan stages (about 7 minutes), a `make
-gds` from an empty build folder takes about 2 h. The whole sign-off run took
-72 minutes at `-j 10`, most of it in the kit's DRC decks; the
-views took 4 minutes beside it. Of the own checks only `port_clocks` was
-run on this pass (it passes).
+On this machine (15 cores) the eighth pass took 0.4 minutes for scan
+insertion, 0.1 for the power grid, 1.5 for placement, 1.7 for scan
+stitching, 4.2 for the reset trees, 2.6 for the clock trees, 1.3 for shift
+hold, 6.6 for global routing, 50 for detailed routing (37 in the seventh
+pass; this time beside two single-round ECO runs of the experiments) and 92
+for the ECO stage (four rounds), both at 12 threads, 0.2 for the final
+database and 12 for the GDS. With synthesis and the floorplan stages (about
+7 minutes), a `make gds` from an empty build folder takes about 3 h. The
+whole sign-off run took 84 minutes at `-j 10`, most of it in the kit's DRC
+decks; the views took 4 minutes beside it.
 
 ## Repository
 
