@@ -346,10 +346,16 @@ board-timing:
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the hand-off views and the
 # project's own checks, which read the run's parasitics and supply currents.
+# The run's figures go to runs/signoff.csv (--record). The views and the own
+# checks run whatever the verdict, and the target then fails with it.
+SIGNOFF_CORES ?= 10
+
 signoff: $(BUILD_DIR)/9_final.gds
-	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory checks
+	$(SIGNOFF) run $(CONFIG) --record -j $(SIGNOFF_CORES) 2>&1 | tee $(LOGS)/signoff.log; \
+	status=$${PIPESTATUS[0]}; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 checks:
 	$(PYTHON) checks/run.py
