@@ -338,6 +338,35 @@ proc misses {figures} {
     + [dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures fanout]}]
 }
 
+# The database that the stage leaves is its best round's, not its last's. In
+# the eighth full pass the third round came out worse than the second in its
+# worst setup slack and the fourth better, and the stage kept whichever came
+# last. A round is better when it leaves fewer endpoints and pins in
+# violation of the classes that sign-off judges (setup, hold, slew and
+# capacitance; fanout has no limit there), and among equals when its worst
+# setup slack at slow is higher.
+proc sign_off_misses {figures} {
+  return [expr {[dict get $figures setup_count] + [dict get $figures hold_count]
+    + [dict get $figures slew] + [dict get $figures capacitance]}]
+}
+
+proc better {figures best} {
+  set misses [sign_off_misses $figures]
+  set best_misses [sign_off_misses $best]
+  if {$misses != $best_misses} {
+    return [expr {$misses < $best_misses}]
+  }
+  return [expr {[dict get $figures setup_wns_core] > [dict get $best setup_wns_core]}]
+}
+
+# The reports that describe the database written with them.
+proc write_round_reports {} {
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    report_checks -path_delay min_max -scenes $scene -group_path_count 3 -format end > $::env(REPORTS)/9_3_$scene.txt
+  }
+  tee -file $::env(REPORTS)/9_3_area.txt {report_design_area}
+}
+
 # Master, location and connections of every placed cell, to find after the
 # repairs which cells are new, resized or moved and which nets they touch.
 proc cell_states {} {
@@ -472,6 +501,8 @@ extract_routed
 set figures [timing_figures "routed database"]
 report_figures $figures
 set summary [list [list 0 $figures 0 0 0 [expr {[clock seconds] - $started}]]]
+set best $figures
+set best_round 0
 
 set stopped 0
 for {set round 1} {$round <= $::env(ECO_ROUNDS) && [misses $figures] > 0} {incr round} {
@@ -491,7 +522,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [misses $figures] > 0} {incr 
   # stopped so (RSZ-0074, "Failed to build tree from global routes" on a
   # net that the second round had rerouted), and the stage's failure then
   # deleted the second round's database as well. Such a round now ends the
-  # stage: the database of the last round that routed clean stands.
+  # stage: the database of the best round that routed clean stands.
   set slack_held [sta::worst_slack_scene [sta::find_scene func_slow] max]
   set held_wires [set_wires_aside]
   set slack_aside [sta::worst_slack_scene [sta::find_scene func_slow] max]
@@ -523,7 +554,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [misses $figures] > 0} {incr 
   puts "eco: setup at func_slow [ns $setup_before_hold] ns before hold repair, [ns $setup_after_hold] ns after"
   } message]} {
     puts "eco: round $round stopped in repair: $message"
-    puts "eco: the database of round [expr {$round - 1}] stands"
+    puts "eco: the database of round $best_round stands"
     set stopped $round
     break
   }
@@ -610,7 +641,15 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [misses $figures] > 0} {incr 
     write_db $build/9_3_eco_unrouted.odb
     break
   }
-  write_db $build/9_3_eco.odb
+  if {[better $figures $best]} {
+    write_db $build/9_3_eco.odb
+    write_round_reports
+    set best $figures
+    set best_round $round
+    puts "eco: round $round is the best so far, and its database is written"
+  } else {
+    puts "eco: round $round is no better than round $best_round, whose database stands"
+  }
   if {![improved $previous $figures]} {
     break
   }
@@ -633,26 +672,15 @@ foreach entry $summary {
     $violations $added $changed [expr {$seconds / 60.0}]]
 }
 if {$stopped} {
-  puts $table "round $stopped stopped in repair; the database of round [expr {$stopped - 1}] stands"
+  puts $table "round $stopped stopped in repair"
 }
+puts $table "the database is round $best_round's (the fewest setup, hold, slew and capacitance misses, then the best setup slack)"
 close $table
 puts [file_text $reports/9_3_eco_rounds.txt]
 
-if {![file exists $build/9_3_eco.odb] || [file mtime $build/9_3_eco.odb] < $started} {
-  error "eco: no round routed clean"
+# The path and area reports were written with the database that stands.
+if {$best_round == 0 || ![file exists $build/9_3_eco.odb] || [file mtime $build/9_3_eco.odb] < $started} {
+  error "eco: no round routed clean and better than the routed database"
 }
-if {$stopped} {
-  # The session holds the stopped round's half-made changes, so its own
-  # reports would not describe the database that stands.
-  foreach name [concat [lmap scene {func_slow func_fast shift_slow shift_fast} {string cat 9_3_ $scene .txt}] 9_3_area.txt] {
-    set channel [open $reports/$name w]
-    puts $channel "Not written: round $stopped stopped in repair, and the database of round [expr {$stopped - 1}] stands (9_3_eco_rounds.txt)."
-    close $channel
-  }
-  puts "eco: round $stopped stopped; 9_3_eco.odb is round [expr {$stopped - 1}]'s"
-} else {
-  foreach scene {func_slow func_fast shift_slow shift_fast} {
-    report_checks -path_delay min_max -scenes $scene -group_path_count 3 -format end > $reports/9_3_$scene.txt
-  }
-  tee -file $reports/9_3_area.txt {report_design_area}
-}
+puts "eco: 9_3_eco.odb is round $best_round's"
+
