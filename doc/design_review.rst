@@ -329,3 +329,26 @@ Later full passes
      - bench assertion at every ``out_clk`` edge (fails on a copy of the
        RTL with the clock lane's constants swapped); sign-off output window
        of the eighth full pass
+   * - L2
+     - In the ninth full pass setup at slow missed by 0.388 ns on 2
+       endpoints. On the worst path an ``sg13g2_nor4_1`` drives a net that
+       reads 46 fF routed and 12 fF in the placement estimate that the ECO
+       stage's repair uses for every net it changes; the repair reached
+       +0.094 ns on its estimates, and the routed result read -0.388 ns.
+     - serious
+     - Open. The ECO stage now keeps its best round. Scaling every estimate
+       to the extraction's average (one experimental round) did not help,
+       since this net is 3.9 times its estimate; the net's route and the
+       congestion around it are still to be read (run record *Ninth full
+       pass*).
+     - sign-off slack item ``setup/func/slow_1p08V_125C``, which fails and
+       stands in ``signoff/pending``
+   * - L3
+     - In the ninth full pass the core-side output of the scan-enable
+       input pad (``u_pad_scan_en/p2c``) was 1.22 ns against its 1.20 ns
+       slew limit at slow; the ECO stage's sizing and buffering leave pads
+       alone.
+     - minor
+     - Open: ``scan_en`` is to be buffered behind its pad.
+     - sign-off electrical item ``slew/*/slow_1p08V_125C``, which fails
+       and stands in ``signoff/pending``

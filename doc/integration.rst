@@ -9,10 +9,11 @@ included, and goes into a 72-pin QFN (*Pixel aggregator pinout*). The design
 is not yet signed off. The items still open are listed at the end with their
 figures.
 
-Figures on this page come from the eighth full pass (run record *Eighth full
-pass: out_clk timed edge by edge, link offsets back, ECO rounds run on*: the
-flow of commit e1e447a, judged by one whole sign-off run with ``--record``,
-then ``make views``, ``make board-timing`` and ``make checks``)
+Figures on this page come from the ninth full pass (run record *Ninth full
+pass: make signoff from a clean checkout, ECO drivers buffered, best round
+kept*: one ``make signoff`` of the flow of commit d82169c from an empty build
+folder, which ran every stage, the whole sign-off run with ``--record``,
+``make views`` and ``make checks``; then ``make board-timing``)
 unless another run is named.
 
 
@@ -73,10 +74,10 @@ The views have these known limits:
 * The slow and fast SPEF are the nominal extraction scaled, not an
   extraction with corner rules, since the platform ships none.
 * The Liberty model keeps one capacitance for each pin and only late
-  clock-to-output delays. On the final database of the eighth full pass
-  (``make views``) it read ``out_ready``'s hold 0.149 ns (slow) and
+  clock-to-output delays. On the final database of the ninth full pass
+  (``make views``) it read ``out_ready``'s hold 0.148 ns (slow) and
   0.093 ns (typical) better than the flat chip, and its setup at fast
-  0.124 ns worse; every port checked was within 0.167 ns (``out_data[7]``
+  0.124 ns worse; every port checked was within 0.165 ns (``out_data[7]``
   setup at fast). A parent that times this chip by the model should keep
   0.2 ns of margin on ``out_ready`` and the link outputs.
 * The model does not carry ``out_clk``: the parent defines the forwarded
@@ -177,7 +178,7 @@ through the corners.
      - not measured: sign-off's IR analysis leaves the pads' own current out
      -
    * - static IR drop
-     - 0.38% on VDD (4.5 mV), 0.39% on VSS (4.6 mV), against 3%
+     - 0.38% on VDD (4.55 mV), 0.38% on VSS (4.56 mV), against 3%
      - sign-off ir
 
 The limits are the DC electromigration limits of each pad's strap to the
@@ -254,7 +255,7 @@ chains enter on eight front-end data pads and leave on ``out_data[7:0]``
 through scan muxes that ``test_mode`` selects. ``out_clk`` and ``out_frame``
 are driven low. The tester budget is 10 ns each way on the scan pads.
 
-The eighth full pass stitched 8 chains of 1,241 to 1,242 flops, and the own
+The ninth full pass stitched 8 chains of 1,241 to 1,242 flops, and the own
 check ``scan_shift`` shifted a pattern through each in exactly its listed
 length, with every input that is not a scan input changing at random. Which
 pad feeds which chain is set at stitching and is listed in *Pixel aggregator
@@ -265,14 +266,10 @@ through scan.
 Open items
 ==========
 
-The items below, with their figures, are the eighth full pass's, whose
+The items below, with their figures, are the ninth full pass's, whose
 database these notes describe; each is a row of ``signoff/pending``. Its
-whole sign-off run (SIGNOFF FAIL) also failed the gate-level simulation, on
-the bench's new ``out_clk`` edge assertion at 0 ns, before the lane's flops
-had seen an edge; with the assertion starting at the first ``fe_clk`` edge,
-the gate-level runs pass (``signoff run --only bench,gatesim,mutants`` on
-the same layout). The output window, open on the sixth and seventh passes,
-is met.
+whole sign-off run gave SIGNOFF OPEN: nothing failed outside these rows.
+Hold, the output window and capacitance are met.
 
 .. list-table::
    :header-rows: 1
@@ -282,21 +279,20 @@ is met.
      - Figure
      - Cause
    * - ``core_clk`` setup, ``func``, slow
-     - -0.061 ns, 4 endpoints, TNS -0.14 ns
-     - the ECO stage's repairs stop at their margin on placement estimates
-       of the nets they change, which read 0.1 to 0.3 ns slower once routed;
-       worst path inside bank 1, ``lookup_slot[1]`` into
-       ``resolve_snapshot_keeps``
+     - -0.388 ns, 2 endpoints, TNS -0.61 ns
+     - weak four-input gates (``sg13g2_nor4_1``, ``sg13g2_nand4_1``) on
+       routed nets far heavier than the placement estimates that the ECO
+       stage's repair uses for the nets it changes (46 fF against 12 fF on
+       the worst); worst path in bank 0's free-slot search
+       (``recent_valid`` into ``summary_upper_free``), the other in bank 1
+       (``lookup_slot[1]`` into ``resolve_snapshot_keeps``, -0.224 ns)
    * - slew at slow
-     - 16 pins over in each mode, worst 3.072 ns against 2.507 ns
-     - outputs of ``sg13g2_o21ai_1`` and ``sg13g2_a21oi_2`` gates in the
-       point store with no stronger variant, driving long routed nets that
-       ``repair_design`` judges from placement
-   * - capacitance at slow
-     - 4 pins over, worst 306.5 fF against 300 fF; met at typical and fast
-     - a register output in bank 0 and three SRAM data outputs (68.5 fF
-       against 64 fF), left for the same reason
+     - 1 pin over in each mode: ``u_pad_scan_en/p2c``, 1.22 ns against
+       1.20 ns
+     - the scan-enable pad's core-side output drives the ``scan_en`` net,
+       and the ECO stage's sizing and buffering leave pads alone
 
-The release run has not been made. The cell count, about 60,000
+The release run's ``make signoff`` from a clean checkout was made (the
+ninth pass); its ``signoff run --release`` was not, since items are open. The cell count, about 60,000
 logic cells at synthesis against the 33,000 of the plan, stays inside the
 66,000 ceiling and is not an open item.

@@ -208,6 +208,16 @@ judged only after the tree, and DRC only on a GDS.
      - 0 router violations, 0 antenna; DRC clean; grid and IR pass; gatesim failed on a bench assertion fault (fixed in 9ab93ea, rerun passes)
      - 2,082,650 at placement
      - Eighth full pass: out_clk timed edge by edge, link offsets back, ECO rounds run on
+   * - ninth full pass, make signoff from a clean checkout: ECO drivers buffered, setup margin 0.15 ns, best ECO round kept (round 3 of 4), whole sign-off with --record
+     - d82169c
+     - GDS with seal ring and fill; whole sign-off (SIGNOFF OPEN)
+     - -0.388 (extracted)
+     - -0.61
+     - met (+0.001 at fast); output hold +0.144 at fast, output setup +0.110 at slow
+     - 0
+     - 0 router violations, 0 antenna; DRC clean; grid and IR pass; slew 1 pin (scan-enable pad output), capacitance met
+     - 2,082,650 at placement (2,226,371 after the ECO stage)
+     - Ninth full pass: make signoff from a clean checkout, ECO drivers buffered, best round kept
 
 The area is that of the placed standard cells and macros. The trial synthesis
 that set the ingress depth is recorded in *Trial synthesis and ingress depth*.
