@@ -338,9 +338,10 @@ Later full passes
      - serious
      - Open. The ECO stage now keeps its best round. Scaling every estimate
        to the extraction's average (one experimental round) did not help,
-       since this net is 3.9 times its estimate; the net's route and the
-       congestion around it are still to be read (run record *Ninth full
-       pass*).
+       since this net is 3.9 times its estimate: its routed wire is 249 um
+       long for a driver and load 68 um apart, a detour through bank 0's
+       channel. Why the direct path was closed is still to be read (run
+       record *Ninth full pass*).
      - sign-off slack item ``setup/func/slow_1p08V_125C``, which fails and
        stands in ``signoff/pending``
    * - L3

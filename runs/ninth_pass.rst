@@ -116,8 +116,18 @@ On the worst path the estimate falls shortest: the ``sg13g2_nor4_1``
 output net (``_19596_``, one load) reads 46.4 fF extracted against 12.0 fF
 estimated (3.9 times), with its driver and its load 68 um apart in the
 final database; the ``nand4_1`` output net after it reads 59.8 fF against
-43.3 fF. Why that short net is so heavy once routed (a detour, or long runs
-beside other wires) was not read in this session.
+43.3 fF. Read from the final database after the run (OpenROAD's Python
+interface, the net's routed wire): ``_19596_`` is 249 um long for a driver
+and a load 68 um apart, one above the other at x 522 um. Its wire rises on
+Metal4 from the driver at y 1,630 um, runs 85 um west on Metal5, crosses
+north on Metal4 at x 437 um, and comes back 85 um east on Metal5 to the load
+at y 1,700 um: a detour of about 170 um around the direct vertical path.
+The net after it (``group_free[2]``) is 258 um long. The two nets lie in
+bank 0's channel between its slot table (top at y 1,514 um) and its pixel
+table (bottom at y 1,830 um), where standard cells cover 60% of a
+120 x 90 um window around them after the ECO stage. Why the direct path was
+closed (the channel's vertical tracks, or the wires already routed there)
+was not read further; the ECO stage's congestion report is empty.
 
 Experiment after the run: estimates scaled to the extraction
 -------------------------------------------------------------
@@ -225,11 +235,13 @@ spare in the five hours that the release run may take.
 Next steps
 ----------
 
-- Read the route of the worst path's nets (``_19596_`` and
-  ``group_free[2]`` in bank 0's free-slot search, about x 520, y 1,630 to
-  1,700 um) and the congestion there, and fix the cause: a repair that
-  keeps a net's extracted load when it resizes the driver, or room for the
-  router, or the four-input gates on those nets.
+- The worst path's nets are routed with detours of 170 um and more in
+  bank 0's channel (``_19596_`` and ``group_free[2]``, about x 440 to
+  680 um, y 1,630 to 1,800 um). Read the vertical track use there and fix
+  the cause: a repair that keeps a net's extracted load when it resizes the
+  driver (so that a detour stays in its view), room for the router in the
+  channel, or stronger gates than ``nor4_1`` and ``nand4_1`` on the nets
+  that detour.
 - The slew at the scan-enable pad's core output: buffer the ``scan_en``
   net behind the pad (the ECO stage leaves pads alone, and its
   ``repair_design`` left this pin 0.02 ns over).

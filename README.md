@@ -151,13 +151,15 @@ said):
   `resolve_snapshot_keeps` (-0.224 ns). The worst path loses 2.8 ns in an
   `sg13g2_nor4_1` and an `sg13g2_nand4_1` on nets that read 46 and 60 fF
   routed; the first of them is 12 fF in the placement estimate that the
-  ECO repair uses for the nets it changes (3.9 times), with its driver and
-  load 68 um apart. Each round's repair ends at about +0.09 ns on its
+  ECO repair uses for the nets it changes (3.9 times): its driver and load
+  are 68 um apart, and its routed wire is 249 um long, a detour of about
+  170 um through bank 0's channel. Each round's repair ends at about +0.09 ns on its
   estimates and the routed result at about -0.38 ns. One experimental
   round with all estimates scaled to the extraction's average (wire R and
   C times 1.13, and C times each corner's scale) gave -0.397 ns on 1
   endpoint, no better (run record *Ninth full
-  pass*). Next: read that net's route and the congestion there.
+  pass*). Next: find why the direct path was closed in that channel, and
+  keep detoured nets' extracted loads in the repair's view.
 - Slew on 1 pin at slow: the core-side output of the scan-enable input pad
   (`u_pad_scan_en/p2c`, 1.22 ns against 1.20), which the ECO stage's
   driver sizing and buffering leave alone. Next: buffer `scan_en` behind
