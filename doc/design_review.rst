@@ -340,8 +340,11 @@ Later full passes
        to the extraction's average (one experimental round) did not help,
        since this net is 3.9 times its estimate: its routed wire is 249 um
        long for a driver and load 68 um apart, a detour through bank 0's
-       channel. Why the direct path was closed is still to be read (run
-       record *Ninth full pass*).
+       channel. After the pass the ECO stage buffers every gate on a
+       failing setup path whose extracted output slew is over 0.8 ns; one
+       round of it on the ninth pass's database met setup (+0.073 ns) and
+       left hold at fast 1 ps short at one port's ``held_data[1]/SCD`` (run
+       record *Ninth full pass*). Not yet through a full pass.
      - sign-off slack item ``setup/func/slow_1p08V_125C``, which fails and
        stands in ``signoff/pending``
    * - L3

@@ -140,7 +140,7 @@ proc buffer_loads {master name net_name x y net loads} {
 # repair_design judges those nets from placement estimates, on which they
 # pass. Nets of clocks and supplies, held nets and nets that reach a port
 # are left.
-proc buffer_driver_output {inst outputs index} {
+proc buffer_driver_output {inst outputs index {prefix eco_drive_buffer}} {
   set block [ord::get_db_block]
   if {[string match PAD* [[$inst getMaster] getType]]} {
     puts "eco: [$inst getName] is a pad, left"
@@ -163,9 +163,9 @@ proc buffer_driver_output {inst outputs index} {
     if {![llength $loads]} {
       continue
     }
-    set name eco_drive_buffer_$index
+    set name ${prefix}_$index
     while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
-      set name eco_drive_buffer_[incr index]
+      set name ${prefix}_[incr index]
     }
     incr index
     lassign [$output getAvgXY] found x y
@@ -173,6 +173,53 @@ proc buffer_driver_output {inst outputs index} {
     puts "eco: [$inst getName]/[[$output getMTerm] getName] drives [llength $loads] loads through $name"
     incr count
   }
+  return $count
+}
+
+# SLOW DRIVERS ON FAILING PATHS
+# The repair judges every net that it changes from placement estimates, and
+# a net that the detailed router took round a detour reads far heavier once
+# routed. In the ninth full pass the worst path ran through an
+# sg13g2_nor4_1 whose one-load net, driver and load 68 um apart, was routed
+# 249 um long (46 fF against 12 fF estimated), and an sg13g2_nand4_1 on a
+# 258 um net; each round's repair ended at +0.09 ns on its estimates and the
+# routed result at -0.39 ns. So each round first gives every combinational
+# driver on a failing setup path at slow whose extracted output slew is over
+# ECO_PATH_SLEW an sg13g2_buf_4 beside it that takes over its loads, while
+# the extraction still describes the routed nets. Held cells, registers,
+# pads and clock, port and held nets are left (buffer_driver_output).
+proc buffer_slow_path_drivers {threshold} {
+  set found [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes func_slow -slack_max 0 \
+                  -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew <= $threshold} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL"} {
+        dict set found [get_full_name $pin] [list $iterm $slew]
+      }
+    }
+  }
+  set count 0
+  dict for {name entry} $found {
+    lassign $entry iterm slew
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$inst isDoNotTouch] || [$master isSequential] || [$master getType] ne "CORE"} {
+      puts "eco: $name ([$master getName], slew [format %.3f $slew] ns on a failing path) is held, a register or not a core cell, left"
+      continue
+    }
+    puts "eco: $name ([$master getName]) slew [format %.3f $slew] ns on a failing path"
+    incr count [buffer_driver_output $inst [list $iterm] $count slow_path_buffer]
+  }
+  puts "eco: $count slow drivers on failing setup paths buffered"
   return $count
 }
 
@@ -531,6 +578,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [misses $figures] > 0} {incr 
     error "eco: setting the wires aside changed the extracted slack"
   }
   if {[catch {
+  buffer_slow_path_drivers $::env(ECO_PATH_SLEW)
   upsize_violator_drivers $::env(REPORTS)/9_3_eco_electrical.txt
   unset_dont_touch $clock_cells
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)

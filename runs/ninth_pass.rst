@@ -130,7 +130,7 @@ closed (the channel's vertical tracks, or the wires already routed there)
 was not read further; the ECO stage's congestion report is empty.
 
 Experiment after the run: estimates scaled to the extraction
--------------------------------------------------------------
+------------------------------------------------------------
 
 One round of the ECO stage, in a scratch folder at four threads, on this
 pass's ECO database (round 3's), with the placement estimates' wire
@@ -150,6 +150,53 @@ A uniform scale does not reach the worst path, whose one net is 3.9 times
 its estimate; the next change has to aim at the nets whose routed wire is
 far longer than its estimate (the repair keeping their extracted figures,
 or the router given room there), not at the estimates as a whole.
+
+After the run: slow drivers on failing paths buffered
+-----------------------------------------------------
+
+With the detour read, the ECO stage was given a step ahead of its repairs,
+while the extraction still describes the routed nets: every combinational
+driver on a failing setup path at slow whose extracted output slew is over
+0.8 ns (``ECO_PATH_SLEW``; the worst path's two gates read 1.32 and
+1.34 ns, its next worst gate 0.56 ns) gets an ``sg13g2_buf_4`` beside it
+that takes over its loads, so that the buffer, not the weak gate, drives
+the detoured wire. One round of the stage with this step, in a scratch
+folder at 12 threads, on this pass's ECO database (round 3's):
+
+.. code-block:: text
+
+   start     setup -0.388 ns, 2 endpoints; hold met (+0.001 ns at fast); slew 1
+   buffered  _64976_/Y (nor4_1, 1.342 ns), _64990_/Y (nand4_1, 1.321 ns),
+             _93280_/Y (o21ai_1, 1.170 ns; bank 1's path)
+   repair    35 cells changed (6 added); setup +0.094 ns on its estimates
+   routed    setup +0.073 ns, 0 endpoints; hold -0.001 ns at fast in func and
+             shift (2 counted; worst g_port[1] held_data[1]/SCD); slew 1 (the
+             scan-enable pad)
+   minutes   18
+
+Setup at slow is met on the routed and extracted database. What is left is
+hold at fast by 1 ps at the SCD pin of one front-end port's
+``held_data[1]`` (its D pin has +0.01 ns): its launch flop, a port register, is on the early port
+clock tree (1.029 ns at fast) and the capture flop on the core's
+``fe_clk`` tree (1.367 ns), with a 0.22 ns path between them. A second
+round from that database (same step, 12 threads, 13 minutes) inserted one
+hold buffer, whose repair read +0.051 ns, but the routed result still read
+-0.001 ns with 2 endpoints counted, and setup -0.011 ns on 1; the stage kept
+the first round's database. Why the hold repair does not move these two
+endpoints was not found in this session.
+
+The step is committed to the ECO stage after this pass (``ECO_PATH_SLEW``
+0.8 ns) and was run once more in its committed form (buffers named
+``slow_path_buffer_N``), as one round from the same database, at 12
+threads in a scratch folder. It gave the same figures:
+
+.. code-block:: text
+
+   round wns_core      wns       tns setup_n  hold_fs  hold_ff  hold_ss  hold_sf hold_n  slew   cap fanout router  added changed minutes
+   0       -0.388   -0.388    -0.612       2    0.061    0.001    0.062    0.001      0     1     0      5      0      0       0     1.7
+   1        0.073    0.073     0.000       0    0.062   -0.001    0.062   -0.001      2     1     0      5      0      6      35    17.3
+
+It has not been through a full pass or a sign-off run.
 
 Whole sign-off run
 ------------------
@@ -235,6 +282,13 @@ spare in the five hours that the release run may take.
 Next steps
 ----------
 
+- A full pass with the committed ECO stage (slow drivers on failing paths
+  buffered), then the whole sign-off run; from a clean checkout, that is
+  the release run again.
+- Hold at fast at ``g_port[1]``'s ``held_data[1]/SCD`` (-0.001 ns after the
+  step above): find why the hold repair's buffer does not move it, or
+  bring the port clock tree's arrival at that launch flop closer to the
+  core tree's.
 - The worst path's nets are routed with detours of 170 um and more in
   bank 0's channel (``_19596_`` and ``group_free[2]``, about x 440 to
   680 um, y 1,630 to 1,800 um). Read the vertical track use there and fix
@@ -245,4 +299,3 @@ Next steps
 - The slew at the scan-enable pad's core output: buffer the ``scan_en``
   net behind the pad (the ECO stage leaves pads alone, and its
   ``repair_design`` left this pin 0.02 ns over).
-- Then the release run again from a clean checkout.

@@ -158,8 +158,15 @@ said):
   round with all estimates scaled to the extraction's average (wire R and
   C times 1.13, and C times each corner's scale) gave -0.397 ns on 1
   endpoint, no better (run record *Ninth full
-  pass*). Next: find why the direct path was closed in that channel, and
-  keep detoured nets' extracted loads in the repair's view.
+  pass*). Since this pass the ECO stage first puts an `sg13g2_buf_4`
+  beside every gate on a failing setup path whose extracted output slew is
+  over 0.8 ns (`ECO_PATH_SLEW`), so that the buffer drives the detoured
+  wire. One round of it on this pass's ECO database, in a scratch folder:
+  setup +0.073 ns with no endpoint failing, but hold at fast -0.001 ns at
+  `g_port[1]`'s `held_data[1]/SCD` (a port register on the early port
+  clock tree launching into the core's `fe_clk` tree), which a second round
+  did not move. The changed stage has not been through a full pass, so the
+  committed flow no longer reproduces this pass's ECO stage exactly.
 - Slew on 1 pin at slow: the core-side output of the scan-enable input pad
   (`u_pad_scan_en/p2c`, 1.22 ns against 1.20), which the ECO stage's
   driver sizing and buffering leave alone. Next: buffer `scan_en` behind
