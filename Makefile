@@ -257,6 +257,10 @@ $(BUILD_DIR)/9_2_route.odb: $(BUILD_DIR)/9_1_grt.odb $(STAMPS)/route
 export ECO_ROUNDS := 4
 export ECO_SETUP_MARGIN := 0.15
 export ECO_HOLD_MARGIN := 0.05
+# From the second round on, a register input whose extracted hold slack is
+# under this figure (ns) gets a delay cell in front of it (eco.tcl, HOLD
+# ENDPOINTS THAT THE REPAIR LEAVES).
+export ECO_HOLD_MEND := 0.02
 # A gate on a failing setup path at slow whose extracted output slew is over
 # this figure (ns) gets a buffer beside it that drives its routed net. In the
 # ninth full pass the two gates of the worst path read 1.32 and 1.34 ns, and
@@ -271,7 +275,7 @@ export ECO_SLOW_C_SCALE := 1.12
 export ECO_FAST_C_SCALE := 0.88
 export ECO_DROUTE_END_ITER := 15
 
-ECO_SETTINGS := ECO_ROUNDS LANE_LOAD_REACH ECO_SLOW_C_SCALE ECO_FAST_C_SCALE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PATH_SLEW ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_DROUTE_END_ITER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER SETUP_REPAIR_TNS SETUP_REPAIR_PASSES SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS
+ECO_SETTINGS := ECO_ROUNDS LANE_LOAD_REACH ECO_SLOW_C_SCALE ECO_FAST_C_SCALE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_MEND ECO_PATH_SLEW ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_DROUTE_END_ITER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER SETUP_REPAIR_TNS SETUP_REPAIR_PASSES SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS
 $(eval $(call stamp,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/scenes.tcl $(FLOW_DIR)/func_repair.sdc $(SDC_FILE) $(SHIFT_SDC_FILE),$(PLATFORM_SETTINGS) $(ECO_SETTINGS)))
 
 eco: $(BUILD_DIR)/9_3_eco.odb

@@ -140,11 +140,19 @@ proc buffer_loads {master name net_name x y net loads} {
 # repair_design judges those nets from placement estimates, on which they
 # pass. Nets of clocks and supplies, held nets and nets that reach a port
 # are left.
+# A pad's core-side output is buffered too, by an sg13g2_buf_16 at the core
+# edge nearest its pin. In the ninth full pass the scan-enable input pad drove
+# its core net, 2,240 um of wire to three fanout buffers spread over the core,
+# at 1.22 ns of slew against its 1.20 ns limit, and this stage left it
+# because the pad could not be resized; its own output then sees one short
+# wire and one buffer input.
 proc buffer_driver_output {inst outputs index {prefix eco_drive_buffer}} {
   set block [ord::get_db_block]
-  if {[string match PAD* [[$inst getMaster] getType]]} {
-    puts "eco: [$inst getName] is a pad, left"
-    return 0
+  set master_name sg13g2_buf_4
+  set pad [string match PAD* [[$inst getMaster] getType]]
+  if {$pad} {
+    set master_name sg13g2_buf_16
+    set prefix pad_drive_buffer
   }
   set count 0
   foreach output $outputs {
@@ -169,7 +177,12 @@ proc buffer_driver_output {inst outputs index {prefix eco_drive_buffer}} {
     }
     incr index
     lassign [$output getAvgXY] found x y
-    buffer_loads [[ord::get_db] findMaster sg13g2_buf_4] $name ${name}_net $x $y $net $loads
+    if {$pad} {
+      set core [$block getCoreArea]
+      set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    }
+    buffer_loads [[ord::get_db] findMaster $master_name] $name ${name}_net $x $y $net $loads
     puts "eco: [$inst getName]/[[$output getMTerm] getName] drives [llength $loads] loads through $name"
     incr count
   }
@@ -220,6 +233,76 @@ proc buffer_slow_path_drivers {threshold} {
     incr count [buffer_driver_output $inst [list $iterm] $count slow_path_buffer]
   }
   puts "eco: $count slow drivers on failing setup paths buffered"
+  return $count
+}
+
+# HOLD ENDPOINTS THAT THE REPAIR LEAVES
+# repair_timing -hold judges every net that it changes from placement
+# estimates. In the ECO rounds on the ninth full pass's database it found
+# u_core.g_port[1].u_ingress.held_data[1]/SCD at -0.001 ns at fast (its
+# launch register is a port register on the early port tree, 0.34 ns ahead
+# of the core tree), buffered another load of the same net, and then read the
+# pin at +0.11 ns: the net's estimate gave the launch register 0.04 ns more
+# clock-to-output and the wire 0.05 ns more than the extraction. The routed
+# result read -0.001 ns again, in every round. So from the second round on,
+# ahead of the repairs and while the extraction still describes the routed
+# nets, each register data or scan-data input whose hold slack in any scene is
+# under ECO_HOLD_MEND gets the smallest delay cell that lifts it to the hold
+# margin and 0.02 ns more at fast (delays measured in the clock stage at
+# fast / slow: dlygate4sd1_1 0.096 / 0.246, dlygate4sd2_1 0.137 / 0.329,
+# dlygate4sd3_1 0.271 / 0.630 ns), beside the register and in front of that
+# pin alone, where the pin's worst setup slack stays above the setup margin
+# after the cell's slow delay. The first round leaves hold to the repair,
+# which buffers shared drivers, since it starts from hundreds of misses.
+proc mend_hold_endpoints {threshold margin setup_margin} {
+  set cells {sg13g2_dlygate4sd1_1 0.096 0.246 sg13g2_dlygate4sd2_1 0.137 0.329
+             sg13g2_dlygate4sd3_1 0.271 0.630}
+  set found [dict create]
+  foreach scene {func_fast shift_fast func_slow shift_slow} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $threshold \
+                    -group_path_count 100 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      set slack [get_property $path slack]
+      if {![dict exists $found $name] || $slack < [dict get $found $name]} {
+        dict set found $name $slack
+      }
+    }
+  }
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name slack} $found {
+    set pin [get_pins -quiet $name]
+    set iterm [expr {$pin eq {} ? "NULL" : [sta::sta_to_db_pin $pin]}]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isSequential]
+        || [[$iterm getMTerm] getName] ni {D SCD}} {
+      puts "eco: hold at $name [format %.3f $slack] ns, not a register's data input, left"
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    set chosen {}
+    foreach {cell fast slow} $cells {
+      if {$slack + $fast >= $margin + 0.02} {
+        set chosen [list $cell $fast $slow]
+        break
+      }
+    }
+    if {$chosen eq {} || $setup - [lindex $chosen 2] < $setup_margin} {
+      puts "eco: hold at $name [format %.3f $slack] ns, setup [format %.3f $setup] ns, no delay cell fits, left"
+      continue
+    }
+    lassign $chosen cell fast slow
+    set buffer_name hold_mend_$count
+    while {[$block findInst $buffer_name] ne "NULL" || [$block findNet ${buffer_name}_net] ne "NULL"} {
+      set buffer_name hold_mend_[incr count]
+    }
+    lassign [$iterm getAvgXY] ok x y
+    buffer_loads [[ord::get_db] findMaster $cell] $buffer_name ${buffer_name}_net $x $y \
+      [$iterm getNet] [list $iterm]
+    puts "eco: hold at $name [format %.3f $slack] ns, setup [format %.3f $setup] ns: $cell ($buffer_name) in front of it"
+    incr count
+  }
+  puts "eco: $count hold endpoints mended with delay cells"
   return $count
 }
 
@@ -579,6 +662,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [misses $figures] > 0} {incr 
   }
   if {[catch {
   buffer_slow_path_drivers $::env(ECO_PATH_SLEW)
+  if {$round > 1} {
+    mend_hold_endpoints $::env(ECO_HOLD_MEND) $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
+  }
   upsize_violator_drivers $::env(REPORTS)/9_3_eco_electrical.txt
   unset_dont_touch $clock_cells
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
