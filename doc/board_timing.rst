@@ -105,11 +105,11 @@ each lane.
      - -1.0 ns output delay, min
      - 10 pF
 
-On the ninth full pass the window holds at every corner: a change reaches
-the pad at least 0.110 ns inside the setup budget at slow (``out_data[5]``,
+On the tenth full pass the window holds at every corner: a change reaches
+the pad at least 0.089 ns inside the setup budget at slow (``out_data[7]``,
 launched on the rising edge and captured at the falling edge of
-``out_clk``) and at least 0.144 ns inside the hold budget at fast
-(``out_data[7]``, at the falling edge). Each lane's four checks are in the
+``out_clk``) and at least 0.145 ns inside the hold budget at fast
+(``out_data[4]``, at the falling edge). Each lane's four checks are in the
 section Measured slack.
 
 ``out_clk`` runs whenever the front-end domain is out of reset. Between points
@@ -258,7 +258,7 @@ data and may change at any time.
      - 10.0 ns
      - sg13g2_buf_4
 
-The ninth full pass's scan stitching gave 8
+The tenth full pass's scan stitching gave 8
 chains of 1,241 to 1,242 flops, and its own check ``scan_shift`` shifted a pattern through each. One load of the longest chain therefore takes
 1,242 cycles, 49.7 us at 40 ns.
 

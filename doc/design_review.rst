@@ -336,23 +336,34 @@ Later full passes
        stage's repair uses for every net it changes; the repair reached
        +0.094 ns on its estimates, and the routed result read -0.388 ns.
      - serious
-     - Open. The ECO stage now keeps its best round. Scaling every estimate
-       to the extraction's average (one experimental round) did not help,
-       since this net is 3.9 times its estimate: its routed wire is 249 um
-       long for a driver and load 68 um apart, a detour through bank 0's
-       channel. After the pass the ECO stage buffers every gate on a
-       failing setup path whose extracted output slew is over 0.8 ns; one
-       round of it on the ninth pass's database met setup (+0.073 ns) and
-       left hold at fast 1 ps short at one port's ``held_data[1]/SCD`` (run
-       record *Ninth full pass*). Not yet through a full pass.
-     - sign-off slack item ``setup/func/slow_1p08V_125C``, which fails and
-       stands in ``signoff/pending``
+     - Closed in the tenth full pass. The ECO stage keeps its best round,
+       and before each round's repairs, while the extraction still
+       describes the routed nets, it buffers every gate on a failing setup
+       path whose extracted output slew is over 0.8 ns and resizes or
+       buffers the drivers of every pin over a limit. Scaling every estimate
+       to the extraction's average (one experimental round) had not helped,
+       since the worst net was 3.9 times its estimate: a 249 um detour for a
+       driver and load 68 um apart. From the second round on it also puts a
+       delay cell in front of any register input whose extracted hold slack
+       is under 0.02 ns, since the hold repair judged the port register's
+       changed net from its estimate and left ``held_data[1]/SCD`` at
+       -0.001 ns (run record *Tenth full pass*). The tenth pass's ECO stage
+       met setup, hold, slew and capacitance from round 2 on; its whole
+       sign-off run gave setup +0.036 ns at slow and hold +0.046 ns at fast.
+     - sign-off slack items ``setup/*`` and ``hold/*`` of the tenth full
+       pass, which pass
    * - L3
      - In the ninth full pass the core-side output of the scan-enable
        input pad (``u_pad_scan_en/p2c``) was 1.22 ns against its 1.20 ns
        slew limit at slow; the ECO stage's sizing and buffering leave pads
        alone.
      - minor
-     - Open: ``scan_en`` is to be buffered behind its pad.
-     - sign-off electrical item ``slew/*/slow_1p08V_125C``, which fails
-       and stands in ``signoff/pending``
+     - Closed in the tenth full pass. The ECO stage now puts an
+       ``sg13g2_buf_16`` at the core edge behind any pad whose core-side
+       output is over its limit (one experimental round on the ninth pass's
+       database: ``eco: u_pad_scan_en/p2c drives 6 loads through
+       pad_drive_buffer_0``, slew 0 pins over). In the tenth pass the pin
+       was within its limit in every ECO round, so the step did not act,
+       and no pin is over.
+     - sign-off electrical items ``slew/*`` of the tenth full pass, which
+       pass

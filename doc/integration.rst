@@ -6,15 +6,15 @@ Pixel aggregator integration notes
 with a 72-pad ring around the core ``aggregator_core``, ten single-port SRAMs
 and about 60,000 logic cells. It is signed off as one flat level, pads
 included, and goes into a 72-pin QFN (*Pixel aggregator pinout*). The design
-is not yet signed off. The items still open are listed at the end with their
-figures.
+is signed off by the tenth full pass's whole sign-off run (SIGNOFF PASS,
+nothing pending). What is still open is listed at the end.
 
-Figures on this page come from the ninth full pass (run record *Ninth full
-pass: make signoff from a clean checkout, ECO drivers buffered, best round
-kept*: one ``make signoff`` of the flow of commit d82169c from an empty build
-folder, which ran every stage, the whole sign-off run with ``--record``,
-``make views`` and ``make checks``; then ``make board-timing``)
-unless another run is named.
+Figures on this page come from the tenth full pass (run record *Tenth full
+pass: make signoff from a clean checkout, slow path drivers buffered, hold
+mended, pad output buffered*: one ``make signoff`` of the flow of commit
+ddbf50b from an empty build folder, which ran every stage, the whole
+sign-off run with ``--record``, ``make views`` and ``make checks``; then
+``make board-timing``) unless another run is named.
 
 
 Hand-off views
@@ -74,11 +74,11 @@ The views have these known limits:
 * The slow and fast SPEF are the nominal extraction scaled, not an
   extraction with corner rules, since the platform ships none.
 * The Liberty model keeps one capacitance for each pin and only late
-  clock-to-output delays. On the final database of the ninth full pass
-  (``make views``) it read ``out_ready``'s hold 0.148 ns (slow) and
-  0.093 ns (typical) better than the flat chip, and its setup at fast
-  0.124 ns worse; every port checked was within 0.165 ns (``out_data[7]``
-  setup at fast). A parent that times this chip by the model should keep
+  clock-to-output delays. On the final database of the tenth full pass
+  (``make views``) every port checked was within 0.150 ns (slow),
+  0.155 ns (typical) and 0.167 ns (fast) of the flat chip; on the ninth
+  pass's database the largest differences were ``out_ready``'s hold
+  (0.148 ns better at slow) and ``out_data[7]``'s setup at fast. A parent that times this chip by the model should keep
   0.2 ns of margin on ``out_ready`` and the link outputs.
 * The model does not carry ``out_clk``: the parent defines the forwarded
   clock on the ``out_clk`` pin, as ``constraints/func.sdc`` does.
@@ -160,25 +160,25 @@ through the corners.
      - Result
      - Source
    * - power at typical, workload
-     - 45.7 mW, of which 16.2 mW in the clock network and 7.8 mW in the
-       pads
+     - 45.7 mW (in the ninth pass, of 45.7 mW in all, 16.2 mW in the clock
+       network and 7.8 mW in the pads; the split was not read again)
      - sign-off power
    * - current into the core
      - 31.6 mA on VDD, 31.6 mA on VSS
      - own check ``pad_current`` (from sign-off's IR analysis)
    * - current of each VDD pad (limit of its strap)
-     - east 6.34 mA (340.2), north 8.64 mA (480.0), south 9.33 mA (480.0),
-       west 7.27 mA (340.2)
+     - east 6.34 mA (340.2), north 8.65 mA (480.0), south 9.33 mA (480.0),
+       west 7.28 mA (340.2)
      - own check ``pad_current``
    * - current of each VSS pad (limit of its strap)
      - east 6.36 mA (372.6), north 7.65 mA (340.2), south 9.87 mA (299.7),
-       west 7.71 mA (340.2)
+       west 7.72 mA (340.2)
      - own check ``pad_current``
    * - current of the IOVDD and IOVSS pads
      - not measured: sign-off's IR analysis leaves the pads' own current out
      -
    * - static IR drop
-     - 0.38% on VDD (4.55 mV), 0.38% on VSS (4.56 mV), against 3%
+     - 0.37% on VDD (4.50 mV), 0.39% on VSS (4.63 mV), against 3%
      - sign-off ir
 
 The limits are the DC electromigration limits of each pad's strap to the
@@ -255,7 +255,7 @@ chains enter on eight front-end data pads and leave on ``out_data[7:0]``
 through scan muxes that ``test_mode`` selects. ``out_clk`` and ``out_frame``
 are driven low. The tester budget is 10 ns each way on the scan pads.
 
-The ninth full pass stitched 8 chains of 1,241 to 1,242 flops, and the own
+The tenth full pass stitched 8 chains of 1,241 to 1,242 flops, and the own
 check ``scan_shift`` shifted a pattern through each in exactly its listed
 length, with every input that is not a scan input changing at random. Which
 pad feeds which chain is set at stitching and is listed in *Pixel aggregator
@@ -266,33 +266,17 @@ through scan.
 Open items
 ==========
 
-The items below, with their figures, are the ninth full pass's, whose
-database these notes describe; each is a row of ``signoff/pending``. Its
-whole sign-off run gave SIGNOFF OPEN: nothing failed outside these rows.
-Hold, the output window and capacitance are met.
+The tenth full pass's whole sign-off run gave SIGNOFF PASS with nothing in
+``signoff/pending``: setup +0.036 ns at slow, hold +0.046 ns at fast, the
+output window (+0.089 ns setup at slow, +0.145 ns hold at fast), no slew or
+capacitance pin over, DRC and LVS clean, IR drop 0.37% and 0.39%; every own
+check passes. What remains:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 26 46
-
-   * - Item
-     - Figure
-     - Cause
-   * - ``core_clk`` setup, ``func``, slow
-     - -0.388 ns, 2 endpoints, TNS -0.61 ns
-     - weak four-input gates (``sg13g2_nor4_1``, ``sg13g2_nand4_1``) on
-       routed nets far heavier than the placement estimates that the ECO
-       stage's repair uses for the nets it changes (46 fF against 12 fF on
-       the worst); worst path in bank 0's free-slot search
-       (``recent_valid`` into ``summary_upper_free``), the other in bank 1
-       (``lookup_slot[1]`` into ``resolve_snapshot_keeps``, -0.224 ns)
-   * - slew at slow
-     - 1 pin over in each mode: ``u_pad_scan_en/p2c``, 1.22 ns against
-       1.20 ns
-     - the scan-enable pad's core-side output drives the ``scan_en`` net,
-       and the ECO stage's sizing and buffering leave pads alone
-
-The release run's ``make signoff`` from a clean checkout was made (the
-ninth pass); its ``signoff run --release`` was not, since items are open. The cell count, about 60,000
-logic cells at synthesis against the 33,000 of the plan, stays inside the
-66,000 ceiling and is not an open item.
+* The release run's ``signoff run --release`` on this build is recorded in
+  the README (*Release run*); until it stands there the chip is not
+  released.
+* Detailed routing gives a different routed database from run to run with
+  the same inputs; the ECO stage closed the tenth pass's, and a rebuild of
+  the same commit may need its rounds to differ.
+* The cell count, about 60,000 logic cells at synthesis against the 33,000
+  of the plan, stays inside the 66,000 ceiling and is not an open item.

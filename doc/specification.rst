@@ -1283,11 +1283,12 @@ one corner per OpenSTA session, the same SDC with ``-edges`` gives setup F
 clock stage's link lane offsets are therefore back in the flow. The eighth
 full pass, built with both, met the window in its whole sign-off run
 (output setup +0.111 ns at slow, output hold +0.138 ns at fast), and so did
-the ninth: output setup +0.110 ns at slow (``out_data[5]``) and output hold
-+0.144 ns at fast (``out_data[7]``); per edge, hold at the rising edge
-+0.194 ns (fast), setup at the falling edge +0.110 ns (slow), hold at the
-falling edge +0.144 ns (fast) and setup at the rising edge +0.415 ns
-(slow), from ``make board-timing`` on that run's parasitics.
+the ninth (+0.110 ns, +0.144 ns) and the tenth: output setup +0.089 ns at
+slow (``out_data[7]``) and output hold +0.145 ns at fast (``out_data[4]``);
+per edge, hold at the rising edge +0.197 ns (fast), setup at the falling
+edge +0.089 ns (slow), hold at the falling edge +0.145 ns (fast) and setup
+at the rising edge +0.417 ns (slow), from ``make board-timing`` on the
+tenth pass's parasitics.
 
 ``out_ready`` has 9.0 ns of input delay against ``out_clk`` at its pad, whose
 edge lags the internal ``fe_clk`` edge by the lane and the pad, about 4.8 ns at
@@ -1411,7 +1412,7 @@ banks, and 100% of offered bytes accepted in the workload.
 Measured lookup latency per bank, in core cycles, from the ``latency`` case
 (``FIGURE lookup_shortest_bank0`` to ``_bank3`` and ``FIGURE
 lookup_cycles_bank0`` to ``_bank3``), from the whole sign-off run of the
-ninth full pass (``make signoff``, flow of commit d82169c). RTL: its bench.
+tenth full pass (``make signoff``, flow of commit ddbf50b). RTL: its bench.
 Final netlist: its gate-level runs of the final netlist (cells with no
 delay), each of the 8 that print the monitors, from random starts and from
 all ones, giving the same figures. The first such table came from

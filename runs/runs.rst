@@ -218,6 +218,16 @@ judged only after the tree, and DRC only on a GDS.
      - 0 router violations, 0 antenna; DRC clean; grid and IR pass; slew 1 pin (scan-enable pad output), capacitance met
      - 2,082,650 at placement (2,226,371 after the ECO stage)
      - Ninth full pass: make signoff from a clean checkout, ECO drivers buffered, best round kept
+   * - tenth full pass, make signoff from a clean checkout: slow path drivers buffered, hold mended from extraction, best ECO round kept (round 3 of 4), whole sign-off with --record
+     - ddbf50b
+     - GDS with seal ring and fill; whole sign-off (SIGNOFF PASS)
+     - +0.036 (extracted)
+     - 0
+     - met (+0.046 at fast); output hold +0.145 at fast, output setup +0.089 at slow
+     - 0
+     - 0 router violations, 0 antenna; DRC clean; grid and IR pass; no slew or capacitance pin over
+     - 2,082,650 at placement (2,227,877 after the ECO stage)
+     - Tenth full pass: make signoff from a clean checkout, slow path drivers buffered, hold mended, pad output buffered
 
 The area is that of the placed standard cells and macros. The trial synthesis
 that set the ingress depth is recorded in *Trial synthesis and ingress depth*.
