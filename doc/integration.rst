@@ -7,7 +7,9 @@ with a 72-pad ring around the core ``aggregator_core``, ten single-port SRAMs
 and about 60,000 logic cells. It is signed off as one flat level, pads
 included, and goes into a 72-pin QFN (*Pixel aggregator pinout*). The design
 is signed off by the tenth full pass's whole sign-off run (SIGNOFF PASS,
-nothing pending). What is still open is listed at the end.
+nothing pending) and released as 1.0 from commit b34902a, whose ``signoff
+run --release`` gave SIGNOFF PASS. What is still open is listed at the
+end.
 
 Figures on this page come from the tenth full pass (run record *Tenth full
 pass: make signoff from a clean checkout, slow path drivers buffered, hold
@@ -272,9 +274,6 @@ output window (+0.089 ns setup at slow, +0.145 ns hold at fast), no slew or
 capacitance pin over, DRC and LVS clean, IR drop 0.37% and 0.39%; every own
 check passes. What remains:
 
-* The release run's ``signoff run --release`` on this build is recorded in
-  the README (*Release run*); until it stands there the chip is not
-  released.
 * Detailed routing gives a different routed database from run to run with
   the same inputs; the ECO stage closed the tenth pass's, and a rebuild of
   the same commit may need its rounds to differ.

@@ -228,6 +228,16 @@ judged only after the tree, and DRC only on a GDS.
      - 0 router violations, 0 antenna; DRC clean; grid and IR pass; no slew or capacitance pin over
      - 2,082,650 at placement (2,227,877 after the ECO stage)
      - Tenth full pass: make signoff from a clean checkout, slow path drivers buffered, hold mended, pad output buffered
+   * - release 1.0: signoff run --release on the tenth pass's build
+     - b34902a
+     - whole sign-off with --release (SIGNOFF PASS, lock and record pass)
+     - +0.036 (extracted)
+     - 0
+     - met (+0.046 at fast)
+     - 0
+     - DRC clean (the kit's extra rules left out, as at any release over 10,000 cells; they passed in the --record run)
+     - as the tenth pass
+     - Tenth full pass: make signoff from a clean checkout, slow path drivers buffered, hold mended, pad output buffered (Release run)
 
 The area is that of the placed standard cells and macros. The trial synthesis
 that set the ingress depth is recorded in *Trial synthesis and ingress depth*.

@@ -200,4 +200,17 @@ project's folder at commit b34902a (this pass's flow with the
 ``runs/signoff.csv`` that its ``--record`` run wrote), with ``build``
 pointing at this pass's build folder and ``--out`` a folder of its own, was
 started at 08:46, after views and own checks had read the ``--record``
-run's results. Its outcome is recorded in the README (*Release run*).
+run's results, and ended at 09:16 (31 minutes; DRC 26 minutes, LVS 31, in
+parallel):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          24 of 24 items passed
+   PASS  record       26 of 26 items passed
+   SIGNOFF PASS pixel_aggregator: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The extra DRC rules ran, and passed, in the ``--record`` run on the same
+GDS. This is release 1.0, commit b34902a.

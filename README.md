@@ -20,10 +20,11 @@ groups passed; not applicable: lock in the clone, frozen, rebuilt, levels,
 faults, record), with `signoff/pending` empty, and every own check passes:
 setup +0.036 ns at slow, hold +0.046 ns at fast, the output window, the
 clocks, no slew or capacitance pin over, DRC and LVS clean. The release
-run's `signoff run --release` on the same build, in the project's folder
-(where `lock` is compared), is recorded under *Release run* below. The
-hand-off documents (views, pinout, board timing, integration notes) are
-from this pass.
+run's `signoff run --release` on the same build, in the project's folder at
+commit b34902a, also gave **SIGNOFF PASS** (30 passed, `lock` and `record`
+among them): the chip is **signed off and released as 1.0** from commit
+b34902a (*Release run* below). The hand-off documents (views, pinout, board
+timing, integration notes) are from this pass.
 
 ## Targets and results
 
@@ -144,7 +145,6 @@ Closed:
 - Lookup latency per bank on the RTL and the final netlist (above).
 
 Open:
-- The release run's `signoff run --release`: see *Release run* below.
 - Detailed routing gives a different routed database from run to run with
   the same inputs and 12 threads (routed setup -2.014, -1.863 and -1.682 ns
   in the eighth, ninth and tenth passes); why the router differs was not
@@ -155,12 +155,21 @@ Open:
 
 ## Release run
 
-`signoff run signoff/pixel_aggregator.toml --release -j 12`, in the
-project's folder at commit b34902a (the tenth pass's flow with its
-`runs/signoff.csv`) on the tenth pass's build, was started at 08:46, after
-the `--record` run, and had not ended when this section was written. Until
-its record stands here, the chip is signed off by the tenth pass's SIGNOFF
-PASS but not released.
+Release 1.0 is commit b34902a: the tenth pass's flow (ddbf50b) with the
+`runs/signoff.csv` that its `--record` run wrote. After `make signoff` from
+a clean checkout (the tenth pass), `signoff run
+signoff/pixel_aggregator.toml --release -j 12` ran in the project's folder
+at that commit, on the tenth pass's build, from 08:46 to 09:16 (31
+minutes):
+
+    SIGNOFF PASS pixel_aggregator: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+`lock` passed (the project's limits equal the locked ones), `record` passed
+(26 figures within their tolerance of `runs/signoff.csv`), and every other
+group passed as in the tenth pass's `--record` run. As the tool says of a
+release of over 10,000 cells, the kit's extra DRC rules were not run in it;
+they were run, and passed, in the `--record` run on the same GDS. No
+`[[fault]]` is listed, so `faults` had nothing to judge.
 
 ## Own checks
 
