@@ -19,7 +19,7 @@ export REPORTS := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 STAMPS := $(BUILD_DIR)/stamps
 
-.PHONY: all synth floorplan pads macros scan pdn place stitch reset cts hold grt route eco finish gds views pinout board-timing signoff checks model-tests ci ci-checks ci-flow clean FORCE
+.PHONY: all synth floorplan pads macros scan pdn place stitch reset cts hold grt route eco finish gds views pinout board-timing signoff checks hashes model-tests ci ci-checks ci-flow clean FORCE
 all: place
 
 # PLATFORM
@@ -202,14 +202,24 @@ export HOLD_MARGIN := 0.05
 export SETUP_REPAIR_TNS := 100
 export SETUP_REPAIR_PASSES := 10
 
+# Core clock plan (flow/core_clock.tcl): repeater spacing and cells on the
+# trunk and branches, and the lead of the SRAM clocks over their bank's
+# registers at the slow corner (ns)
+export CORE_CLOCK_STEP := 400
+export CORE_CLOCK_REPEATER := sg13g2_buf_8
+export CORE_CLOCK_HUB := sg13g2_buf_16
+export CORE_CLOCK_TAP := sg13g2_buf_8
+export CORE_CLOCK_STAGE := sg13g2_buf_2
+export CORE_CLOCK_SRAM_LEAD := 0.35
+
 # Buffer spacing on the front-end port trunk
 export FE_TRUNK_STEP := 400
 # Port groups are balanced to this far below the mean fe_clk arrival (ns),
 # the insertion that detailed routing adds to them.
 export FE_PORT_TARGET_BELOW_MEAN := 0.1
 
-CTS_SETTINGS := FE_TRUNK_STEP FE_PORT_TARGET_BELOW_MEAN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BRANCH_DISTANCE HOLD_MARGIN SETUP_REPAIR_TNS SETUP_REPAIR_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-$(eval $(call stamp,cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/fe_trunk.tcl $(SDC_FILE),$(PLATFORM_SETTINGS) $(CTS_SETTINGS)))
+CTS_SETTINGS := CORE_CLOCK_STEP CORE_CLOCK_REPEATER CORE_CLOCK_HUB CORE_CLOCK_TAP CORE_CLOCK_STAGE CORE_CLOCK_SRAM_LEAD FE_TRUNK_STEP FE_PORT_TARGET_BELOW_MEAN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BRANCH_DISTANCE HOLD_MARGIN SETUP_REPAIR_TNS SETUP_REPAIR_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+$(eval $(call stamp,cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_cells.tcl $(FLOW_DIR)/core_clock.tcl $(FLOW_DIR)/fe_trunk.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILE),$(PLATFORM_SETTINGS) $(CTS_SETTINGS)))
 
 cts: $(BUILD_DIR)/8_2_cts.odb
 $(BUILD_DIR)/8_2_cts.odb: $(BUILD_DIR)/8_1_reset.odb $(STAMPS)/cts
@@ -217,7 +227,7 @@ $(BUILD_DIR)/8_2_cts.odb: $(BUILD_DIR)/8_1_reset.odb $(STAMPS)/cts
 
 # SHIFT HOLD
 
-$(eval $(call stamp,hold,$(FLOW_DIR)/shift_hold.tcl $(FLOW_DIR)/scenes.tcl $(FLOW_DIR)/func_repair.sdc $(SDC_FILE) $(SHIFT_SDC_FILE),$(PLATFORM_SETTINGS) SHIFT_SDC_FILE HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+$(eval $(call stamp,hold,$(FLOW_DIR)/shift_hold.tcl $(FLOW_DIR)/scenes.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_DIR)/func_repair.sdc $(SDC_FILE) $(SHIFT_SDC_FILE),$(PLATFORM_SETTINGS) SHIFT_SDC_FILE HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 
 hold: $(BUILD_DIR)/8_3_hold.odb
 $(BUILD_DIR)/8_3_hold.odb: $(BUILD_DIR)/8_2_cts.odb $(STAMPS)/hold
@@ -227,10 +237,11 @@ $(BUILD_DIR)/8_3_hold.odb: $(BUILD_DIR)/8_2_cts.odb $(STAMPS)/hold
 # Reserves of routing capacity by layer, read by the global router only.
 export GRT_ADJUST_METAL2 := 0.65
 export GRT_ADJUST_METAL3 := 0.5
-export GRT_ADJUST_UPPER := 0.15
+export GRT_ADJUST_METAL4 := 0.0
+export GRT_ADJUST_METAL5 := 0.15
 
-GRT_SETTINGS := GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER SHIFT_SDC_FILE HOLD_MARGIN SETUP_REPAIR_TNS SETUP_REPAIR_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER NUM_THREADS
-$(eval $(call stamp,grt,$(FLOW_DIR)/grt.tcl $(FLOW_DIR)/scenes.tcl $(FLOW_DIR)/func_repair.sdc $(SDC_FILE) $(SHIFT_SDC_FILE),$(PLATFORM_SETTINGS) $(GRT_SETTINGS)))
+GRT_SETTINGS := GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_METAL4 GRT_ADJUST_METAL5 SHIFT_SDC_FILE HOLD_MARGIN SETUP_REPAIR_TNS SETUP_REPAIR_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER NUM_THREADS
+$(eval $(call stamp,grt,$(FLOW_DIR)/grt.tcl $(FLOW_DIR)/scenes.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_DIR)/func_repair.sdc $(SDC_FILE) $(SHIFT_SDC_FILE),$(PLATFORM_SETTINGS) $(GRT_SETTINGS)))
 
 grt: $(BUILD_DIR)/9_1_grt.odb
 $(BUILD_DIR)/9_1_grt.odb: $(BUILD_DIR)/8_3_hold.odb $(STAMPS)/grt
@@ -256,6 +267,8 @@ $(BUILD_DIR)/9_2_route.odb: $(BUILD_DIR)/9_1_grt.odb $(STAMPS)/route
 # slower once routed, so the setup margin is 0.15 ns.
 export ECO_ROUNDS := 4
 export ECO_SETUP_MARGIN := 0.15
+# Setup slack at slow that the release asks of sign-off (ns)
+export ECO_SETUP_GOAL := 0.10
 export ECO_HOLD_MARGIN := 0.05
 # From the second round on, a register input whose extracted hold slack is
 # under this figure (ns) gets a delay cell in front of it (eco.tcl, HOLD
@@ -275,8 +288,8 @@ export ECO_SLOW_C_SCALE := 1.12
 export ECO_FAST_C_SCALE := 0.88
 export ECO_DROUTE_END_ITER := 15
 
-ECO_SETTINGS := ECO_ROUNDS LANE_LOAD_REACH ECO_SLOW_C_SCALE ECO_FAST_C_SCALE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_MEND ECO_PATH_SLEW ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_DROUTE_END_ITER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER SETUP_REPAIR_TNS SETUP_REPAIR_PASSES SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS
-$(eval $(call stamp,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/scenes.tcl $(FLOW_DIR)/func_repair.sdc $(SDC_FILE) $(SHIFT_SDC_FILE),$(PLATFORM_SETTINGS) $(ECO_SETTINGS)))
+ECO_SETTINGS := ECO_ROUNDS LANE_LOAD_REACH ECO_SLOW_C_SCALE ECO_FAST_C_SCALE ECO_SETUP_MARGIN ECO_SETUP_GOAL ECO_HOLD_MARGIN ECO_HOLD_MEND ECO_PATH_SLEW ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_DROUTE_END_ITER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_METAL4 GRT_ADJUST_METAL5 SETUP_REPAIR_TNS SETUP_REPAIR_PASSES SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS
+$(eval $(call stamp,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/scenes.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_DIR)/func_repair.sdc $(SDC_FILE) $(SHIFT_SDC_FILE),$(PLATFORM_SETTINGS) $(ECO_SETTINGS)))
 
 eco: $(BUILD_DIR)/9_3_eco.odb
 $(BUILD_DIR)/9_3_eco.odb: $(BUILD_DIR)/9_2_route.odb $(STAMPS)/eco
@@ -364,10 +377,21 @@ signoff: $(BUILD_DIR)/9_final.gds
 	status=$${PIPESTATUS[0]}; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory hashes || status=1; \
 	exit $$status
 
 checks:
 	$(PYTHON) checks/run.py
+
+# STAGE HASHES
+# The sha256 of every stage's output, for the run record. The GDS carries the
+# time it was written, so only its layout can repeat.
+STAGE_OUTPUTS := 1_synth.v 2_floorplan.odb 3_pads.odb 4_macros.odb 5_scan.odb 6_pdn.odb 7_place.odb \
+  8_1_stitch.odb 8_1_reset.odb 8_2_cts.odb 8_3_hold.odb 9_1_grt.odb 9_2_route.odb 9_3_eco.odb 9_final.odb 9_final.gds
+
+hashes:
+	mkdir -p $(REPORTS)
+	cd $(BUILD_DIR) && sha256sum $(STAGE_OUTPUTS) | tee reports/stage_hashes.txt
 
 # CONTINUOUS INTEGRATION
 # The bench and the flow run side by side to keep CI near 20 minutes.

@@ -1,7 +1,6 @@
 import argparse
 import os
 import statistics
-import subprocess
 
 import verdict
 from verdict import BUILD_DIR, REPOSITORY, makefile_value
@@ -45,24 +44,14 @@ def session(corner, libs, spef):
     log = os.path.join(arguments.work_dir, f"{corner}.log")
     if os.path.exists(table):
         os.remove(table)
-    environment = dict(os.environ,
-                       PORT_CLOCKS_LIBS=libs,
+    environment = dict(PORT_CLOCKS_LIBS=libs,
                        PORT_CLOCKS_DB=os.path.abspath(arguments.odb),
                        PORT_CLOCKS_SDC=os.path.abspath(arguments.sdc),
                        PORT_CLOCKS_SPEF=os.path.abspath(spef) if spef else "",
                        PORT_CLOCKS_OUT=os.path.abspath(table),
                        PORT_CLOCKS_FAULT="1" if arguments.plant_fault else "0",
                        PLATFORM_DIR=makefile_value("PLATFORM_DIR"))
-    command = ["openroad", "-exit", "-no_init", "-threads", str(arguments.threads),
-               os.path.join(REPOSITORY, "checks", "port_clocks.tcl")]
-    with open(log, "w") as stream:
-        try:
-            result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=environment,
-                                    timeout=arguments.timeout)
-        except subprocess.TimeoutExpired:
-            raise RuntimeError(f"{corner} session timed out after {arguments.timeout} s (log {log})")
-    if result.returncode != 0:
-        raise RuntimeError(f"{corner} session ended with code {result.returncode} (log {log})")
+    verdict.run_openroad("port_clocks.tcl", environment, log, arguments.timeout, arguments.threads, corner)
     return read_table(table, corner)
 
 

@@ -10,6 +10,8 @@ CHECKS = {
                   "build/pixel_aggregator/9_final.odb", "--chains", "8"],
     "utilization": ["openroad", "-python", "-exit", "-no_init", "-threads", "2", "checks/utilization.py"],
     "port_clocks": [sys.executable, "checks/port_clocks.py"],
+    "clock_plan": [sys.executable, "checks/clock_plan.py"],
+    "flow_targets": [sys.executable, "checks/flow_targets.py"],
     "pad_current": ["openroad", "-python", "-exit", "-no_init", "-threads", "2", "checks/pad_current.py"],
     "scan_shift": [sys.executable, "checks/scan_shift.py"],
     "reset_unknowns": [sys.executable, "checks/reset_unknowns.py"],

@@ -31,6 +31,19 @@ def makefile_value(name):
     return result.stdout.strip()
 
 
+# An OpenROAD session of a check's own script, which writes its table
+def run_openroad(script, environment, log, timeout, threads, label):
+    command = ["openroad", "-exit", "-no_init", "-threads", str(threads), os.path.join(REPOSITORY, "checks", script)]
+    with open(log, "w") as stream:
+        try:
+            result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT,
+                                    env=dict(os.environ, **environment), timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise RuntimeError(f"{label} session timed out after {timeout} s (log {log})")
+    if result.returncode != 0:
+        raise RuntimeError(f"{label} session ended with code {result.returncode} (log {log})")
+
+
 class Report:
     def __init__(self, name, out_dir):
         self.name = name

@@ -884,6 +884,47 @@ distance from the column, every halo clear, each port register within
 150 um of its pad and every cell of a link lane within 100 um of its pad,
 both counted along the axes from the pad's core pin.
 
+Core clock tree
+===============
+
+``core_clk`` enters at the south pad and reaches about 9,900 clock pins:
+some 3,000 registers directly, 109 clock gates with the registers behind
+them, and the ten SRAMs. Its structure follows the data flow. Most paths
+run between the crossbar column and the bank channels, and from the banks
+into the point builder and point store in the south band, so the clock
+reaches every region from one hub in the crossbar column, halfway between
+the two bank rows, and every region shares the trunk up to that hub.
+
+* A trunk of sg13g2_buf_8 repeaters runs from the pad's core pin up the
+  column to the hub, an sg13g2_buf_16.
+* Seven branches leave the hub: one into each bank channel through its
+  mouth on the column, one along the column for the crossbar, one north to
+  the north band and one back down the column to the south band. The north
+  and south branches split at the column's centre into a west and an east
+  half. Repeaters stand every 400 um on every leg.
+* Each branch ends in a tap buffer at the median of its region's clock
+  pins. The region's local tree, below the tap and behind each clock gate,
+  is built by the tree builder with clusters of eight.
+* The two SRAMs of a bank hang on a feed buffer of their own, which leaves
+  the bank's branch at the channel's mouth. The point store's SRAMs are fed
+  from the end of the south-east branch.
+
+The regions are the four bank channels (between each bank's slot table and
+pixel table), the crossbar column (between the west and east banks, from the
+lower slot tables to the upper pixel tables) and the north and south bands
+above and below the bank rows, each split at the column's centre. A pin
+outside every box belongs to the nearest one. The flow finds all of them
+from the SRAMs' places and names.
+
+Once the local trees stand, the clock stage evens out the arrivals with
+sg13g2_buf_2 stages in front of tap and feed buffers, measured at the slow
+corner on placement parasitics. First the registers that no gate drives are
+raised to the mean of the gated ones below the same tap, then every tap is
+raised to the latest tap's mean, and each SRAM feed to that mean less the
+SRAM lead. The clock stage's report and the own check ``clock_plan`` give,
+for every tap, the insertion, its spread and the SRAM lead of each bank at
+both corners.
+
 Power grid
 ==========
 
@@ -1022,6 +1063,70 @@ behave alike (5.26 to 5.40 ns). The farthest bank sets the wire in cycle 0
 (crossbar to bank request register) and in cycle 3 (pixel table capture to
 slot table address), and the floorplan keeps both within the period. The
 placed timing is set by the flow runs.
+
+Core clock insertion and SRAM lead
+----------------------------------
+
+The insertion of ``core_clk`` follows from the trunk's length. A repeater
+stage (sg13g2_buf_8 driving 400 um of wire and the next repeater) takes
+about 0.19 ns at slow and 0.075 ns at fast, 0.48 and 0.19 ns per mm. The
+terms below are late arrivals at slow and early ones at fast, on the
+placement parasitics with the fitted wire RC, read at the clock stage of
+the trial on the tenth pass's placement (run record *Eleventh full pass*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Term
+     - Slow
+     - Fast
+   * - pad to its core pin
+     - 0.44 ns
+     - 0.14 ns
+   * - trunk, 1.1 mm to the hub, and the hub
+     - 0.73 ns
+     - 0.24 ns
+   * - hub to the tap, up to 1.2 mm with the balance stages
+     - 0.95 ns
+     - 0.43 ns
+   * - local tree, 7 to 9 levels of sg13g2_buf_8, gate and gated tree
+     - 1.3 to 2.0 ns
+     - 0.4 to 0.8 ns
+   * - insertion at the registers
+     - 3.4 to 4.2 ns
+     - 1.2 to 1.6 ns
+
+The check bounds the insertion at 4.6 ns at slow and 1.9 ns at fast, which
+leaves about 0.4 ns and 0.3 ns for routing. The local trees set the spread
+within a tap: a gate's registers sit two to four levels below the gate, so
+gated groups of different size arrive up to 1.1 ns apart at slow and 0.45 ns
+at fast. The check holds that spread to 1.2 ns and 0.5 ns, and the tap means
+to within 0.15 ns of each other at slow, the balance step's tolerance and
+half a stage, with room for routing.
+
+The SRAM lead *a* is how much earlier an SRAM's clock arrives than the mean
+of its bank's registers. It adds to the read path and takes from every path
+into the SRAM. The read budget (*SRAM read*) leaves 1.62 ns for wire and
+skew at *a* = 0, and becomes 1.62 + *a*. Into the SRAM, the enables bind:
+``A_MEN`` and ``A_WEN`` need 0.32 to 0.45 ns of setup at slow, and the
+address and data inputs none. On the tenth pass's worst path
+(``sweep_slot[1]`` into ``A_MEN``) the launching register's clock arrived
+1.7 ns after the SRAM's, and setup closed at +0.036 ns only after four ECO
+rounds. At fast the SRAM inputs need 0.16 to 0.39 ns of hold (``A_DIN``
+most), which a register's clock-to-output of about 0.2 ns does not cover,
+so each ns of lead at fast saves as much hold delay on every SRAM input.
+We set *a* to 0.35 ns at slow, which the stages make about 0.12 ns at fast:
+
+* the read budget grows to 1.97 ns, which covers the wire and the 1.1 ns
+  spread of the bank's registers;
+* the enable paths lose 0.35 ns against a lead of 0 instead of 1.7 ns, plus
+  at most the spread of their launching registers above the mean;
+* hold into the SRAM at fast needs 0.12 ns less delay than with equal
+  clocks.
+
+The check bounds the lead per bank at 0.15 to 0.55 ns at slow and 0.05 to
+0.30 ns at fast.
 
 Front-end hold
 --------------

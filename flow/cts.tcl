@@ -15,6 +15,7 @@ foreach lib $::env(LIBS_FAST) {
 read_sdc $::env(SDC_FILE)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/wire_rc.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -31,12 +32,30 @@ set clock_cells [concat [get_cells -hierarchical *clock_mux.u_cell] \
 unset_dont_touch $clock_cells
 
 repair_clock_inverters
+source $::env(FLOW_DIR)/clock_cells.tcl
+source $::env(FLOW_DIR)/core_clock.tcl
 set fe_mux_location [[[ord::get_db_block] findInst u_core.u_test.u_fe_clock_mux.u_cell] getLocation]
 
+# The tree builder builds only the local trees: those below the core clock
+# plan's taps, behind each clock gate and behind the two clock muxes. Left to
+# itself it buffers the plan's trunk again.
+set clock_nets [lmap tap [dict values $taps] {[[$tap findITerm X] getNet] getName}]
+foreach cell $clock_cells {
+  foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend clock_nets [[$iterm getNet] getName]
+    }
+  }
+}
+
+# The names go as one string, since the tree builder splits the option's
+# value at spaces and a Tcl list would keep the braces of escaped names.
 clock_tree_synthesis \
+  -clk_nets [join $clock_nets] \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -root_buf sg13g2_buf_8 \
   -sink_clustering_enable \
+  -balance_levels \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -macro_clustering_size $::env(CTS_CLUSTER_SIZE) \
@@ -117,7 +136,7 @@ foreach net [$block getNets] {
     continue
   }
   set cell [$driver getInst]
-  if {![string match sg13g2_buf_* [[$cell getMaster] getName]] || [string match u_fe_* [$cell getName]]} {
+  if {![string match sg13g2_buf_* [[$cell getMaster] getName]] || [string match u_fe_* [$cell getName]] || [string match u_core_clock_* [$cell getName]]} {
     continue
   }
   set sinks {}
@@ -215,7 +234,7 @@ proc median_range {values} {
 }
 
 proc tree_buffer {inst} {
-  expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match u_fe_* [$inst getName]]}
+  expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match u_fe_* [$inst getName]] && ![string match u_core_clock_* [$inst getName]]}
 }
 
 proc input_driver {inst} {
@@ -332,6 +351,7 @@ set_dont_touch $clock_cells
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 fe_port_balance sg13g2_buf_2 8 0.07
+core_clock_balance 6 0.03
 
 # LINK LANE OFFSETS
 # Each lane of the output link has four output checks: data launched on the
@@ -466,6 +486,7 @@ proc report_arrival_spread {clock} {
   }
 }
 report_arrival_spread core_clk
+core_clock_report
 
 # TIMING REPAIR
 repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_passes $::env(SETUP_REPAIR_PASSES)

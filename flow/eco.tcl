@@ -20,7 +20,8 @@ set gate_cells [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 # the capacity that the rest of the wiring was routed with.
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
+set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_METAL4)
+set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_METAL5)
 
 set fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_arguments [list \
@@ -634,8 +635,11 @@ set summary [list [list 0 $figures 0 0 0 [expr {[clock seconds] - $started}]]]
 set best $figures
 set best_round 0
 
+# Rounds go on while sign-off would find a miss or setup at slow is under
+# the release's goal. The fanout pins that the stage counts are left out:
+# the six that stayed through rounds 2 to 4 of the tenth pass passed sign-off.
 set stopped 0
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && [misses $figures] > 0} {incr round} {
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([sign_off_misses $figures] > 0 || [dict get $figures setup_wns_core] < $::env(ECO_SETUP_GOAL))} {incr round} {
   set round_start [clock seconds]
   remove_fillers
   set before [cell_states]

@@ -9,9 +9,14 @@ source $::env(FLOW_DIR)/scenes.tcl
 # and up to Metal4 and Metal5. A first trial with 0.15 on Metal2 and Metal3
 # only left Metal4 and Metal5 at 7% and the detailed router stuck near
 # 40,000 Metal2 violations.
+# Metal4 keeps no reserve. With Metal2 held back it is the only vertical
+# layer through the bank channels and through the crossbar column between
+# the SRAM rows. At 0.15 it filled there, and the router took a third of
+# the nets that cross the SRAM rows two to four times their length around.
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
+set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_METAL4)
+set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_METAL5)
 
 global_route -congestion_report_file $reports/9_1_congestion.rpt -verbose
 
@@ -48,6 +53,7 @@ global_route -end_incremental -congestion_report_file $reports/9_1_congestion_re
 
 estimate_parasitics -global_routing
 report_stage "after repair"
+tee -file $reports/9_1_worst_slack.txt {report_worst_slack -max}
 
 write_db $build/9_1_grt.odb
 

@@ -13,5 +13,6 @@ define_scene shift_slow -mode shift -liberty $::env(LIBS_SLOW)
 define_scene shift_fast -mode shift -liberty $::env(LIBS_FAST)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/wire_rc.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)

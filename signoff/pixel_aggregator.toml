@@ -10,6 +10,19 @@ synth = "build/pixel_aggregator/1_synth.v"
 odb = "build/pixel_aggregator/9_final.odb"
 gds = "build/pixel_aggregator/9_final.gds"
 
+# RELEASE GOALS
+# The back end's own margins, above the specification's limits: setup slack
+# at slow and hold slack at fast on sign-off's own extraction.
+[[goal]]
+figure = "setup_margin_ns"
+value = "setup_slack_ns"
+min = 0.10
+
+[[goal]]
+figure = "hold_margin_ns"
+value = "hold_slack_ns"
+min = 0.03
+
 # MODES
 [[mode]]
 name = "func"
