@@ -367,3 +367,73 @@ Later full passes
        and no pin is over.
      - sign-off electrical items ``slew/*`` of the tenth full pass, which
        pass
+
+Core clock plan
+===============
+
+The core clock plan (specification, *Core clock tree* and *Core clock
+insertion and SRAM lead*) was reviewed against the requirements, which ask
+for a clock structure designed from the data flow and built by scripts
+that find their objects by query, in the same way: each case was worked
+through the clock stage of the committed plan on the tenth pass's
+placement (run record *Clock plan trials*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - K1
+     - Below each tap the local trees are the tree builder's. It hangs the
+       clock gates on a shallow tree and the free registers on a deep one,
+       and a gate's registers sit two to four levels below it, so within
+       bank 1 the clock pins spread over 1.1 ns at slow. A path from a late
+       gated register to an early one loses that much.
+     - moderate
+     - The free registers are raised to the gated mean below each tap, and
+       the taps are balanced on their means. The gated groups are not
+       balanced against each other; the spread is bounded at 1.2 ns at slow
+       and 0.5 ns at fast, and the repairs cover the paths that it costs.
+     - own check ``clock_plan`` (spread per tap); sign-off setup and hold
+   * - K2
+     - The SRAM lead is set against the mean of the bank's registers. A
+       register in the late tail of its tap launches into an SRAM enable
+       with the lead plus its distance from the mean.
+     - moderate
+     - The lead is 0.35 ns at slow where the tenth pass had 1.7 ns on its
+       worst path; the rest is the spread of K1.
+     - own check ``clock_plan`` (lead per bank at both corners); sign-off
+       setup of the paths into ``A_MEN``
+   * - K3
+     - With the south band fed from the trunk where it passes (the first
+       plan), the south taps came 1.3 ns early and took up to 13 delay
+       stages each, and paths between the banks and the south band shared
+       only 0.73 ns of clock path, so 5% derates on the rest cost about
+       0.3 ns.
+     - moderate
+     - The south branch leaves the hub and runs back down the column, so
+       every region shares the trunk up to the hub (1.17 ns at slow), at the
+       cost of about 1.2 mm more clock wire.
+     - *Clock plan trials*, global routing of both plans
+   * - K4
+     - At fast the SRAM data and address inputs need 0.28 to 0.39 ns of
+       hold, which a register's clock-to-output of about 0.2 ns and a lead
+       of 0.12 ns do not cover, so the hold repair must put delay cells on
+       them along the SRAM pin edges, inside the channels.
+     - minor
+     - A larger lead would cost the enable paths at slow as much. The cells
+       stand where the data is already routed to the pins.
+     - sign-off hold at fast
+   * - K5
+     - In ``shift`` the front-end registers take ``core_clk`` through the
+       test mux over a buffer chain of their own from the pad, outside the
+       plan, so shift hold between them and the core's registers depends on
+       two separately built paths.
+     - minor
+     - Shift runs at 40 ns and its hold is repaired in both modes; the
+       front-end port tree keeps its own balance and bounds.
+     - sign-off hold in ``shift``; own check ``port_clocks``

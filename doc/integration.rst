@@ -274,8 +274,10 @@ output window (+0.089 ns setup at slow, +0.145 ns hold at fast), no slew or
 capacitance pin over, DRC and LVS clean, IR drop 0.37% and 0.39%; every own
 check passes. What remains:
 
-* Detailed routing gives a different routed database from run to run with
-  the same inputs; the ECO stage closed the tenth pass's, and a rebuild of
-  the same commit may need its rounds to differ.
+* A rebuild of the release commit from a clean checkout repeats the tenth
+  pass's stage outputs byte for byte up to the final database. One earlier
+  pass wrote a different clock-stage database from the same inputs, which
+  changed detailed routing, and the cause was not found, so a rebuild on
+  another machine may route differently and need other ECO rounds.
 * The cell count, about 60,000 logic cells at synthesis against the 33,000
   of the plan, stays inside the 66,000 ceiling and is not an open item.

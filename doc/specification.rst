@@ -1072,7 +1072,8 @@ stage (sg13g2_buf_8 driving 400 um of wire and the next repeater) takes
 about 0.19 ns at slow and 0.075 ns at fast, 0.48 and 0.19 ns per mm. The
 terms below are late arrivals at slow and early ones at fast, on the
 placement parasitics with the fitted wire RC, read at the clock stage of
-the trial on the tenth pass's placement (run record *Eleventh full pass*).
+the committed plan on the tenth pass's placement (run record *Clock plan
+trials*).
 
 .. list-table::
    :header-rows: 1

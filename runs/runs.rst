@@ -238,6 +238,16 @@ judged only after the tree, and DRC only on a GDS.
      - DRC clean (the kit's extra rules left out, as at any release over 10,000 cells; they passed in the --record run)
      - as the tenth pass
      - Tenth full pass: make signoff from a clean checkout, slow path drivers buffered, hold mended, pad output buffered (Release run)
+   * - clock plan trial: core clock tree with repeaters every 400 um, fitted wire RC, Metal4 without reserve, on the tenth pass's placement
+     - 45fac73
+     - global routing (after repair)
+     - -0.24 (fitted estimates)
+     - -1.67
+     - -0.55 at fast (bank 1's accumulator)
+     - 0
+     - not run
+     - not recorded
+     - Clock plan trials
 
 The area is that of the placed standard cells and macros. The trial synthesis
 that set the ingress depth is recorded in *Trial synthesis and ingress depth*.

@@ -40,9 +40,26 @@ Synthesis to detailed routing
 
 Every stage up to global routing gave the ninth pass's figures. Detailed
 routing ended with 0 violations. The routed database read -1.682 ns on 606
-endpoints (ninth pass -1.863 ns on 602, eighth -2.014 ns on 606) from the
-same inputs and the same 12 threads; detailed routing is not repeatable here
-from run to run, which was not looked into.
+endpoints (ninth pass -1.863 ns on 602, eighth -2.014 ns on 606). Read
+later: a clean rebuild of commit 377dc21 gave this pass's stage outputs
+byte for byte up to ``9_final.odb``, so detailed routing does repeat. The
+ninth pass had the same stage stamps and the same ``8_1_reset.odb``, but its
+clock stage wrote a different ``8_2_cts.odb`` (9,032 bytes differ, the DEF
+written from both is the same, the clock, hold and global-routing logs are
+the same), and detailed routing went another way from there. Two reruns of
+the clock stage from this pass's ``8_1_reset.odb`` gave this pass's file,
+so the ninth pass's difference was not reproduced and its cause is not
+known. First 16 hex digits of the sha256 of this pass's stage outputs:
+
+.. code-block:: text
+
+   71d327f56870fc45 1_synth.v       65fb1d9c5a498885 9_1_grt.odb
+   a5d49884d425ba1d 7_place.odb     d3601a2abe4d9452 9_2_route.odb
+   681cbd65a83b7ec7 8_2_cts.odb     d3cfc9b21d2cd33b 9_3_eco.odb
+   c1c58d58df6db371 9_final.odb     febe85134652f43f 9_final.gds
+
+The GDS differs from the rebuild's (``3712f23dfcef0e2a``) because its
+library header carries the time it was written.
 
 ECO stage
 ---------
