@@ -81,6 +81,28 @@ With Metal4 free, the guides longer than twice their bounding box (nets of
 and the net of the ninth pass's worst path (``_19596_``) from a 245 um
 guide to 86 um for pins 70 um apart. Total wire fell by 2.5%.
 
+Channel track use
+-----------------
+
+Read on the tenth pass's ``9_1_grt.odb`` (global-routing capacity and use
+per gcell) and ``9_2_route.odb`` (routed wire by layer). Metal2 and Metal4
+are the vertical layers. With the 0.65 reserve, Metal2 used 15 of 15 tracks
+in every channel gcell read; along the direct path of ``_19596_`` Metal4
+used 12 to 15 of 15, 3 of them the reserve, and the VSS via stacks of the
+grid take about 8 of every 80 Metal4 tracks. All 140 nets on Metal4 there
+are local to bank 0's channel, so neither SRAM pin access nor the crossbar
+buses crowd it. Cells cover 63 to 68% of each channel. The SRAMs obstruct
+Metal1 to Metal3 whole and leave no vertical Metal4 track across them, so
+the upper and lower banks meet only through the column between the SRAM
+rows, where Metal4 used 13 to 15 of 15 and Metal2 14 to 15 of 15. Of the
+nets that cross a bank SRAM row, 94 of 290 detoured (118 mm in all); of
+those that cross the point store's row, 80 of 152. Inside the channels only
+37 of 18,129 routed nets of 20 um or more run over twice their bounding box,
+against 192 of 16,737 elsewhere. Dropping the Metal4 reserve was taken over
+also lowering Metal2's to 0.5 (-0.01 ns after repair), because that reserve
+protects pin access in the detailed router and the trial moved port 0's
+hold at fast to -1.10 ns.
+
 Clock stage
 -----------
 
