@@ -5,6 +5,9 @@ read_db $::env(CLOCK_PLAN_DB)
 
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_PLAN_SDC)
+# The timing graph must stand before the first pin property is read, or
+# OpenSTA crashes on it once the SPEF is in.
+report_checks -path_delay max -group_path_count 1 -format end > /dev/null
 if {$::env(CLOCK_PLAN_SPEF) ne ""} {
   read_spef $::env(CLOCK_PLAN_SPEF)
 } else {

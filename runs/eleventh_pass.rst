@@ -14,11 +14,11 @@ How it was run
 ``git clone`` of commit 45fac73 into a folder of its own on an empty build
 folder, then ``make signoff`` (started 15:50) at the Makefile's thread
 counts (12 for detailed routing and the ECO stage, 4 for every other
-stage, 10 for the sign-off run). At 18:18, after the ECO stage and before
-the sign-off run, the clone was fast-forwarded to commit 2fdc587, which
-adds the run records and the two rows of ``signoff/pending`` written from
-the ECO stage's figures; no stage input changed (the stamps hold each
-input's sha256). Every stage up to the reset trees wrote the tenth pass's
+stage, 10 for the sign-off run). After the ECO stage and before the
+sign-off run (started 18:27), the clone was fast-forwarded to commit
+f789eb3, which adds the run records and the two rows of
+``signoff/pending`` written from the ECO stage's figures; no stage input
+changed (the stamps hold each input's sha256). Every stage up to the reset trees wrote the tenth pass's
 file byte for byte, and the clock stage wrote the committed plan's trial
 file byte for byte.
 
@@ -108,3 +108,86 @@ Against the release's targets on the stage's figures:
      - +0.046 ns
 
 The two misses stand in ``signoff/pending`` as the first attempt at each.
+
+Whole sign-off run
+------------------
+
+Run by ``make signoff`` (``signoff run signoff/pixel_aggregator.toml
+--record -j 10``) from 18:27 to 19:49, with the two rows of
+``signoff/pending`` above. Its verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN pixel_aggregator (not signed off): 27 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+   OPEN  goals        5 of 6 items passed
+           fail setup_margin_ns: 0.090027 (at least 0.1) [open: ...]
+   PASS  slack        39 of 39 items passed
+           setup/func/slow_1p08V_125C  0.090027 ns, bank 0's reserve_valid to summary_upper_free
+           hold/func/fast_1p32V_m40C   0.032048 ns, port 0's port_data[6] to held_data[6]
+           output_setup  +0.21784 ns (out_frame), output_hold +0.13294 ns (out_data[4])
+   PASS  clocks       fe_clk port skew 0.36437 ns slow, 0.19926 ns fast; clock-pin slew 97.186 ps at typical
+   PASS  electrical   no slew or capacitance pin over
+   PASS  ir           0.348% VDD, 0.360% VSS
+   PASS  power        48.42 mW (typical, workload)
+   PASS  drc, lvs, routing, antenna, gatesim, equiv, rtl, bench, mutants, coverage
+
+The sign-off figures equal the ECO stage's last round (+0.090 and
++0.032 ns). The worst setup path (``runs/eleventh_pass_paths.txt``) runs
+between two free registers of bank 0's tap: the launching clock arrives at
+3.557 ns late, the capturing one at 3.152 ns early, and clock reconvergence
+gives back 0.363 ns of that 0.405 ns, since the two share the trunk, the
+hub, bank 0's branch and the first levels of the local tree. The path is
+its logic, not the clock. The fe_clk port skew rose from 0.102 to 0.364 ns
+at slow, inside its 0.6 ns bound; the port tree's scripts did not change,
+and why it moved was not read.
+
+Views and own checks
+--------------------
+
+``make views`` wrote and read back every view; the models lie within
+0.148, 0.155 and 0.124 ns of the flat chip at slow, typical and fast. Own
+checks (``make checks`` in the clone, ``clock_plan`` again in the
+project's folder on the same build after a fix to the check):
+
+.. code-block:: text
+
+   floorplan        pass
+   utilization      pass  floorplan 51.97%, final 63.54%
+   port_clocks      pass  fe_clk insertion up to 2.730 ns slow, 1.090 ns fast, largest spread 0.203 ns
+   clock_plan       open  bank 1 and bank 3: insertion up to 4.715 and 4.857 ns slow (bound 4.6),
+                          spread 1.554 and 1.685 ns slow (bound 1.2); tap means 0.147 ns apart;
+                          SRAM lead 0.246 to 0.407 ns slow, 0.096 to 0.146 ns fast
+   flow_targets     open  routed -0.439 against -0.240 ns at global routing, ECO round 4 kept
+   pad_current      pass  worst 10.7 mA against 299.7 mA
+   scan_shift       pass  8 chains of 1241 to 1242 flops
+   reset_unknowns   pass
+
+In the clone, ``clock_plan`` could not run: OpenSTA crashed (signal 11
+in ``pinArrival``) on the first pin property read after the SPEF, before
+any timing graph stood, where the estimate run it had been seen with
+builds the graph first. The check now times the design once before it
+reads the SPEF, and its result above is from that run. Its tail in banks
+1 and 3 grew by 0.5 to 0.7 ns from the clock stage to the final layout,
+and which registers form it was not read.
+
+Stage outputs (first 16 hex digits of each sha256, ``make hashes``):
+
+.. code-block:: text
+
+   71d327f56870fc45 1_synth.v
+   b1c5b8f3380a3c92 2_floorplan.odb
+   4c361741a83ad609 3_pads.odb
+   f17c4ddd357f252c 4_macros.odb
+   82a00b84c356e526 5_scan.odb
+   a3813af9f0fa354e 6_pdn.odb
+   a5d49884d425ba1d 7_place.odb
+   e3571d5992bdf2e4 8_1_stitch.odb
+   91ce2bb5317df03d 8_1_reset.odb
+   4fbce7584163e77a 8_2_cts.odb
+   5bbada3521e761a6 8_3_hold.odb
+   b28bc4be1345e99b 9_1_grt.odb
+   c83bf556523cfebf 9_2_route.odb
+   fde79745e889e96e 9_3_eco.odb
+   695ea379e82942a4 9_final.odb
+   0855d9ca4e94e63c 9_final.gds

@@ -248,6 +248,16 @@ judged only after the tree, and DRC only on a GDS.
      - not run
      - not recorded
      - Clock plan trials
+   * - eleventh full pass, make signoff from a clean checkout: core clock plan, fitted wire RC, Metal4 without reserve, ECO rounds to the setup goal (round 4 of 4 kept), whole sign-off with --record
+     - 45fac73
+     - GDS with seal ring and fill; whole sign-off (SIGNOFF OPEN: goal setup_margin_ns)
+     - +0.090 (extracted)
+     - 0
+     - met (+0.032 at fast); output hold +0.133 at fast, output setup +0.218 at slow
+     - 0
+     - 0 router violations, 0 antenna; DRC clean; grid and IR pass; no slew or capacitance pin over
+     - 1,336,912 cell area at sign-off
+     - Eleventh full pass: make signoff from a clean checkout, core clock plan, fitted wire RC, Metal4 free
 
 The area is that of the placed standard cells and macros. The trial synthesis
 that set the ingress depth is recorded in *Trial synthesis and ingress depth*.

@@ -9,7 +9,7 @@ byte link with a forwarded clock. The core runs at 133 MHz with ten SRAMs
 inside a 72-pad ring. Configuration, pedestals and counters are reached over
 SPI.
 
-![Routed chip, tenth full pass](runs/final.png)
+![Routed chip, eleventh full pass](runs/final.png)
 
 The chip has been taken through every stage to a GDS with seal ring and fill
 ten times. The tenth full pass is the second `make signoff` from a clean
@@ -24,7 +24,10 @@ run's `signoff run --release` on the same build, in the project's folder at
 commit b34902a, also gave **SIGNOFF PASS** (30 passed, `lock` and `record`
 among them): the chip is **signed off and released as 1.0** from commit
 b34902a (*Release run* below). The hand-off documents (views, pinout, board
-timing, integration notes) are from this pass.
+timing, integration notes) are from this pass. The eleventh full pass, the
+first of the release 1.1 back end, gave SIGNOFF OPEN on one goal of its own
+(*Release 1.1 in progress*); the layout picture is from it, and
+`runs/signoff.csv` now holds its figures (release 1.0's are at b34902a).
 
 ## Release 1.1 in progress
 
@@ -59,11 +62,29 @@ Its targets, beside everything that 1.0 meets:
 | Setup slack at slow, sign-off | at least +0.10 ns | +0.036 ns | sign-off goal `setup_margin_ns` |
 | Hold slack at fast, sign-off | at least +0.03 ns | +0.046 ns | sign-off goal `hold_margin_ns` |
 
-At global routing on the tenth pass's placement the plan reads -0.24 ns
-after repair on the fitted estimates, where the tenth pass's own database
-reads -1.98 ns on them (run record *Clock plan trials*). The eleventh full
-pass, `make signoff` from a clean checkout of 45fac73, is running; no
-figure of it is in this README yet, and release 1.0 stands.
+The eleventh full pass (`make signoff` from a clean checkout of 45fac73,
+run record *Eleventh full pass*) gave **SIGNOFF OPEN**: 27 groups passed,
+and the only open item is the goal `setup_margin_ns` (+0.090 ns against
++0.10), which stands in `signoff/pending`. It is not signed off, so release
+1.0 stands. Against the targets:
+
+| Target | Required | Eleventh pass | Release 1.0 |
+|---|---|---|---|
+| Routed setup before the ECO stage, against global routing after repair | within 0.3 ns | -0.439 against -0.24 ns: 0.199 ns, met | 1.532 ns |
+| ECO rounds | kept round at most the second, no miss | round 4 kept; round 2 had no miss (+0.077 ns) and rounds 3 and 4 ran for the setup goal: missed, pending | round 3 |
+| Setup slack at slow, sign-off | at least +0.10 ns | +0.090 ns (bank 0's `reserve_valid` to `summary_upper_free`): missed, pending | +0.036 ns |
+| Hold slack at fast, sign-off | at least +0.03 ns | +0.032 ns (port 0's `port_data[6]` to `held_data[6]`), met | +0.046 ns |
+| Everything that 1.0 meets | SIGNOFF PASS, own checks, 5 cycles per bank | every other group passes; lookup 5 cycles in every bank on RTL and netlist; every own check of 1.0 passes, and the new `clock_plan` is open (late tail in banks 1 and 3 up to 4.857 ns at slow against 4.6, spread up to 1.685 against 1.2) | met |
+
+Other figures of the pass: output setup +0.218 ns at slow, output hold
++0.133 ns at fast, fe_clk port skew 0.364 ns at slow and 0.199 ns at fast
+(1.0: 0.102 and 0.130), clock-pin slew 97.2 ps at typical (1.0: 129.4),
+no slew or capacitance pin over, IR drop 0.35% and 0.36%, 48.4 mW (1.0:
+45.7), 60,160 logic cells, DRC and LVS clean. Detailed routing took
+49.7 minutes and the ECO stage 77.8 (four rounds). Each miss is a first
+attempt: the ECO stage's repair still judges the nets it changes on
+placement estimates, which read 0.04 to 0.06 ns better than the routed
+result in rounds 3 and 4.
 
 ## Targets and results
 
@@ -200,12 +221,17 @@ Open:
   is gone, so its inputs cannot be compared. Every full pass's record now
   lists the sha256 of every stage output (`make hashes`, which `make
   signoff` runs last).
-- Release 1.1: none of its four targets is measured on a full pass yet
-  (the eleventh pass runs). Below each clock tap the gated groups are not
+- Release 1.1: setup at slow +0.090 ns against the goal of +0.10, and the
+  ECO stage kept round 4 against at most 2 (both first attempts, in
+  `signoff/pending`). Below each clock tap the gated groups are not
   balanced against each other (review K1: up to 1.1 ns within bank 1 at
-  slow). The point store's logic straddles its SRAM row, and two of the
-  three worst setup endpoints at global routing are there. Placement keeps
-  the platform's wire RC.
+  slow). The point store's logic straddles its SRAM row; moving the 289
+  store cells north of the row back into their guide after global
+  placement (one trial) left global routing overflowing after 100 extra
+  iterations, and was stopped. Placement keeps the platform's wire RC.
+  The own check `clock_plan` is open on the final layout: the late tail
+  below the bank 1 and bank 3 taps grew by 0.5 to 0.7 ns from the clock
+  stage, and which registers form it was not read.
 - The cell count is nearly twice the plan's 33,000, inside the ceiling.
 - The port budgets are written against the clock at its pad, as the locked
   limits ask, so `at_mean_arrival` is not used.
