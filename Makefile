@@ -204,13 +204,21 @@ export SETUP_REPAIR_PASSES := 10
 
 # Core clock plan (flow/core_clock.tcl): repeater spacing and cells on the
 # trunk and branches, and the lead of the SRAM clocks over their bank's
-# registers at the slow corner (ns)
+# registers at the slow corner (ns); a clock gate is cloned for a group of at
+# least CORE_CLOCK_SPLIT_SINKS of its registers in another region whose median
+# lies more than CORE_CLOCK_SPLIT_REACH um from the rest
 export CORE_CLOCK_STEP := 400
 export CORE_CLOCK_REPEATER := sg13g2_buf_8
 export CORE_CLOCK_HUB := sg13g2_buf_16
 export CORE_CLOCK_TAP := sg13g2_buf_8
 export CORE_CLOCK_STAGE := sg13g2_buf_2
 export CORE_CLOCK_SRAM_LEAD := 0.35
+export CORE_CLOCK_SPLIT_REACH := 400
+export CORE_CLOCK_SPLIT_SINKS := 16
+# Registers whose capture is made later by CORE_CLOCK_LATE_STAGES stages in
+# front of their clock pins (useful skew; flow/cts.tcl, LATE CAPTURE)
+export CORE_CLOCK_LATE_REGISTERS := u_core.g_bank?[0-3]?.u_bank.u_free_search.summary_upper_free*
+export CORE_CLOCK_LATE_STAGES := 3
 
 # Buffer spacing on the front-end port trunk
 export FE_TRUNK_STEP := 400
@@ -218,7 +226,7 @@ export FE_TRUNK_STEP := 400
 # the insertion that detailed routing adds to them.
 export FE_PORT_TARGET_BELOW_MEAN := 0.1
 
-CTS_SETTINGS := CORE_CLOCK_STEP CORE_CLOCK_REPEATER CORE_CLOCK_HUB CORE_CLOCK_TAP CORE_CLOCK_STAGE CORE_CLOCK_SRAM_LEAD FE_TRUNK_STEP FE_PORT_TARGET_BELOW_MEAN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BRANCH_DISTANCE HOLD_MARGIN SETUP_REPAIR_TNS SETUP_REPAIR_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CTS_SETTINGS := CORE_CLOCK_STEP CORE_CLOCK_REPEATER CORE_CLOCK_HUB CORE_CLOCK_TAP CORE_CLOCK_STAGE CORE_CLOCK_SRAM_LEAD CORE_CLOCK_SPLIT_REACH CORE_CLOCK_SPLIT_SINKS CORE_CLOCK_LATE_REGISTERS CORE_CLOCK_LATE_STAGES FE_TRUNK_STEP FE_PORT_TARGET_BELOW_MEAN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BRANCH_DISTANCE HOLD_MARGIN SETUP_REPAIR_TNS SETUP_REPAIR_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 $(eval $(call stamp,cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_cells.tcl $(FLOW_DIR)/core_clock.tcl $(FLOW_DIR)/fe_trunk.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILE),$(PLATFORM_SETTINGS) $(CTS_SETTINGS)))
 
 cts: $(BUILD_DIR)/8_2_cts.odb

@@ -437,3 +437,26 @@ placement (run record *Clock plan trials*).
      - Shift runs at 40 ns and its hold is repaired in both modes; the
        front-end port tree keeps its own balance and bounds.
      - sign-off hold in ``shift``; own check ``port_clocks``
+   * - K6
+     - A clock gate's registers can stand in two regions: on the eleventh
+       pass's placement 28 and 29 registers of the accumulator pipelines of
+       banks 1 and 3 stood 800 to 850 um from the rest, by the crossbar's
+       sample outputs in the bank to the north. One gated tree across both
+       put them up to 4.86 ns at slow once routed, past the plan's 4.6 ns,
+       with a spread of 1.69 ns below the tap.
+     - moderate
+     - A gate with a group of 16 or more registers in another region, more
+       than 400 um from its largest group, gets a clone there on that
+       region's tap (specification, *Core clock tree*).
+     - own check ``clock_plan`` on the final layout; sign-off ``equiv`` and
+       ``rtl`` (clock gates proved as enables)
+   * - K7
+     - The free search's summary register in each bank ends the longest
+       logic of the core and was the worst endpoint at sign-off in banks 0
+       and 2 of the eleventh pass (+0.090 and +0.11 ns at slow), a logic
+       limit that the ECO's repairs did not move past +0.09 ns.
+     - moderate
+     - Its capture is made about 0.3 ns later at slow by three buffer
+       stages in front of its clock pin; the paths that it starts had over
+       5 ns to spare and its hold paths over 1.4 ns at slow.
+     - sign-off setup and hold; own check ``clock_plan`` (spread per tap)

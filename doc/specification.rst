@@ -916,6 +916,26 @@ above and below the bank rows, each split at the column's centre. A pin
 outside every box belongs to the nearest one. The flow finds all of them
 from the SRAMs' places and names.
 
+A clock gate whose registers stand in two regions far apart would drive one
+local tree across both. The plan gives such a gate a clone in the far
+region, with the same enable and test enable, at the median of the far
+group and on that region's tap: a group of at least 16 of the gate's
+registers (two clusters) in another region, whose median lies more than
+400 um (one repeater step) from the median of the gate's largest group. On
+the placement of the eleventh pass this holds only for the accumulator
+pipeline gates of banks 1 and 3: the pipeline's first stages stand by the
+crossbar's sample outputs in the bank to the north, 800 to 850 um from the
+rest, and their single trees put those registers up to 1.3 ns after the
+earliest below their taps once routed. The clones pass the clock while the
+same latched enable is high, so the function does not change.
+
+One register in each bank is clocked later on purpose. The free search's
+summary register (``summary_upper_free``) ends the longest logic of the
+core, while every path that it starts has over 5 ns to spare at slow and
+its hold paths over 1.4 ns. Three sg13g2_buf_2 stages in front of its clock
+pin, about 0.3 ns at slow and 0.12 ns at fast, lend its capture that time
+from the next stage.
+
 Once the local trees stand, the clock stage evens out the arrivals with
 sg13g2_buf_2 stages in front of tap and feed buffers, measured at the slow
 corner on placement parasitics. First the registers that no gate drives are
@@ -1102,7 +1122,10 @@ The check bounds the insertion at 4.6 ns at slow and 1.9 ns at fast, which
 leaves about 0.4 ns and 0.3 ns for routing. The local trees set the spread
 within a tap: a gate's registers sit two to four levels below the gate, so
 gated groups of different size arrive up to 1.1 ns apart at slow and 0.45 ns
-at fast. The check holds that spread to 1.2 ns and 0.5 ns, and the tap means
+at fast. A gated tree that spanned two regions would add its wire to that,
+which the gate clones (*Core clock tree*) prevent; the late capture of the
+summary registers adds 0.3 ns to four pins. The check holds that spread to
+1.2 ns and 0.5 ns, and the tap means
 to within 0.15 ns of each other at slow, the balance step's tolerance and
 half a stage, with room for routing.
 

@@ -118,6 +118,96 @@ proc core_clock_region {x y} {
   return [lindex $best 1]
 }
 
+proc median {values} {
+  set values [lsort -integer $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc sink_centre {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [median $xs] [median $ys]]
+}
+
+# GATE CLONES
+# A clock gate whose registers stand in two places far apart drives a local
+# tree that spans both. In the eleventh full pass bank 1's and bank 3's
+# accumulator pipeline gates each clocked 47 registers in their bank and 28
+# or 29 in the bank north of it, 800 to 850 um away (the pipeline's first
+# stages stand by the crossbar's sample outputs), and their trees' routed
+# wires put those registers 1.0 to 1.3 ns after their tap's earliest at slow.
+# Such a gate gets a clone for each far group of its registers: a group is
+# the gate's registers in one region, far when its median lies more than
+# CORE_CLOCK_SPLIT_REACH from the median of the gate's largest group, and
+# cloned when it holds at least CORE_CLOCK_SPLIT_SINKS registers (two leaf
+# clusters). The clone takes the gate's enable and test enable, stands at
+# the group's median, and joins that region's tap, so that the group's
+# tree is local. Clones are equivalent to the gate: each passes the clock
+# while the same latched enable is high.
+proc core_clock_split_gates {} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(CORE_CLOCK_SPLIT_REACH) * $dbu}]
+  set master [[ord::get_db] findMaster sg13g2_slgcp_1]
+  set clones 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} {
+      continue
+    }
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      dict lappend groups [core_clock_region $x $y] $iterm
+    }
+    set main {}
+    dict for {region iterms} $groups {
+      if {$main eq {} || [llength $iterms] > [llength [dict get $groups $main]]} {
+        set main $region
+      }
+    }
+    lassign [sink_centre [dict get $groups $main]] main_x main_y
+    dict for {region iterms} $groups {
+      if {$region eq $main || [llength $iterms] < $::env(CORE_CLOCK_SPLIT_SINKS)} {
+        continue
+      }
+      lassign [sink_centre $iterms] x y
+      set distance [expr {abs($x - $main_x) + abs($y - $main_y)}]
+      if {$distance <= $reach} {
+        continue
+      }
+      set clone [odb::dbInst_create $block $master "[$inst getName]_$region"]
+      $clone setLocation [expr {int($x)}] [expr {int($y)}]
+      $clone setPlacementStatus PLACED
+      foreach pin {GATE SCE CLK} {
+        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set clone_net [new_net $block "[$net getName]_$region"]
+      [$clone findITerm GCLK] connect $clone_net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      puts "core_clock: [plain_name $clone] takes [llength $iterms] of [plain_name $inst]'s registers, [expr {$distance / $dbu}] um from the other [llength [dict get $groups $main]] in $main"
+      incr clones
+    }
+  }
+  return $clones
+}
+core_clock_split_gates
+
 # SINKS
 set pad [$block findInst u_pad_core_clk]
 set pad_pin [$pad findITerm p2c]
@@ -142,22 +232,6 @@ foreach iterm [$pad_net getITerms] {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   dict lappend region_sinks [core_clock_region $x $y] $iterm
-}
-
-proc median {values} {
-  set values [lsort -integer $values]
-  return [lindex $values [expr {[llength $values] / 2}]]
-}
-
-proc sink_centre {iterms} {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list [median $xs] [median $ys]]
 }
 
 # TRUNK

@@ -34,6 +34,9 @@ unset_dont_touch $clock_cells
 repair_clock_inverters
 source $::env(FLOW_DIR)/clock_cells.tcl
 source $::env(FLOW_DIR)/core_clock.tcl
+# The plan may have cloned clock gates.
+set clock_cells [concat [get_cells -hierarchical *clock_mux.u_cell] \
+  [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]]
 set fe_mux_location [[[ord::get_db_block] findInst u_core.u_test.u_fe_clock_mux.u_cell] getLocation]
 
 # The tree builder builds only the local trees: those below the core clock
@@ -428,18 +431,57 @@ foreach {stage lane chain} $link_offsets {
   $pin connect $input
 }
 # The supplies are joined before dont_touch is set, since global_connect
-# leaves a dont_touch instance's supply pins on no net; every offset cell's
-# supply pins are then checked.
-global_connect
-foreach cell $offset_insts {
-  foreach iterm [$cell getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      error "cts: supply pin [[$iterm getMTerm] getName] of [$cell getName] is on no net"
+# leaves a dont_touch instance's supply pins on no net; every cell's supply
+# pins are then checked.
+proc hold_clock_cells {cells} {
+  global_connect
+  foreach cell $cells {
+    foreach iterm [$cell getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "cts: supply pin [[$iterm getMTerm] getName] of [$cell getName] is on no net"
+      }
     }
+    $cell setDoNotTouch 1
   }
-  $cell setDoNotTouch 1
 }
+hold_clock_cells $offset_insts
 puts "cts: $offset_cells cells offset the clocks of [expr {[llength $link_offsets] / 3}] link registers, supplies joined"
+
+# LATE CAPTURE
+# The free search's summary register in each bank ends the longest logic of
+# the core: in the eleventh full pass it was the worst endpoint at sign-off
+# in banks 0 and 2 (+0.090 and +0.11 ns at slow) and the last setup miss at
+# the clock stage, while every path that it starts had 5.0 ns or more to
+# spare and its hold paths 1.4 ns or more at slow. The registers named by
+# CORE_CLOCK_LATE_REGISTERS take CORE_CLOCK_LATE_STAGES stages of
+# CORE_CLOCK_STAGE in front of their clock pins (about 0.1 ns each at slow,
+# 0.04 at fast), which lends their capture that time from the next stage.
+set late_insts {}
+foreach pattern $::env(CORE_CLOCK_LATE_REGISTERS) {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [plain_name $inst]] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    set input [$pin getNet]
+    lassign [$inst getLocation] x y
+    for {set k 0} {$k < $::env(CORE_CLOCK_LATE_STAGES)} {incr k} {
+      set output [new_net $block core_clock_late_[llength $late_insts]]
+      set cell [new_cell $block $::env(CORE_CLOCK_STAGE) u_core_clock_late_[llength $late_insts] $x $y $input $output]
+      lappend late_insts $cell
+      set input $output
+    }
+    $pin disconnect
+    $pin connect $input
+    incr found
+  }
+  if {!$found} {
+    error "cts: no register matches $pattern"
+  }
+}
+hold_clock_cells $late_insts
+puts "cts: [llength $late_insts] stages delay the clocks of late-capture registers"
 detailed_placement
 
 # With both corners loaded, the forwarded clock takes its latency from the
