@@ -53,6 +53,25 @@ global_route -end_incremental -congestion_report_file $reports/9_1_congestion_re
 
 estimate_parasitics -global_routing
 report_stage "after repair"
+
+# The router's update of the repaired nets can undo the repair: with the
+# gate clones and the late capture of the clock stage, the first repair
+# reached -0.005 ns on global-routing parasitics and the updated routes
+# read -0.49 ns, worst on a point-builder path whose o21ai_1 drives a net
+# to a load 465 um away (which nets the update changed was not read).
+# While setup at slow misses, up to GRT_REPAIR_ROUNDS repairs in all run
+# on the updated routes; in that trial the second took 16 changes and left
+# no miss (0.00 ns).
+for {set round 2} {$round <= $::env(GRT_REPAIR_ROUNDS) && [sta::worst_slack_scene [sta::find_scene func_slow] max] < 0} {incr round} {
+  global_route -start_incremental
+  repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_passes $::env(SETUP_REPAIR_PASSES)
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/9_1_congestion_repair_$round.rpt
+  estimate_parasitics -global_routing
+  report_stage "after repair round $round"
+}
 tee -file $reports/9_1_worst_slack.txt {report_worst_slack -max}
 
 write_db $build/9_1_grt.odb
