@@ -380,12 +380,15 @@ board-timing:
 # The whole sign-off run on the final layout, then the hand-off views and the
 # project's own checks, which read the run's parasitics and supply currents.
 # The run's figures go to runs/signoff.csv (--record). The views and the own
-# checks run whatever the verdict, and the target then fails with it.
+# checks run whatever the verdict, and the target then fails with it. The
+# recipe's shell stops at a failing command (-e, with pipefail), so each
+# step's failure is caught: in the twelfth full pass the failing sign-off
+# run ended the recipe before the views.
 SIGNOFF_CORES ?= 10
 
 signoff: $(BUILD_DIR)/9_final.gds
-	$(SIGNOFF) run $(CONFIG) --record -j $(SIGNOFF_CORES) 2>&1 | tee $(LOGS)/signoff.log; \
-	status=$${PIPESTATUS[0]}; \
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --record -j $(SIGNOFF_CORES) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory hashes || status=1; \

@@ -165,3 +165,72 @@ Not done
   -0.66 ns at bank 3's, and its ECO stage closed them).
 * The fitted RC is used from the clock stage on. Placement keeps the
   platform's values, so that its result stays that of the tenth pass.
+
+Second attempt: gate clones, late capture, second repair at global routing
+--------------------------------------------------------------------------
+
+The eleventh full pass (run record *Eleventh full pass*) missed the setup
+goal at +0.090 ns and left ``clock_plan`` open. Its final layout gave both
+causes:
+
+* The late tail below the bank 1 and bank 3 taps (up to 4.715 and
+  4.857 ns at slow, routed) was 19 and 9 registers of the accumulator
+  pipelines, all behind the pipeline's clock gate. On the placement, 28 and
+  29 of that gate's 75 registers (the ``arrival_data``, ``delay_data`` and
+  ``aligned_data`` stages, which take the crossbar's sample outputs) stood
+  in the bank to the north, 853 and 800 um from the rest, so one gated tree
+  spanned both, with nets of 0.32 pF on its buffers.
+* The worst endpoints at sign-off were the free search's
+  ``summary_upper_free`` in banks 0 and 2 (+0.090 and +0.11 ns); every path
+  that the register starts had 5.0 ns or more to spare, and its hold paths
+  1.40 ns or more at slow.
+
+Each trial below ran from the eleventh pass's ``8_1_reset.odb`` (which is
+the tenth pass's) in a scratch clone at four threads, or three where
+marked; detailed routing was not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Trial
+     - Clock stage, after repair (placement)
+     - Global routing, after repair
+     - Latest clock pin below bank 1 / bank 3, slow, placement
+   * - eleventh pass (committed plan of 45fac73)
+     - -0.14 / -0.23
+     - -0.24 / -1.67, hold -0.74
+     - 4.212 / 4.112 ns
+   * - gate clones (``CORE_CLOCK_SPLIT_REACH`` 400 um, ``CORE_CLOCK_SPLIT_SINKS`` 16)
+     - -0.14 / -0.16
+     - not run
+     - 3.900 / 3.749 ns
+   * - gate clones and late capture (3 stages), commit 7ea6e8a
+     - -0.01 / -0.02
+     - -0.49 / -5.32, hold -0.26
+     - 3.904 / 3.832 ns
+   * - the same with a second repair at global routing (three threads), commit 267bc0b
+     - as above
+     - 0.00 / 0.00, hold -0.26
+     - as above
+
+Figures are worst setup slack / total negative slack (ns) over all scenes.
+The clone rule picked only the two pipeline gates: of the other gates with
+a group in another region, none had 16 registers there more than 400 um
+away (the next were bank 0's close-queue gates, 17 to 18 registers at
+334 to 340 um, and the point store's index gate, 73 at 326 um). With the
+late capture, bank 2's ``summary_upper_free`` was no longer the clock
+stage's last miss, and on placement parasitics the worst setup endpoint of
+the global-routing database rose from -0.08 ns (the eleventh pass's) to
++0.05 ns. The first repair at global routing reached -0.005 ns on its own
+estimate; the router's update of the repaired nets then read -0.49 ns,
+worst at the point builder's ``entry_pixel[2]``, whose path has an
+o21ai_1 driving a load 465 um away (0.16 pF, 1.34 ns at slow). A second
+repair on the updated routes took 11 resized cells and 5 buffers and left
+no setup miss after its own update. ``clock_plan`` passed on the clock
+stage's database with placement parasitics (tap means within 0.111 ns at
+slow, SRAM leads 0.265 to 0.331 ns at slow and 0.110 to 0.134 ns at fast).
+The twelfth full pass's clock and hold stages wrote the files of the
+trial of 7ea6e8a byte for byte, its global routing at 7ea6e8a (first
+start) that trial's file, and its global routing at 267bc0b the file of
+the second-repair trial (run at three threads, the pass at four).

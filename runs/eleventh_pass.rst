@@ -168,8 +168,10 @@ in ``pinArrival``) on the first pin property read after the SPEF, before
 any timing graph stood, where the estimate run it had been seen with
 builds the graph first. The check now times the design once before it
 reads the SPEF, and its result above is from that run. Its tail in banks
-1 and 3 grew by 0.5 to 0.7 ns from the clock stage to the final layout,
-and which registers form it was not read.
+1 and 3 grew by 0.5 to 0.7 ns from the clock stage to the final layout.
+Which registers form it was read afterwards on this build: the
+accumulator pipelines' registers behind one clock gate in two places
+(*Clock plan trials*, second attempt).
 
 Stage outputs (first 16 hex digits of each sha256, ``make hashes``):
 

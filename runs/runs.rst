@@ -258,6 +258,36 @@ judged only after the tree, and DRC only on a GDS.
      - 0 router violations, 0 antenna; DRC clean; grid and IR pass; no slew or capacitance pin over
      - 1,336,912 cell area at sign-off
      - Eleventh full pass: make signoff from a clean checkout, core clock plan, fitted wire RC, Metal4 free
+   * - clock plan trial: gate clones and late capture of the summary registers, on the eleventh pass's placement
+     - 7ea6e8a
+     - global routing (after repair)
+     - -0.49 (fitted estimates)
+     - -5.32
+     - -0.26
+     - 0
+     - not run
+     - not recorded
+     - Clock plan trials (second attempt)
+   * - clock plan trial: the same with a second setup repair at global routing
+     - 267bc0b
+     - global routing (after the second repair)
+     - 0.00 (fitted estimates)
+     - 0.00
+     - -0.26
+     - 0
+     - not run
+     - not recorded
+     - Clock plan trials (second attempt)
+   * - twelfth full pass, make signoff from a clean checkout: gate clones, late capture, second repair at global routing, ECO round 2 of 2 kept, whole sign-off with --record
+     - 267bc0b (stages before global routing from 7ea6e8a, the same inputs)
+     - GDS with seal ring and fill; whole sign-off (SIGNOFF FAIL only on a pending row that the met setup goal no longer needed; every group and goal passed)
+     - +0.123 (extracted)
+     - 0
+     - met (+0.047 at fast); output hold +0.131 at fast, output setup +0.243 at slow
+     - 0
+     - 0 router violations, 0 antenna; DRC clean; grid and IR pass; no slew or capacitance pin over
+     - 1,334,112 cell area at sign-off
+     - Twelfth full pass: gate clones, late capture of the summary registers, second repair at global routing
 
 The area is that of the placed standard cells and macros. The trial synthesis
 that set the ingress depth is recorded in *Trial synthesis and ingress depth*.

@@ -9,10 +9,10 @@ byte link with a forwarded clock. The core runs at 133 MHz with ten SRAMs
 inside a 72-pad ring. Configuration, pedestals and counters are reached over
 SPI.
 
-![Routed chip, eleventh full pass](runs/final.png)
+![Routed chip, twelfth full pass](runs/final.png)
 
 The chip has been taken through every stage to a GDS with seal ring and fill
-ten times. The tenth full pass is the second `make signoff` from a clean
+twelve times. The tenth full pass is the second `make signoff` from a clean
 checkout (flow of commit ddbf50b, *Tenth full pass* in `runs/`): synthesis
 to GDS, the whole sign-off run with `--record` (`runs/signoff.csv`), the
 hand-off views and the own checks. Its verdict is **SIGNOFF PASS** (28
@@ -24,10 +24,14 @@ run's `signoff run --release` on the same build, in the project's folder at
 commit b34902a, also gave **SIGNOFF PASS** (30 passed, `lock` and `record`
 among them): the chip is **signed off and released as 1.0** from commit
 b34902a (*Release run* below). The hand-off documents (views, pinout, board
-timing, integration notes) are from this pass. The eleventh full pass, the
-first of the release 1.1 back end, gave SIGNOFF OPEN on one goal of its own
-(*Release 1.1 in progress*); the layout picture is from it, and
-`runs/signoff.csv` now holds its figures (release 1.0's are at b34902a).
+timing, integration notes) are from this pass. The eleventh and twelfth
+full passes are the first two attempts at release 1.1 (*Release 1.1 in
+progress*): the twelfth, of commit 267bc0b, passed every sign-off group
+and goal (SIGNOFF FAIL only on a pending row that the met setup goal no
+longer needed, since removed), and two of the project's own checks are
+open. The layout
+picture is from it, and `runs/signoff.csv` now holds its figures (release
+1.0's are at b34902a).
 
 ## Release 1.1 in progress
 
@@ -53,6 +57,19 @@ rounds. Its changes (commit 45fac73):
 - The ECO stage runs rounds while sign-off would find a miss or setup at
   slow is under +0.10 ns.
 
+The second attempt (commits 7ea6e8a and 267bc0b) adds:
+
+- Clock gate clones: a gate with 16 or more of its registers in another
+  region, more than 400 um from its largest group, gets a clone there on
+  that region's tap (bank 1's and bank 3's accumulator pipeline gates,
+  whose single trees made the late tail of the eleventh pass). Review K6.
+- Late capture of each bank's free-search summary register, the end of
+  the core's longest logic: three buffer stages in front of its clock pin
+  (about 0.3 ns at slow), taken from paths with over 5 ns to spare. Review
+  K7.
+- A second setup repair at global routing on the routes that the router
+  updated after the first (`GRT_REPAIR_ROUNDS`).
+
 Its targets, beside everything that 1.0 meets:
 
 | Target | Required | Release 1.0 (tenth pass) | Where it is judged |
@@ -63,28 +80,42 @@ Its targets, beside everything that 1.0 meets:
 | Hold slack at fast, sign-off | at least +0.03 ns | +0.046 ns | sign-off goal `hold_margin_ns` |
 
 The eleventh full pass (`make signoff` from a clean checkout of 45fac73,
-run record *Eleventh full pass*) gave **SIGNOFF OPEN**: 27 groups passed,
-and the only open item is the goal `setup_margin_ns` (+0.090 ns against
-+0.10), which stands in `signoff/pending`. It is not signed off, so release
-1.0 stands. Against the targets:
+run record *Eleventh full pass*) was the first attempt, and the twelfth
+(`make signoff` from a clean checkout of 7ea6e8a, fast-forwarded to 267bc0b
+before global routing, run record *Twelfth full pass*) the second. The
+twelfth gave **SIGNOFF FAIL** on one item only: the pending row for the
+setup goal, written after the eleventh pass, had nothing left under it
+("remove the row"). Every group and every goal passed (27 groups; setup
++0.123 ns, hold +0.047 ns), and the row is removed. Two of the project's
+own checks stay open, so 1.1 is not released and release 1.0 stands. Against the targets:
 
-| Target | Required | Eleventh pass | Release 1.0 |
-|---|---|---|---|
-| Routed setup before the ECO stage, against global routing after repair | within 0.3 ns | -0.439 against -0.24 ns: 0.199 ns, met | 1.532 ns |
-| ECO rounds | kept round at most the second, no miss | round 4 kept; round 2 had no miss (+0.077 ns) and rounds 3 and 4 ran for the setup goal: missed, pending | round 3 |
-| Setup slack at slow, sign-off | at least +0.10 ns | +0.090 ns (bank 0's `reserve_valid` to `summary_upper_free`): missed, pending | +0.036 ns |
-| Hold slack at fast, sign-off | at least +0.03 ns | +0.032 ns (port 0's `port_data[6]` to `held_data[6]`), met | +0.046 ns |
-| Everything that 1.0 meets | SIGNOFF PASS, own checks, 5 cycles per bank | every other group passes; lookup 5 cycles in every bank on RTL and netlist; every own check of 1.0 passes, and the new `clock_plan` is open (late tail in banks 1 and 3 up to 4.857 ns at slow against 4.6, spread up to 1.685 against 1.2) | met |
+| Target | Required | Twelfth pass (second attempt) | Eleventh pass (first attempt) | Release 1.0 |
+|---|---|---|---|---|
+| Routed setup before the ECO stage, against global routing after repair | within 0.3 ns | -0.332 against 0.00 ns: 0.332 ns, missed, pending | -0.439 against -0.24 ns: 0.199 ns, met | 1.532 ns |
+| ECO rounds | kept round at most the second, no miss | round 2 kept, no miss: met | round 4 kept (round 2 had no miss): missed | round 3 |
+| Setup slack at slow, sign-off | at least +0.10 ns | +0.123 ns (bank 2's `reserve_valid` to `summary_upper_free`): met | +0.090 ns: missed | +0.036 ns |
+| Hold slack at fast, sign-off | at least +0.03 ns | +0.047 ns (shift: port 3's `framing_toggle` into its event synchronizer; func: +0.047 ns, port 1's `event_previous[1]` to `framing_evt`): met | +0.032 ns: met | +0.046 ns |
+| Everything that 1.0 meets | SIGNOFF PASS, own checks, 5 cycles per bank | every other group passed; lookup 5 cycles in every bank on RTL and netlist; own checks: `clock_plan` and `flow_targets` open, the other six pass; views within 0.148, 0.124 and 0.123 ns | every other group passed; `clock_plan` open (late tail in banks 1 and 3) | met |
 
-Other figures of the pass: output setup +0.218 ns at slow, output hold
-+0.133 ns at fast, fe_clk port skew 0.364 ns at slow and 0.199 ns at fast
-(1.0: 0.102 and 0.130), clock-pin slew 97.2 ps at typical (1.0: 129.4),
-no slew or capacitance pin over, IR drop 0.35% and 0.36%, 48.4 mW (1.0:
-45.7), 60,160 logic cells, DRC and LVS clean. Detailed routing took
-49.7 minutes and the ECO stage 77.8 (four rounds). Each miss is a first
-attempt: the ECO stage's repair still judges the nets it changes on
-placement estimates, which read 0.04 to 0.06 ns better than the routed
-result in rounds 3 and 4.
+Other figures of the twelfth pass: output setup +0.243 ns at slow, output
+hold +0.131 ns at fast, fe_clk port skew 0.247 ns at slow and 0.137 ns at
+fast (eleventh 0.364 and 0.199), clock-pin slew 96.5 ps at typical, no
+slew or capacitance pin over, IR drop 0.35% and 0.38%, 48.3 mW, 60,160
+logic cells, DRC and LVS clean, and `equiv` and `rtl` proved every
+register's clock with the two cloned gates. Detailed routing took 48.1
+minutes and the ECO stage 49.2 (two rounds, against 77.8 for four in the
+eleventh pass).
+
+What limits the two open items (both second attempts, in
+`signoff/pending`): the routed database loses most where a weak gate
+drives a long net (an sg13g2_a22oi_1 on 0.15 pF at global routing and
+0.19 pF routed, 1.49 and 1.96 ns of delay), which nothing before the ECO
+stage bounds while its path meets timing; and after routing the
+south-west tap's registers arrive 0.24 ns later on the mean than the clock
+stage's estimate, 0.20 ns after the earliest tap's mean. The next attempt
+would bound the slew of such nets before detailed routing (the ECO
+stage's 0.8 ns rule for slow drivers on failing paths, applied to every
+path) and balance the taps on global-routing parasitics.
 
 ## Targets and results
 
@@ -221,17 +252,17 @@ Open:
   is gone, so its inputs cannot be compared. Every full pass's record now
   lists the sha256 of every stage output (`make hashes`, which `make
   signoff` runs last).
-- Release 1.1: setup at slow +0.090 ns against the goal of +0.10, and the
-  ECO stage kept round 4 against at most 2 (both first attempts, in
-  `signoff/pending`). Below each clock tap the gated groups are not
-  balanced against each other (review K1: up to 1.1 ns within bank 1 at
-  slow). The point store's logic straddles its SRAM row; moving the 289
-  store cells north of the row back into their guide after global
+- Release 1.1 (second attempt, twelfth pass): the routed database reads
+  0.332 ns below global routing (target 0.3; the eleventh pass met it at
+  0.199), and the own check `clock_plan` finds the tap means 0.202 ns
+  apart at slow after routing (bound 0.15; the south-west tap late), both
+  in `signoff/pending` as second attempts. The sign-off goals (setup
+  +0.123 ns, hold +0.047 ns) and the ECO stage's two rounds are met.
+  Within a tap the gated groups are not balanced against each other
+  (review K1). The point store's logic straddles its SRAM row; moving the
+  289 store cells north of the row back into their guide after global
   placement (one trial) left global routing overflowing after 100 extra
   iterations, and was stopped. Placement keeps the platform's wire RC.
-  The own check `clock_plan` is open on the final layout: the late tail
-  below the bank 1 and bank 3 taps grew by 0.5 to 0.7 ns from the clock
-  stage, and which registers form it was not read.
 - The cell count is nearly twice the plan's 33,000, inside the ceiling.
 - The port budgets are written against the clock at its pad, as the locked
   limits ask, so `at_mean_arrival` is not used.
