@@ -234,3 +234,19 @@ The twelfth full pass's clock and hold stages wrote the files of the
 trial of 7ea6e8a byte for byte, its global routing at 7ea6e8a (first
 start) that trial's file, and its global routing at 267bc0b the file of
 the second-repair trial (run at three threads, the pass at four).
+
+Toward a third attempt: wire length bound at global routing
+-----------------------------------------------------------
+
+In the twelfth pass, most of the routed loss sat on weak gates driving long
+nets whose paths met timing at global routing (run record *Twelfth full
+pass*). One trial from the twelfth pass's ``8_3_hold.odb`` (four threads)
+gave the global-routing stage's ``repair_design`` a maximum wire length of
+400 um. It buffered 848 nets with 1,328 buffers (+1.2% area) and resized
+49 cells, and the first setup repair then ended at -0.544 ns on the
+global-routing estimate against -0.005 ns without the bound: the tool
+warned that a bound under 1,307 um adds wire delay (RSZ-0065), and the
+buffers cost more on the failing paths than the bound saved. The trial
+was stopped before the router's update and was not routed. A bound on the
+slew of such nets, or a length bound near the tool's 1,307 um, was not
+tried.
