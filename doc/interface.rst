@@ -161,11 +161,11 @@ following, and each packet is counted at most once.
      - discarded, FRAME_ERRORS + 1, the port waits for valid low, so a packet
        sent with no gap after it is lost too
    * - no room for 4 + *n* bytes at byte 1
-     - dropped whole, DROPS + 1
+     - dropped whole, DROPS + 1, whatever its framing
    * - header arrives while the FIFO is closed by a reset
      - dropped whole, DROPS + 1
    * - admitted, then its FIFO closes before the last byte
-     - dropped, DROPS + 1
+     - dropped, DROPS + 1, whatever its framing
    * - bytes with valid high while the port is not armed
      - ignored, not counted
 
@@ -363,7 +363,8 @@ them and to read-only registers are ignored.
      - 0x0000
      - [15:14] operation (01 read, 10 write), [11:0] pixel. A write with a
        read or write operation starts an indirect access. The register reads
-       back the last value written while STATUS[0] was 0.
+       back the last value written while STATUS[0] was 0, a write refused
+       during a core reset included. [13:12] are kept and read back.
    * - 0x09
      - PED_WDATA
      - RW
@@ -431,8 +432,8 @@ through both soft resets and clear only on a chip reset or a write.
   last byte. A packet whose header finds the FIFO closed counts as a drop,
   whatever its framing, and nothing is counted while the front-end domain is
   in reset.
-* EVICTIONS counts each slot evicted, one for each point with the evicted
-  flag.
+* EVICTIONS counts each slot evicted, also one whose waveform has zero charge
+  and makes no point.
 * ZERO_CHARGE counts waveforms that closed with zero charge.
 * LATE_POINTS counts each point given the late flag, once.
 * POINTS_OUT counts points as the output link's FIFO takes them. A point lost

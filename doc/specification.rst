@@ -208,7 +208,8 @@ steps by one a packet, and the core finds the end of each packet from the
 header's sample count. The core sends back its byte read position in Gray
 code, which moves by one a byte, for the free-space test. The core reads the
 FIFO's storage flops without a synchronizer, which is safe because each byte is
-written before the count that publishes it.
+written no later than the count that publishes it. The count passes two
+synchronizer stages and a register before the core reads a byte.
 
 The parser pops the four header bytes into the crossbar input register, which
 is also its request to the crossbar, and pops the first sample while it waits

@@ -109,7 +109,7 @@ reason = "Drop and framing-error events, one toggle each, at most one every pack
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.g_port[*].u_ingress.storage_row[*].entry"]
-reason = "FIFO bytes, written at least one front-end cycle before the packet count that publishes them."
+reason = "FIFO bytes, written no later than the packet count that publishes them; the count passes two synchronizer stages and a register before a byte is read."
 
 # OUTPUT LINK
 [[crossing]]
