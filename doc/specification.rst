@@ -496,7 +496,12 @@ front-end domain is out of reset, and the data lanes carry 0 between points.
 
 ``out_ready`` is sampled at each rising ``fe_clk`` edge. A point begins only
 when the previous sample was high, so after ``out_ready`` falls the point on
-the link completes and at most one more point begins.
+the link completes and at most one more point begins. To decide from that one
+sample, the serializer takes the next point from the FIFO into its shift
+register ahead of time, and at the following edge the sample selects between
+the point's first pair and idle lanes. A point taken this way but not begun
+still belongs to the FIFO, so the link holds four points plus one in the
+serializer, and a core soft reset discards it with the others.
 
 Each lane, ``out_clk`` included, is a rising-edge flop and a falling-edge flop
 whose exclusive OR drives the pad. Only one input of the gate moves at each

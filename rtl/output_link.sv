@@ -145,7 +145,6 @@ module output_link (
   logic [2:0] write_gray_fe;
   logic       ready_sample;       // out_ready, timed against out_clk
   logic       point_waiting;
-  logic       load_point;
 
   synchronizer #(
     .WIDTH (3)
@@ -159,14 +158,23 @@ module output_link (
   assign point_waiting = fe_open && (write_gray_fe != read_gray);
 
   // SERIALIZER
-  // The top two bytes of the shift register are the pair for the next cycle.
+  // The next point is taken from the FIFO into the shift register ahead of
+  // its first pair, so that out_ready's sample at one edge decides alone
+  // whether the point begins at the next. The top two bytes of the shift
+  // register are the pair for the next cycle.
   logic [47:0] shift;
-  logic        frame;
+  logic        staged;            // shift holds a whole point that has not begun
+  logic        frame;             // a point is on the link and its next pair is on top
   logic [1:0]  pairs_left;        // pairs of the point still to follow the one on top
-  logic        point_boundary;
+  logic        begin_point;
+  logic        sending;
+  logic        last_pair;
+  logic        load_point;
 
-  assign point_boundary = !frame || (pairs_left == 2'd0);
-  assign load_point     = point_boundary && point_waiting && ready_sample;
+  assign begin_point = staged && ready_sample && fe_open;
+  assign sending     = frame || begin_point;
+  assign last_pair   = frame && (pairs_left == 2'd0);
+  assign load_point  = point_waiting && (last_pair || (!frame && !staged));
 
   always_ff @(posedge fe_clk or negedge fe_rst_n) begin
     if (!fe_rst_n) begin
@@ -174,6 +182,7 @@ module output_link (
       read_pointer <= '0;
       read_gray    <= '0;
       shift        <= '0;
+      staged       <= 1'b0;
       frame        <= 1'b0;
       pairs_left   <= '0;
     end else begin
@@ -187,19 +196,30 @@ module output_link (
         read_gray    <= to_gray(read_pointer + 3'd1);
       end
 
+      // A point that has not begun belongs to the FIFO and goes with it
+      if (!fe_open) begin
+        staged <= 1'b0;
+      end else if (load_point) begin
+        staged <= 1'b1;
+      end else if (begin_point) begin
+        staged <= 1'b0;
+      end
+
       // The entry is read from core-clock flops without a synchronizer, which
       // is safe because it was written before the pointer that exposes it.
       if (load_point) begin
-        shift      <= entry_data[read_pointer[1:0]];
-        frame      <= 1'b1;
-        pairs_left <= 2'd2;
-      end else begin
+        shift <= entry_data[read_pointer[1:0]];
+      end else if (sending) begin
         shift <= {shift[31:0], 16'd0};
-        if (point_boundary) begin
-          frame <= 1'b0;
-        end else begin
-          pairs_left <= pairs_left - 2'd1;
-        end
+      end
+
+      if (begin_point) begin
+        frame      <= 1'b1;
+        pairs_left <= 2'd1;
+      end else if (last_pair) begin
+        frame <= 1'b0;
+      end else if (frame) begin
+        pairs_left <= pairs_left - 2'd1;
       end
     end
   end
@@ -215,14 +235,14 @@ module output_link (
   logic [9:0] fall_stage;
   logic [9:0] lane;
 
-  assign first_half = {1'b1, frame, shift[47:40]};
+  assign first_half = {1'b1, sending, shift[47:40] & {8{sending}}};
 
   always_ff @(posedge fe_clk or negedge fe_rst_n) begin
     if (!fe_rst_n) begin
       second_half <= '0;
       rise_stage  <= '0;
     end else begin
-      second_half <= {1'b0, frame, shift[39:32]};
+      second_half <= {1'b0, sending, shift[39:32] & {8{sending}}};
       rise_stage  <= first_half ^ fall_stage;
     end
   end
