@@ -170,7 +170,7 @@ following, and each packet is counted at most once.
      - ignored, not counted
 
 The free-space test counts the bytes that the core has not yet read, seen
-about three ``fe_clk`` cycles late. The core sees a packet only once all of it
+about four ``fe_clk`` cycles late. The core sees a packet only once all of it
 is in the FIFO, and a dropped or discarded packet leaves no trace but its
 count. The FIFO holds 48 bytes, so a port can take a longest packet while an
 earlier one waits for its bank.

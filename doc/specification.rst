@@ -615,7 +615,12 @@ domain resets come straight from ``rst_n``.
 
 Each async FIFO holds both of its sides closed until both are out of reset.
 The core side opens only after it has seen the front-end side closed, which
-is when the front end's pointers are back at zero. No port accepts a transfer
+is when the front end's pointers are back at zero. A reset clears a side's
+Gray pointer or count together with its open flag, so each side takes the
+other's pointer or count through one register more than the flag. The flag
+then closes no later than the cleared pointer arrives, even when the two
+synchronizers take the change one edge apart, and no side reads a reset
+pointer as data waiting or as room. No port accepts a transfer
 while the logic behind it is in reset, and a port drops what arrives
 meanwhile. The SRAM contents and the ingress FIFO storage have no reset.
 
@@ -997,11 +1002,11 @@ The FIFO is store-and-forward. A packet is admitted at its second byte only if
 the FIFO has room for all 4 + *n* bytes, and a port asks for its bank only when
 a whole packet waits, so a bank is held for *n* + 1 core cycles rather than
 *n* front-end cycles. The free-space test sees the core's read pointer through
-a synchronizer, about three ``fe_clk`` cycles late, which costs about 4 bytes.
-For a port to keep taking line-rate packets while its first packet waits, the
-FIFO must hold two longest packets plus that lag:
+a synchronizer and one more register, about four ``fe_clk`` cycles late, which
+costs about 5 bytes. For a port to keep taking line-rate packets while its
+first packet waits, the FIFO must hold two longest packets plus that lag:
 
-* 2 x 20 + 4 = 44 bytes.
+* 2 x 20 + 5 = 45 bytes.
 
 The FIFO's Gray-coded positions allow any even depth, and we considered 48 and
 64 bytes.
@@ -1021,10 +1026,10 @@ packet drops. A 16-sample packet holds a bank for 17 core cycles.
      - close to 0, so a two-port collision drops
    * - 48
      - one
-     - about 220 ns (29 core cycles), one other port's packet
+     - about 200 ns (26 core cycles), one other port's packet
    * - 64
      - two
-     - about 640 ns (85 core cycles), enough for a four-port collision
+     - about 620 ns (82 core cycles), enough for a four-port collision
 
 The depth is ``INGRESS_DEPTH`` in ``aggregator_core``, 48 bytes. We chose it
 at the trial synthesis of the whole chip, which was run at both depths with

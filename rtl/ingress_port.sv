@@ -78,6 +78,7 @@ module ingress_port #(
   // READ POSITION FROM THE CORE
   position_t read_position_gray;
   position_t read_position_gray_fe;
+  position_t read_position_seen;    // one edge behind the synchronizer
   position_t read_position_fe;
 
   synchronizer #(
@@ -90,7 +91,18 @@ module ingress_port #(
     .sync_out (read_position_gray_fe)
   );
 
-  assign read_position_fe = from_gray(read_position_gray_fe);
+  // A core reset clears the read position and core_open together. The
+  // position takes one edge more than the flag, so a synchronizer that takes
+  // the change an edge early still cannot show it while the side reads open.
+  always_ff @(posedge fe_clk or negedge fe_rst_n) begin
+    if (!fe_rst_n) begin
+      read_position_seen <= to_gray(FIRST_POSITION);
+    end else begin
+      read_position_seen <= read_position_gray_fe;
+    end
+  end
+
+  assign read_position_fe = from_gray(read_position_seen);
 
   // ADMISSION
   position_t               committed_position;
@@ -342,6 +354,7 @@ module ingress_port #(
 
   // PACKET COUNT FROM THE FRONT END
   logic [POSITION_WIDTH-1:0] packet_count_gray_core;
+  logic [POSITION_WIDTH-1:0] packet_count_seen;    // one edge behind the synchronizer
   logic [POSITION_WIDTH-1:0] published_count;
   logic [POSITION_WIDTH-1:0] consumed_count;
   logic [POSITION_WIDTH-1:0] consumed_count_next;
@@ -355,7 +368,18 @@ module ingress_port #(
     .sync_out (packet_count_gray_core)
   );
 
-  assign published_count     = from_gray(packet_count_gray_core);
+  // A front-end reset clears the packet count and fe_open together. The count
+  // takes one edge more than the flag, so a synchronizer that takes the change
+  // an edge early still cannot show it while the side reads open.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      packet_count_seen <= '0;
+    end else begin
+      packet_count_seen <= packet_count_gray_core;
+    end
+  end
+
+  assign published_count     = from_gray(packet_count_seen);
   assign consumed_count_next = consumed_count + (POSITION_WIDTH)'(packet_done);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin

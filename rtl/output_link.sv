@@ -65,6 +65,7 @@ module output_link (
   logic [2:0] write_gray;
   logic [2:0] read_gray;
   logic [2:0] read_gray_core;
+  logic [2:0] read_gray_seen;     // one edge behind the synchronizer
   logic       accept;
   logic       full_next;
 
@@ -77,9 +78,20 @@ module output_link (
     .sync_out (read_gray_core)
   );
 
+  // A front-end reset clears read_gray and fe_open together. The pointer takes
+  // one edge more than the flag, so a synchronizer that takes the change an
+  // edge early still cannot show a reset pointer while the side reads open.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_gray_seen <= '0;
+    end else begin
+      read_gray_seen <= read_gray_core;
+    end
+  end
+
   assign accept             = point_valid && point_ready;
   assign write_pointer_next = write_pointer + 3'(accept);
-  assign full_next          = (to_gray(write_pointer_next) == {~read_gray_core[2:1], read_gray_core[0]});
+  assign full_next          = (to_gray(write_pointer_next) == {~read_gray_seen[2:1], read_gray_seen[0]});
 
   // Both pointers cross through synchronizers and must move by one bit
   write_pointer_one_bit : assert property (
@@ -143,6 +155,7 @@ module output_link (
   // READ SIDE
   logic [2:0] read_pointer;
   logic [2:0] write_gray_fe;
+  logic [2:0] write_gray_seen;    // one edge behind the synchronizer
   logic       ready_sample;       // out_ready, timed against out_clk
   logic       point_waiting;
 
@@ -155,7 +168,18 @@ module output_link (
     .sync_out (write_gray_fe)
   );
 
-  assign point_waiting = fe_open && (write_gray_fe != read_gray);
+  // A core reset clears write_gray and core_open together. The pointer takes
+  // one edge more than the flag, so a synchronizer that takes the change an
+  // edge early still cannot show a reset pointer while the side reads open.
+  always_ff @(posedge fe_clk or negedge fe_rst_n) begin
+    if (!fe_rst_n) begin
+      write_gray_seen <= '0;
+    end else begin
+      write_gray_seen <= write_gray_fe;
+    end
+  end
+
+  assign point_waiting = fe_open && (write_gray_seen != read_gray);
 
   // SERIALIZER
   // The next point is taken from the FIFO into the shift register ahead of
