@@ -20,6 +20,12 @@ module pixel_aggregator_tb;
   // launched, so a packet queued by a command leaves in the next cycle.
   localparam real CONTROL_DELAY = 5.0;
 
+  // out_ready changes at a drawn time inside its 2 to 9 ns budget after the
+  // fe_clk edge, in steps of 0.1 ns.
+  localparam real READY_DELAY_MIN   = 2.0;
+  localparam int  READY_DELAY_STEPS = 70;
+  localparam int  READY_SEED        = 26;
+
   // Chip select rises 2 ns after the last rising edge, with spi_sclk still
   // high, so every frame also checks that the word survives an early release.
   localparam real CS_RELEASE   = 2.0;
@@ -28,7 +34,6 @@ module pixel_aggregator_tb;
   localparam int STIM_WORDS        = 65536;
   localparam int EXPECT_WORDS      = 16384;
   localparam int WATCHDOG_CYCLES   = 50000;   // fe_clk cycles without progress
-  localparam int READY_STOP_CYCLES = 3;       // input register and a point already started
   localparam int RESET_CYCLES      = 10;
   localparam int SETTLE_CYCLES     = 11;
   localparam int MAX_PACKET        = 36;      // header, 16 samples and extension
@@ -127,7 +132,7 @@ module pixel_aggregator_tb;
   int           points_received;
   int           points_awaited;
   int           quiet_cycles;
-  int           ready_low_cycles;
+  int           ready_seed;
   int           idle_cycles;
   int           watchdog_limit;
   bit           trace;
@@ -216,11 +221,33 @@ module pixel_aggregator_tb;
 
   always @(posedge fe_clk) begin
     quiet_cycles++;
-    if (out_ready) begin
-      ready_low_cycles = 0;
-    end else begin
-      ready_low_cycles++;
+  end
+
+  // OUT_READY SAMPLES
+  // out_ready is taken at every rising edge of out_clk. The sample of the
+  // edge before counts only when that edge came one fe_clk period earlier,
+  // so a point right after the link restarts has no high sample to lean on.
+  realtime ready_edge_time;
+  realtime ready_previous_time;
+  logic    ready_sample;
+  logic    ready_previous;
+  logic    ready_before_previous;
+  initial begin
+    ready_edge_time       = 0.0;
+    ready_previous_time   = 0.0;
+    ready_sample          = 1'b0;
+    ready_previous        = 1'b0;
+    ready_before_previous = 1'b0;
+  end
+  always @(posedge out_clk) begin
+    if ($realtime - ready_edge_time > 1.5 * FE_PERIOD) begin
+      ready_sample = 1'b0;
     end
+    ready_before_previous = ready_previous;
+    ready_previous        = ready_sample;
+    ready_previous_time   = ready_edge_time;
+    ready_sample          = out_ready;
+    ready_edge_time       = $realtime;
   end
 
   // PORT DRIVERS
@@ -386,8 +413,10 @@ module pixel_aggregator_tb;
           if (!out_clk) begin
             fail("point begins with out_clk low");
           end
-          if (ready_low_cycles > READY_STOP_CYCLES) begin
-            fail($sformatf("point begins %0d fe_clk cycles after out_ready fell", ready_low_cycles));
+          if (ready_previous !== 1'b1 || $realtime - ready_edge_time >= FE_PERIOD / 2.0) begin
+            fail($sformatf("point begins at the out_clk edge at %0t with out_ready samples %b at %0t (edge before), %b before that and %b at the edge itself",
+                           ready_edge_time, ready_previous, ready_previous_time, ready_before_previous,
+                           ready_sample));
           end
         end
         point = {point[39:0], out_data};
@@ -501,9 +530,20 @@ module pixel_aggregator_tb;
     packets_queued[port]++;
   endtask
 
+  // The change lands after the commands have resumed when its delay is
+  // longer than CONTROL_DELAY, so it is left to a process of its own.
   task automatic set_ready(input logic value);
-    fe_cycles(1);
-    out_ready = value;
+    realtime delay;
+
+    delay = READY_DELAY_MIN + real'($unsigned($random(ready_seed)) % (READY_DELAY_STEPS + 1)) / 10.0;
+    @(posedge fe_clk);
+    fork
+      begin
+        #(delay);
+        out_ready = value;
+      end
+    join_none
+    #(CONTROL_DELAY);
   endtask
 
   // A point cut by a reset of the link is dropped without a failure
@@ -588,6 +628,7 @@ module pixel_aggregator_tb;
     spi_cs_n     = 1'b1;
     spi_mosi     = 1'b0;
     out_ready    = 1'b1;
+    ready_seed   = READY_SEED;
     receiver_on  = 1'b0;
     reset_active = 1'b0;
     link_resets  = 0;
