@@ -19,7 +19,7 @@ export REPORTS := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 STAMPS := $(BUILD_DIR)/stamps
 
-.PHONY: all synth floorplan pads macros scan pdn place stitch reset cts hold grt route eco finish gds views pinout board-timing signoff checks hashes model-tests ci ci-checks ci-flow clean FORCE
+.PHONY: all synth floorplan pads macros scan pdn place stitch reset cts hold grt route eco finish gds views pinout board-timing signoff checks hashes model-tests unit-tests ci ci-checks ci-flow clean FORCE
 all: place
 
 # PLATFORM
@@ -415,11 +415,37 @@ CI_CHECK_CORES ?= 8
 ci:
 	$(MAKE) --no-print-directory --output-sync=target -j2 ci-checks ci-flow
 
-ci-checks: model-tests
+ci-checks: model-tests unit-tests
 	$(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) -j $(CI_CHECK_CORES)
 
 model-tests:
 	$(PYTHON) -m pytest -q tests
+
+# The unit benches hold one synchronizer of a reset pair back by a clock edge,
+# which needs force on flops inside the unit and so stays out of the top bench.
+VERILATOR ?= verilator
+UNIT_DIR := build/units
+UNIT_FLAGS := --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
+UNIT_LINK_FILES := tests/units/kit_cells.sv rtl/synchronizer.sv rtl/clock_gate.sv rtl/delay_line.sv rtl/output_link.sv tests/units/output_link_tb.sv
+UNIT_INGRESS_FILES := tests/units/kit_cells.sv rtl/synchronizer.sv rtl/clock_gate.sv rtl/ingress_port.sv rtl/packet_parser.sv tests/units/ingress_port_tb.sv
+UNIT_RUNS := output_link:core_reset_pointer_first output_link:core_reset_open_first \
+	output_link:fe_reset_pointer_first output_link:fe_reset_open_first \
+	ingress_port:fe_reset_count_first ingress_port:fe_reset_open_first \
+	ingress_port:core_reset_position_first ingress_port:core_reset_open_first
+
+unit-tests:
+	mkdir -p $(UNIT_DIR)
+	$(VERILATOR) $(UNIT_FLAGS) --top-module output_link_tb --Mdir $(UNIT_DIR)/output_link -o output_link_tb $(UNIT_LINK_FILES) > $(UNIT_DIR)/output_link.log 2>&1 || { cat $(UNIT_DIR)/output_link.log; exit 1; }
+	$(VERILATOR) $(UNIT_FLAGS) --top-module ingress_port_tb --Mdir $(UNIT_DIR)/ingress_port -o ingress_port_tb $(UNIT_INGRESS_FILES) > $(UNIT_DIR)/ingress_port.log 2>&1 || { cat $(UNIT_DIR)/ingress_port.log; exit 1; }
+	failed=0; \
+	for run in $(UNIT_RUNS); do \
+	  unit=$${run%%:*}; \
+	  log=$(UNIT_DIR)/$$unit.$${run#*:}.log; \
+	  $(UNIT_DIR)/$$unit/$${unit}_tb +scenario=$${run#*:} > $$log 2>&1 || failed=1; \
+	  grep -q '^PASS ' $$log || failed=1; \
+	  grep -E '^(PASS|FAIL) ' $$log || echo "FAIL $$unit $${run#*:}: no verdict, see $$log"; \
+	done; \
+	exit $$failed
 
 ci-flow: $(BUILD_DIR)/7_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/7_place.odb
