@@ -122,6 +122,15 @@ module ingress_port_tb;
                      int'(packet[1][3:0]) + 1, {packet[2], packet[3]});
   endfunction
 
+  function automatic int delivered_index(input packet_t packet);
+    foreach (delivered[i]) begin
+      if (delivered[i] == packet) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
   function automatic packet_t make_packet(input int index);
     packet_t     packet;
     logic [11:0] pixel;
@@ -211,16 +220,12 @@ module ingress_port_tb;
       arriving.push_back(sample_data);
       if (sample_last) begin
         streaming = 1'b0;
-        if (expected.size() == 0) begin
-          foreach (delivered[i]) begin
-            if (delivered[i] == arriving) begin
-              fail($sformatf("packet delivered again with none published: %s, first delivered as packet %0d",
-                             describe(arriving), i + 1));
-            end
-          end
+        if (expected.size() == 0 && delivered_index(arriving) >= 0) begin
+          fail($sformatf("packet delivered again with none published: %s, first delivered as packet %0d",
+                         describe(arriving), delivered_index(arriving) + 1));
+        end else if (expected.size() == 0) begin
           fail($sformatf("packet delivered with none published: %s", describe(arriving)));
-        end
-        if (arriving != expected[0]) begin
+        end else if (arriving != expected[0]) begin
           fail($sformatf("packet delivered is %s, expected %s", describe(arriving), describe(expected[0])));
         end
         delivered.push_back(expected.pop_front());

@@ -127,14 +127,12 @@ module output_link_tb;
         if (point_bytes == 6) begin
           point_bytes = 0;
           received_count++;
-          if (waiting.size() == 0) begin
-            if (sent_index(point) >= 0) begin
-              fail($sformatf("point 0x%012h left again with no point waiting, first sent as point %0d",
-                             point, sent_index(point) + 1));
-            end
+          if (waiting.size() == 0 && sent_index(point) >= 0) begin
+            fail($sformatf("point 0x%012h left again with no point waiting, first sent as point %0d",
+                           point, sent_index(point) + 1));
+          end else if (waiting.size() == 0) begin
             fail($sformatf("point 0x%012h left with no point waiting", point));
-          end
-          if (point != waiting[0]) begin
+          end else if (point != waiting[0]) begin
             fail($sformatf("point 0x%012h left, expected 0x%012h", point, waiting[0]));
           end
           sent.push_back(waiting.pop_front());
