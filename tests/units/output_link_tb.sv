@@ -16,6 +16,7 @@ module output_link_tb;
   localparam int OPEN_CYCLES    = 40;     // fe_clk cycles for the FIFO to open
   localparam int RESET_CYCLES   = 60;
   localparam int TIMEOUT_CYCLES = 400;
+  localparam int LINK_POINTS    = 5;      // four in the FIFO, one in the serializer
 
   // CLOCKS AND RESETS
   logic core_clk;
@@ -257,7 +258,7 @@ module output_link_tb;
     out_ready = 1'b0;
     offer(6, 8);
     fe_cycles(20);
-    if (point_ready !== 1'b0 || offered.size() != 4) begin
+    if (point_ready !== 1'b0 || offered.size() != 8 - LINK_POINTS) begin
       fail($sformatf("FIFO not full with out_ready low: %0d of 8 points accepted", accepted_count - 6));
     end
 
@@ -281,8 +282,8 @@ module output_link_tb;
     end
     fifo_full_reset = 1'b0;
     await_idle("after the front-end reset");
-    if (received_count != 6 + 4) begin
-      fail($sformatf("%0d points left after the front-end reset, 4 expected", received_count - 6));
+    if (received_count != 6 + 8 - LINK_POINTS) begin
+      fail($sformatf("%0d points left after the front-end reset, %0d expected", received_count - 6, 8 - LINK_POINTS));
     end
   endtask
 
