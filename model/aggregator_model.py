@@ -19,6 +19,8 @@ BUCKETS = 16
 BUCKET_POINTS = 32
 LONGEST_WAVEFORM = 32
 PIXELS = 4096
+LEAD_WINDOW = 4096            # ticks ahead of chip time
+LEAD_LIMIT = 65536 - LEAD_WINDOW - 1
 
 # REGISTERS
 REG_ID = 0x00
@@ -130,12 +132,33 @@ def interval_bits(shift):
     return 16 - shift
 
 
+def interval_mask(shift):
+    return (1 << interval_bits(shift)) - 1
+
+
+def lag(tick, now):
+    return (now - tick) % 65536
+
+
+def interval_end(interval, shift):
+    return ((interval + 1) << shift) % 65536
+
+
 def interval_due(interval, now, shift, delay):
-    return signed(now - ((interval + 1) << shift), 16) >= delay
+    return delay <= lag(interval_end(interval, shift), now) <= LEAD_LIMIT
 
 
-def interval_older(first, second, shift):
-    return signed(second - first, interval_bits(shift)) > 0
+def release_target(now, shift, delay):
+    return ((now - delay) % 65536) >> shift
+
+
+def frame_position(tick, now):
+    return (now - tick + LEAD_WINDOW) % 65536
+
+
+def interval_before(interval, pointer, now, shift):
+    """Chip-time frame: the interval lies before the release pointer."""
+    return frame_position((interval << shift) % 65536, now) > frame_position((pointer << shift) % 65536, now)
 
 
 def centroid_key(centroid_value, now):
@@ -267,11 +290,14 @@ class Bank:
         self.slots = [Waveform() for _ in range(SLOTS)]
         self.reset(SLOTS - 1)
 
-    def reset(self, last_allocated):
+    def reset(self, last_allocated=SLOTS - 1):
         for slot in self.slots:
             slot.open = False
         self.open_count = 0
         self.last_allocated = last_allocated
+        self.hand = 0
+        self.lap = 0
+        self.opened_lap = [0] * SLOTS
         self.closes = deque()
         self.held = {}
         self.sweep_pointer = 0
@@ -286,9 +312,25 @@ class Bank:
         self.open_count -= 1
         return slot.copy(evicted)
 
-    def allocate(self, closes):
+    def victim(self, cycle):
+        """Eviction hand: the first slot at or after the hand not opened in its lap."""
+        for start in (self.hand, 0):
+            for number in range(start, SLOTS):
+                if self.opened_lap[number] == self.lap:
+                    continue
+                if self.held.get(number, -1) >= cycle:
+                    raise TimingHazard("eviction meets slot %d while its packet is written back" % number)
+                self.hand = number + 1
+                if self.hand == SLOTS:
+                    self.hand = 0
+                    self.lap ^= 1
+                return number
+            self.lap ^= 1
+        raise CaseError("no slot to evict")
+
+    def allocate(self, closes, cycle):
         if self.open_count == SLOTS:
-            chosen = (self.last_allocated + 1) % SLOTS
+            chosen = self.victim(cycle)
             closes.append(self.close(chosen, True))
             self.evictions += 1
         else:
@@ -296,9 +338,10 @@ class Bank:
             while self.slots[chosen].open:
                 chosen = (chosen + 1) % SLOTS
         self.last_allocated = chosen
+        self.opened_lap[chosen] = self.lap
         return chosen
 
-    def accept(self, packet):
+    def accept(self, packet, cycle=0):
         """Lookup, continuation and accumulation of one packet; returns closed waveforms and the slot used."""
         index = packet.pixel >> 2
         pedestal = self.pedestal[index]
@@ -314,11 +357,15 @@ class Bank:
         if live and packet.time == (slot.start + slot.count) & 0xFFFF and slot.count + n <= LONGEST_WAVEFORM:
             offset = slot.count
         else:
-            if live:
-                if self.open_count == SLOTS:
-                    raise TimingHazard("pixel 0x%03x closes its own slot while the ring is full" % packet.pixel)
+            if live and self.open_count == SLOTS:
+                # a full ring has no reserved slot, so the pixel reopens its own
                 closes.append(self.close(number, False))
-            number = self.allocate(closes)
+                self.last_allocated = number
+                self.opened_lap[number] = self.lap
+            else:
+                if live:
+                    closes.append(self.close(number, False))
+                number = self.allocate(closes, cycle)
             self.pointer[index] = number
             slot = self.slots[number]
             slot.open = True
@@ -346,80 +393,163 @@ class Bank:
 # POINT STORE
 
 class PointStore:
+    # Margins in core cycles. The model reads a bucket out and moves the
+    # release pointer faster than the implementation does, so a point that
+    # meets a readout near its start or end, or an interval that the pointer
+    # has just passed, could go either way there.
+    READOUT_START_MARGIN = 16
+    READOUT_END_MARGIN = 120
+    PASS_MARGIN = 200
+
     def __init__(self):
         self.reset()
 
     def reset(self):
-        self.tags = [None] * BUCKETS
         self.entries = [[] for _ in range(BUCKETS)]
+        self.release_counts = {}
         self.outgoing = deque()
         self.serial = 0
         self.held = 0
+        self.pointer = 0
+        self.following = True
+        self.first_bypassed = False
+        self.shift_unknown = False
+        self.readout = None
+        self.readout_start = [None] * BUCKETS
+        self.readout_end = [None] * BUCKETS
+        self.last_write = [None] * BUCKETS
+        self.passes = deque()
 
     def empty(self):
         return self.held == 0 and not self.outgoing
 
-    def offer(self, waveform, word, chip):
-        """Returns 'stored', 'spilled', 'bypassed' or None for a stall."""
+    def shift_changed(self):
+        if not self.following:
+            self.shift_unknown = True
+
+    def bucket_state(self, number, cycle):
+        """Returns whether the bucket is being read out, and whether the implementation may differ."""
+        start = self.readout_start[number]
+        end = self.readout_end[number]
+        if self.readout is not None and self.readout[0] == number:
+            return True, cycle - start <= self.READOUT_START_MARGIN
+        return False, end is not None and cycle - end <= self.READOUT_END_MARGIN
+
+    def passed_lately(self, interval, cycle, shift):
+        mask = interval_mask(shift)
+        for when, first, last in self.passes:
+            if cycle - when <= self.PASS_MARGIN + 4 * (((last - first) & mask) // 16) \
+                    and (interval - first) & mask < (last - first) & mask:
+                return True
+        return False
+
+    def offer(self, waveform, word, chip, cycle=0):
+        """Returns 'stored', 'spilled', 'bypassed' or None for a wait."""
         shift = chip.config[REG_BUCKET_SHIFT] & 7
-        delay = chip.config[REG_RELEASE_DELAY]
         now = chip.chip_time
+        mask = interval_mask(shift)
+        # The points of a flush form one group whose late flags are not compared
+        strict = not chip.lenient and not chip.flushing
+        if self.shift_unknown and not chip.lenient:
+            raise TimingHazard("point %s meets a pointer kept across a BUCKET_SHIFT change" % describe_point(word))
         value = centroid(waveform.start, waveform.wsum, waveform.charge)
         interval = interval_of(value, shift)
-        bucket = interval % BUCKETS
-        if interval_due(interval, now, shift, delay) and self.tags[bucket] != interval:
-            since = signed(now - ((interval + 1) << shift), 16) - delay
-            if chip.lenient:
-                self.outgoing.append((word | 2, waveform, None))
-                return "bypassed"
-            if since < chip.timing.late_margin_ticks:
-                raise TimingHazard("point %s arrives %d ticks after its interval became due"
-                                   % (describe_point(word), since))
-            if self.outgoing:
+        if interval_before(interval, self.pointer, now, shift):
+            if strict and self.passed_lately(interval, cycle, shift):
+                raise TimingHazard("point %s arrives just after the pointer passed its interval"
+                                   % describe_point(word))
+            if strict and self.outgoing:
                 raise TimingHazard("late point %s meets a release in progress" % describe_point(word))
-            self.outgoing.append((word | 2, waveform, None))
+            token = ("flush", chip.flush_serial) if chip.flushing else None
+            self.outgoing.append((word | 2, waveform, token, None))
+            if self.following:
+                self.following = False
+                self.first_bypassed = True
             return "bypassed"
-        for step, late in ((0, False), (1, True)):
-            target = (interval + step) % (1 << interval_bits(shift))
-            number = target % BUCKETS
-            tag = self.tags[number]
-            if tag is not None and tag != target:
-                if interval_older(target, tag, shift) and not chip.lenient:
-                    raise TimingHazard("bucket %d holds interval %d, newer than %d" % (number, tag, target))
-                return None
-            if len(self.entries[number]) < BUCKET_POINTS:
-                if interval_due(target, now, shift, delay) and not late and not chip.lenient:
-                    raise TimingHazard("point %s stored in an interval that is due" % describe_point(word))
-                self.tags[number] = target
-                self.entries[number].append((value, word | (2 if late else 0), waveform))
+        for number, late, release in ((interval % BUCKETS, False, interval),
+                                      ((interval + 1) % BUCKETS, True, (interval + 1) & mask)):
+            reading, uncertain = self.bucket_state(number, cycle)
+            if uncertain and strict:
+                raise TimingHazard("point %s meets the readout of bucket %d" % (describe_point(word), number))
+            if len(self.entries[number]) < BUCKET_POINTS and not reading:
+                self.entries[number].append((value, word | (2 if late else 0), waveform, release))
+                self.release_counts[release] = self.release_counts.get(release, 0) + 1
+                self.last_write[number] = cycle
                 self.held += 1
+                self.following = False
+                self.first_bypassed = False
                 return "spilled" if late else "stored"
         return None
 
-    def release_step(self, chip, flushing):
+    def release_step(self, chip, flushing, cycle=0):
         shift = chip.config[REG_BUCKET_SHIFT] & 7
         delay = chip.config[REG_RELEASE_DELAY]
         now = chip.chip_time
-        oldest = None
-        for number in range(BUCKETS):
-            tag = self.tags[number]
-            if tag is None:
-                continue
-            if not flushing and not interval_due(tag, now, shift, delay):
-                continue
-            if oldest is None or interval_older(tag, self.tags[oldest], shift):
-                oldest = number
-        if oldest is None:
+        mask = interval_mask(shift)
+        target = release_target(now, shift, delay)
+
+        # reset: an empty store follows chip time both ways
+        if self.following:
+            if self.held == 0:
+                self.pointer = target
             return False
-        entries = sorted(self.entries[oldest], key=lambda e: centroid_key(e[0], now))
+
+        # readout in progress holds the pointer on its interval
+        if self.readout is not None:
+            number, interval, batch = self.readout
+            if any(entry[3] == batch for entry in self.outgoing):
+                return False
+            self.readout = None
+            self.readout_end[number] = cycle
+            self.move(interval, (interval + 1) & mask, cycle)
+
+        if self.held == 0 and self.first_bypassed and interval_before(target, self.pointer, now, shift) \
+                and not chip.lenient:
+            raise TimingHazard("the pointer would follow chip time back after a late first point")
+
+        # walk to the next held interval or the first one not due
+        pointer = self.pointer
+        held = None
+        if self.held:
+            held = min((release - pointer) & mask for release in self.release_counts)
+        if flushing and held is not None:
+            step = held
+            release = True
+        elif interval_due(pointer, now, shift, delay):
+            due = (target - pointer) & mask
+            step = due if held is None else min(due, held)
+            release = held is not None and held < due
+        else:
+            step = 0
+            release = False
+        if step:
+            self.move(pointer, (pointer + step) & mask, cycle)
+        if not release:
+            return False
+
+        # release of the pointer's interval
+        interval = self.pointer
+        number = interval % BUCKETS
+        if self.last_write[number] is not None and cycle - self.last_write[number] <= self.READOUT_START_MARGIN \
+                and not chip.lenient and not flushing:
+            raise TimingHazard("bucket %d is written just before its readout" % number)
+        chosen = [e for e in self.entries[number] if e[3] == interval]
+        self.entries[number] = [e for e in self.entries[number] if e[3] != interval]
+        del self.release_counts[interval]
+        self.held -= len(chosen)
         self.serial += 1
-        for value, word, waveform in entries:
+        for value, word, waveform, _ in sorted(chosen, key=lambda e: centroid_key(e[0], now)):
             token = ("flush", chip.flush_serial) if flushing else ("release", self.serial, value)
-            self.outgoing.append((word, waveform, token))
-        self.held -= len(entries)
-        self.entries[oldest] = []
-        self.tags[oldest] = None
+            self.outgoing.append((word, waveform, token, self.serial))
+        self.readout = (number, interval, self.serial)
+        self.readout_start[number] = cycle
         return True
+
+    def move(self, first, last, cycle):
+        self.pointer = last
+        self.passes.append((cycle, first, last))
+        if len(self.passes) > 32:
+            self.passes.popleft()
 
 
 # TIMING PROFILES
@@ -459,12 +589,10 @@ class Timing:
         self.link_fifo = pick(4, 2, 6)
         self.link_sync = pick(3, 2, 4)
         self.ingress_depth = 48 if nominal else rng.choice([48, 64])
-        self.first_slot = [SLOTS - 1] * 4 if nominal else [rng.randrange(SLOTS) for _ in range(4)]
         self.sweep_start = [0] * 4 if nominal else [rng.randrange(SLOTS) for _ in range(4)]
         self.arbiter_start = [0] * 4 if nominal else [rng.randrange(4) for _ in range(4)]
         self.sweep_first = False if nominal else rng.random() < 0.5
         self.sweep_hold = True if nominal else rng.random() < 0.5
-        self.late_margin_ticks = 2
 
 
 # INGRESS
@@ -603,7 +731,10 @@ class Simulation:
             if data & STATUS_REFUSED:
                 self.refused = False
         elif address in self.config:
-            self.config[address] = data & (7 if address == REG_BUCKET_SHIFT else 0xFFFF)
+            value = data & (7 if address == REG_BUCKET_SHIFT else 0xFFFF)
+            if address == REG_BUCKET_SHIFT and value != self.config[address]:
+                self.store.shift_changed()
+            self.config[address] = value
         elif address == REG_PED_WDATA:
             self.pedestal_wdata = data & 0xFF
         elif address == REG_PED_CTRL:
@@ -681,7 +812,7 @@ class Simulation:
     def datapath_reset(self):
         self.check_link_idle("core reset")
         for bank in self.banks:
-            bank.reset(self.timing.first_slot[bank.index])
+            bank.reset()
             bank.sweep_pointer = self.timing.sweep_start[bank.index]
         for ingress in self.ports:
             ingress.reset_core()
@@ -928,7 +1059,7 @@ class Simulation:
     def bank_step(self, bank, cycle):
         while bank.pending and bank.pending[0][0] <= cycle:
             _, hold_until, packet = bank.pending.pop(0)
-            closes, number = bank.accept(packet)
+            closes, number = bank.accept(packet, cycle)
             bank.held[number] = hold_until
             for waveform in closes:
                 bank.closes.append(waveform)
@@ -978,11 +1109,11 @@ class Simulation:
                     break
 
     def store_step(self, cycle):
-        self.store.release_step(self, self.flushing)
+        self.store.release_step(self, self.flushing, cycle)
         if self.store_wait is not None and cycle >= self.store_wait[0]:
             waveform = self.store_wait[1]
             word = waveform_point(waveform)
-            outcome = self.store.offer(waveform, word, self)
+            outcome = self.store.offer(waveform, word, self, cycle)
             if outcome is not None:
                 self.store_wait = None
                 if outcome in ("spilled", "bypassed"):
@@ -990,7 +1121,7 @@ class Simulation:
         if self.store.outgoing and len(self.link_fifo) < self.timing.link_fifo:
             if self.in_reset_at("fe", self.now - self.timing.cross_sync_core * CORE_PERIOD):
                 raise TimingHazard("a point leaves the store while the output link is in reset")
-            word, waveform, token = self.store.outgoing.popleft()
+            word, waveform, token, _ = self.store.outgoing.popleft()
             visible = self.now + self.timing.link_sync * FE_PERIOD
             self.link_fifo.append((visible, (word, token, waveform.sources)))
             self.count(REG_POINTS_OUT)

@@ -6,8 +6,9 @@
 # Loose groups. An order group whose group field has bit 14 set (0x4000 to
 # 0x7FFF) is matched on bits [47:2] and [0], so the late flag is not
 # compared. The points that leave during a flush form such a group, even a
-# single point, because a point that reaches the store after the readout of
-# its interval has started leaves late, and that depends on timing.
+# single point, because the flush moves the release pointer on as soon as a
+# point is stored, so whether a later point of a passed interval reaches the
+# store in time depends on timing.
 #
 # The last two are used by the overload case alone.
 #
@@ -194,7 +195,12 @@ def expect_lines(stim, result):
 def canonical(stim, result):
     if stim.pool is not None:
         return None
-    return [(len(words) > 1, tuple(sorted(words))) for _, words in group_runs(result.received)]
+    runs = []
+    for token, words in group_runs(result.received):
+        if token is not None and token[0] == "flush":
+            words = [word & ~LATE_BIT for word in words]
+        runs.append((len(words) > 1, tuple(sorted(words))))
+    return runs
 
 
 def fill_reads(stim, result):
@@ -277,6 +283,10 @@ def require(condition, message):
         raise CaseError(message)
 
 
+def flushed(point):
+    return point.token is not None and point.token[0] == "flush"
+
+
 def point_of(pixel, start, samples, pedestal=0, evicted=False, late=False):
     charges = [sample_charge(s, pedestal) for s in samples]
     charge = sum(charges)
@@ -284,12 +294,243 @@ def point_of(pixel, start, samples, pedestal=0, evicted=False, late=False):
     return point_word(pixel, centroid(start, wsum, charge), charge, evicted, late)
 
 
+# RELEASE POINTER AND DUE RULE
+
+def flush_quiet_input(stim, pixels):
+    # Sixteen waveforms within 100 ticks of chip time are flushed, and the
+    # store empties while the flush runs. Every interval that held a point
+    # has then been released and stays released, so later waveforms of those
+    # intervals leave late at once. Returns the late points expected.
+    stim.reset(RESET_CORE, 20)
+    stim.configure(quiet=2000, shift=4, delay=32)
+    flushed, probed = pixels[:16], pixels[16:18]
+    top = 0x8EA0
+    for i, pixel in enumerate(flushed):
+        stamp = top if i == 5 else top - 96 + (37 * i) % 97
+        stim.send(i % 4, pixel, stamp, stim.samples(1 + i % 3))
+    stim.drain()
+    stim.wait(100)
+    stim.write(REG_CONTROL, CONTROL_FLUSH)
+    stim.points(len(flushed))
+
+    # Assumption: the flush has ended 600 fe_clk cycles after its last point.
+    # Chip time stays at 0x8EA0, so intervals 0x8E8 and 0x8E9 are not due.
+    stim.wait(600)
+    stim.write(REG_QUIET_TICKS, 8)
+    probes = []
+    for pixel, stamp in zip(probed, (top - 20, top - 12)):
+        samples = stim.samples(1)
+        probes.append(point_of(pixel, stamp, samples, late=True))
+        stim.send(1, pixel, stamp, samples)
+        stim.settle(100)
+    stim.release_all()
+    return probes
+
+
+def delay_raise(stim):
+    # A point of interval k + 1 leaves when due and the pointer passes the
+    # empty interval k. RELEASE_DELAY then grows with the store empty, and a
+    # waveform of interval k closes: the pointer has not moved back, so the
+    # point is late.
+    # A quiet time of 0 closes each waveform one tick after its sample, so
+    # the first point after the core reset is stored before it is due.
+    stim.reset(RESET_CORE, 20)
+    stim.write(REG_RELEASE_DELAY, 8)
+    stim.write(REG_QUIET_TICKS, 0)
+    after, before = 0x5D1, 0x5D6
+    for pixel in (after, before):
+        stim.pedestal(pixel, 0)
+    stim.advance(0x14D0)
+    stim.send(0, after, 0x14DC, stim.samples(1))
+    stim.settle(20)
+    stim.advance(0x14DE)
+    stim.wait(600)
+    stim.advance(0x14F0)
+    stim.points(1)
+    stim.wait(100)
+    stim.write(REG_RELEASE_DELAY, 200)
+    stim.wait(50)
+    samples = stim.samples(1)
+    stim.send(1, before, 0x14D9, samples)
+    stim.settle(300)
+    stim.write(REG_QUIET_TICKS, 8)
+    stim.release_all()
+    return point_of(before, 0x14D9, samples, late=True)
+
+
+def delay_limit(stim, pixels):
+    # RELEASE_DELAY 32767, with chip time moved by headers to one tick before
+    # the first interval is due, then past the second and past the last.
+    # Steps stay under 61440 - RELEASE_DELAY ticks, so no interval of the
+    # store passes out of the window behind chip time. POINTS_OUT shows how
+    # many points have left after each step.
+    stim.reset(RESET_CORE, 20)
+    stim.configure(quiet=8, shift=2, delay=32767)
+    base = 0x2000
+    for i, pixel in enumerate(pixels):
+        stim.send(i % 4, pixel, base + 3 * i, stim.samples(1))
+    stim.settle(20)
+    stim.advance(base + 40)
+    stim.wait(100)
+    stim.advance(base + 0x4000)
+    stim.wait(600)
+    for stamp in (base + 4 + 32766, base + 8 + 32767, base + 24 + 32767 + 10):
+        stim.advance(stamp & 0xFFFF)
+        stim.wait(600)
+        stim.read(REG_POINTS_OUT)
+    return len(pixels)
+
+
+def ready_stall(stim, pixels):
+    # Twelve points are stored, then out_ready stays low while chip time
+    # moves on by about 36,000 ticks, more than 32,768 ticks past their
+    # intervals: a header moves it 20,000 ticks, and it then runs at one
+    # tick a core cycle. The points leave in order once out_ready rises, and
+    # waveforms stamped at the chip time after the stall are not late.
+    stim.reset(RESET_CORE, 20)
+    stim.configure(quiet=40, shift=2, delay=3000)
+    stored, fresh = pixels[:12], pixels[12:20]
+    base = 0x3000
+    stim.ready(0)
+    for i, pixel in enumerate(stored):
+        stim.send(i % 4, pixel, base + 3 * i, stim.samples(1))
+    stim.settle(20)
+    # Assumption: the sweep has closed all twelve 1,500 fe_clk cycles later,
+    # before the header that makes their intervals due.
+    stim.advance(base + 80)
+    stim.wait(1500)
+    stim.advance(base + 80 + 20000)
+    stim.write(REG_TICK_CYCLES, 1)
+    stall = 6000
+    stim.wait(stall)
+    stim.write(REG_TICK_CYCLES, FROZEN)
+
+    # Assumption: after the header, chip time has run on by
+    # (stall + 171) * 20 / 7.5 ticks to within 500, far inside the margins of
+    # the late rule.
+    now = (base + 80 + 20000 + int((stall + 171) * 20 / 7.5)) & 0xFFFF
+    stim.ready(1)
+    stim.wait(300)
+    for i, pixel in enumerate(fresh):
+        stim.send(i % 4, pixel, (now + 50 + 2 * i) & 0xFFFF, stim.samples(1))
+    stim.settle(20)
+    stim.advance((now + 700) & 0xFFFF)
+    stim.wait(200)
+    stim.release_all(tick=1)
+
+
+def header_steps(stim, pixels):
+    # Headers move chip time on in steps of 500 ticks until every interval is
+    # due, then 1,200 ticks further, with out_ready low. All twelve points
+    # leave once it rises.
+    stim.reset(RESET_CORE, 20)
+    stim.configure(tick=100, quiet=8, shift=3, delay=32000)
+    pixels = pixels[:12]
+    base = 0x3000
+    for i, pixel in enumerate(pixels):
+        stim.send(i % 4, pixel, base + 3 * i, stim.samples(1))
+    stim.settle(20)
+    stim.advance(base + 60)
+    stim.wait(400)
+    stim.ready(0)
+    stamp = base + 60
+    while stamp < base + 40 + 32000:
+        stamp += 500
+        stim.advance(stamp & 0xFFFF)
+    stim.advance((stamp + 1200) & 0xFFFF)
+    stim.wait(100)
+    stim.ready(1)
+    stim.wait(800)
+    stim.read(REG_POINTS_OUT)
+    stim.release_all()
+
+
+def light_traffic(stim, per_bank):
+    # RELEASE_DELAY 128 is 32 intervals at BUCKET_SHIFT 2. Each port sends a
+    # waveform of one or two short packets to its own bank every 100 fe_clk
+    # cycles, stamped a few ticks ahead of chip time, about six points an
+    # interval. Each bank cycles through eight pixels, so a pixel returns
+    # about 20 ticks after its last waveform. Buckets then hold points of two
+    # or three intervals at once, and nothing may drop.
+    # Assumption: no packet is longer than four samples, so a header moves
+    # chip time at most six ticks past another port's waveform, inside the
+    # quiet time of 8 ticks, and no waveform closes between its packets.
+    stim.reset(RESET_CORE, 20)
+    stim.configure(tick=100, quiet=8, shift=2, delay=128)
+    base = 0x4000
+    waveforms = 75
+    period = 100
+    for port in range(4):
+        stim.write(REG_DROPS + port, 0)
+    gap = [1 + 25 * port for port in range(4)]
+    for index in range(waveforms):
+        for port in range(4):
+            pixel = per_bank[port][index % 8]
+            stamp = base + (index * period + 25 * port) * 2 // 75 + 2
+            first = stim.rng.randint(1, 4)
+            stim.send(port, pixel, stamp, stim.samples(first, 1, 255), idle=gap[port])
+            busy = 4 + first
+            if stim.rng.random() < 0.5:
+                second = stim.rng.randint(1, 4)
+                stim.send(port, pixel, stamp + first, stim.samples(second, 1, 255), idle=1)
+                busy += 1 + 4 + second
+            gap[port] = period - busy
+
+    # Assumption: 800 fe_clk cycles (21 ticks) after the last packet every
+    # waveform is stored, so none meets the fast release that follows.
+    stim.drain()
+    stim.wait(800)
+    stim.release_all()
+    return 4 * waveforms
+
+
+# EVICTION HAND
+
+def eviction_after_reuse(stim, stale=None):
+    # Bank 0's ring is opened in order by pixels p0 to p255, two ticks apart.
+    # With no stale waveform, p67 then closes its waveform with a packet that
+    # does not continue it and reopens slot 67. With stale = 15, p15 is 1,000
+    # ticks older, the sweep closes it alone and a new pixel takes slot 15.
+    # The next new pixels must evict p0, p1 and p2, the oldest waveforms.
+    # Only the pixels that an eviction could wrongly take carry charge, and a
+    # flush closes the rest as one group.
+    # Assumption: allocation starts at slot 0 after a core reset, as the
+    # eviction hand does.
+    stim.reset(RESET_CORE, 20)
+    stim.configure(quiet=1000 if stale is not None else 30000, shift=2, delay=8)
+    reused = 67 if stale is None else 15
+    charged = [0, 1, 2, 3, reused, reused + 1, reused + 2, reused + 3]
+    for index in charged:
+        stim.pedestal(4 * index, 0)
+    base = 0x7000
+    samples = {}
+    for index in range(256):
+        samples[index] = stim.samples(1) if index in charged else [0]
+        stamp = base + 2 * index - (1000 if index == stale else 0)
+        stim.send(0, 4 * index, stamp, samples[index])
+    stim.drain()
+    stim.wait(200)
+    if stale is None:
+        stim.send(0, 4 * reused, base + 2 * reused + 5, [0])
+        stim.settle(100)
+    newcomers = [4 * (300 + k) for k in range(4 if stale is not None else 3)]
+    for pixel in newcomers:
+        stim.send(0, pixel, base + 520, [0])
+        stim.settle(100)
+    stim.write(REG_CONTROL, CONTROL_FLUSH)
+    stim.wait(1500)
+    stim.write(REG_QUIET_TICKS, 8)
+    return [point_of(4 * index, base + 2 * index, samples[index], evicted=True, late=True) for index in range(3)]
+
+
 # CASES
 # Unless a case says otherwise, chip time is held still (FROZEN) and moves
 # only with headers, the release delay is 1024 ticks against buckets of 128
 # ticks, and every case ends by letting chip time run for a fixed stretch.
 # A point then reaches the store several hundred ticks before its interval is
-# due, so the order of the points depends on the specification alone.
+# due, so the order of the points depends on the specification alone. The
+# release pointer counts in intervals and never moves back, so a case changes
+# BUCKET_SHIFT only across a core reset.
 
 def case_basic(stim):
     # Every part drains its ports before the next one starts, and timestamps
@@ -524,13 +765,16 @@ def case_slots(stim):
     # eight core cycles for each, so chip time runs at one tick in eight
     # cycles to keep that backlog (256 ticks) well inside the release delay.
     stim.release_all(cycles=4500, tick=8)
+    oldest = eviction_after_reuse(stim)
     stim.check_counters()
     stim.end()
 
     def verify(result):
-        evicted = [p for p in result.received if p.word >> 2 & 1]
+        evicted = [p.word for p in result.received if p.word >> 2 & 1]
         require(result.counters[REG_EVICTIONS + bank] == 8, "evictions %d" % result.counters[REG_EVICTIONS + bank])
-        require(len(evicted) == 8, "%d evicted points" % len(evicted))
+        require(result.counters[REG_EVICTIONS] == 3, "bank 0 evictions %d" % result.counters[REG_EVICTIONS])
+        require(len(evicted) == 8 + 3 and evicted[-3:] == oldest, "evicted points %s"
+                % [describe_point(w) for w in evicted[8:]])
     return verify
 
 
@@ -645,13 +889,16 @@ def case_ring(stim):
     # chip time runs at one tick in eight core cycles, as fast as the point
     # builder takes them.
     stim.release_all(cycles=4500, tick=8)
+    oldest = eviction_after_reuse(stim, stale=15)
     stim.check_counters()
     stim.end()
 
     def verify(result):
-        require(len(result.received) == 4 + 1 + 4 + 4 + 4, "ring case makes %d points" % len(result.received))
-        for bank in range(4):
+        require(len(result.received) == 4 + 1 + 4 + 4 + 4 + 8, "ring case makes %d points" % len(result.received))
+        for bank in range(1, 4):
             require(result.counters[REG_EVICTIONS + bank] == 0, "evictions in bank %d" % bank)
+        evicted = [p.word for p in result.received if p.word >> 2 & 1]
+        require(evicted == oldest, "evicted points %s" % [describe_point(w) for w in evicted])
         whole = point_of(held, held_time, held_samples, pedestal=2)
         require([p.word for p in result.received].count(whole) == 1, "held waveform lost its slot")
     return verify
@@ -672,6 +919,7 @@ def case_sweep(stim):
     # flush with waveforms open on every bank
     # Assumption: chip time is held still, so without the flush nothing
     # would leave within the watchdog; the flush releases one unordered group.
+    stim.reset(RESET_CORE, 20)
     stim.configure()
     flush_pixels = [0x400 + 5 * i for i in range(8)]
     for pixel in flush_pixels:
@@ -783,19 +1031,26 @@ def case_sweep(stim):
     stim.drain()
 
     # Assumption: the flush has sent all 48 points 1,500 fe_clk cycles after
-    # the last packet. A waveform that it left open would come out of the
-    # release that follows, behind a point of an older interval.
+    # the last packet. The flush has passed the interval of the next
+    # waveform, which therefore leaves late at once; a waveform that the
+    # flush left open would follow it as an extra point.
     stim.wait(1500)
-    stim.send(0, sweep_pixels[0], base - 300, stim.samples(2))
+    samples = stim.samples(2)
+    probe = point_of(sweep_pixels[0], base - 300, samples, late=True)
+    stim.send(0, sweep_pixels[0], base - 300, samples)
     stim.drain()
     stim.write(REG_QUIET_TICKS, 8)
     stim.release_all()
+    late_probes = flush_quiet_input(stim, sweep_pixels[1::2])
     stim.check_counters(masked=(REG_ZERO_CHARGE, REG_LATE_POINTS))
     stim.end()
 
     def verify(result):
-        require(len(result.received) == 1 + 8 + 120 + 2 + 48 + 1, "sweep case makes %d points" % len(result.received))
-        require(result.counters[REG_LATE_POINTS] == 0, "late points in the sweep case")
+        require(len(result.received) == 1 + 8 + 120 + 2 + 48 + 1 + 16 + len(late_probes),
+                "sweep case makes %d points" % len(result.received))
+        late = [p.word for p in result.received if p.word & LATE_BIT and not flushed(p)]
+        require(len(late_probes) == 2 and late == [probe] + late_probes,
+                "late points outside a flush: %s" % [describe_point(w) for w in late])
         words = [p.word for p in result.received]
         require(all(point_of(older, anchor - 2 + 4 * i, older_samples[i]) in words for i in range(2)),
                 "continuation merged with a waveform that had turned quiet")
@@ -866,6 +1121,7 @@ def case_order(stim):
     # Buckets are four ticks wide here. The long waveform closes after the
     # single sample but leaves first, because its charge comes early. The
     # waveform stamped behind chip time reaches the store last.
+    stim.reset(RESET_CORE, 20)
     stim.write(REG_BUCKET_SHIFT, 2)
     start = (after + 16 + drift + 0x400) & 0xFF00
     early, single, behind = 0x5C1, 0x5C6, 0x5CB
@@ -882,6 +1138,7 @@ def case_order(stim):
     stim.send(2, behind, start + 106, [150])
     stim.settle(100)
     stim.release_all(cycles=900)
+    raised = delay_raise(stim)
     stim.check_counters()
     stim.end()
     sorted_bucket = [point_of(early, start + 102, head + [1] * 16), point_of(behind, start + 106, [150]),
@@ -889,16 +1146,17 @@ def case_order(stim):
 
     def verify(result):
         late = [p for p in result.received if p.word >> 1 & 1]
-        require(len(late) == 9, "%d late points in the order case" % len(late))
-        require(len(result.received) == 40 + 1 + 4 + 2 + 3, "order case makes %d points" % len(result.received))
-        require([p.word for p in result.received[-3:]] == sorted_bucket, "bucket of four ticks out of order")
+        require(len(late) == 9 + 1, "%d late points in the order case" % len(late))
+        require(len(result.received) == 40 + 1 + 4 + 2 + 3 + 2, "order case makes %d points" % len(result.received))
+        require([p.word for p in result.received[-5:-2]] == sorted_bucket, "bucket of four ticks out of order")
+        require(result.received[-1].word == raised, "point of a passed interval not late")
     return verify
 
 
 def case_backpressure(stim):
     # Assumption: while out_ready is low no point arrives for an interval that
     # is already due, and the interval that waits holds 24 points, more than
-    # the output FIFO can take, so the bucket stays occupied.
+    # the output FIFO can take, so its bucket stays under readout.
     stim.reset(RESET_CHIP, 20)
     stim.configure(quiet=8, shift=2, delay=40)
     base = 0x5000
@@ -907,7 +1165,8 @@ def case_backpressure(stim):
     for pixel in old + others:
         stim.pedestal(pixel, 0)
 
-    # old points wait while a new point of the aliasing interval arrives
+    # old points wait while a point of the aliasing interval arrives, which
+    # finds its home bucket under readout and spills late into the next one
     stim.ready(0)
     for i, pixel in enumerate(old):
         stim.send(i % 4, pixel, base + i % 4, stim.samples(1))
@@ -933,6 +1192,7 @@ def case_backpressure(stim):
     # out_ready toggling while points stream
     # Assumption: a stop takes effect at the next point boundary, which the
     # bench checks; the model only needs the order.
+    stim.reset(RESET_CORE, 20)
     stim.configure()
     stream = [0x600 + 4 * i + b for b in range(4) for i in range(6)]
     for pixel in stream:
@@ -953,12 +1213,15 @@ def case_backpressure(stim):
     stim.wait(1500)
     stim.write(REG_TICK_CYCLES, FROZEN)
     stim.quiet(300)
+    ready_stall(stim, stream)
+    header_steps(stim, old)
     stim.check_counters()
     stim.end()
 
     def verify(result):
-        require(len(result.received) == 24 + 3 + 24, "backpressure case makes %d points" % len(result.received))
-        require(result.counters[REG_LATE_POINTS] == 0, "late points under back-pressure")
+        require(len(result.received) == 24 + 3 + 24 + 20 + 12, "backpressure case makes %d points" % len(result.received))
+        late = [p.word >> 36 for p in result.received if p.word & LATE_BIT]
+        require(late == [others[1]], "late points under back-pressure: %s" % late)
     return verify
 
 
@@ -1209,7 +1472,8 @@ def case_resets(stim):
     stim.release_all()
     # Whether a packet cut by a reset counts as a drop or a framing error is
     # left open, so those counters are read but not compared here.
-    stim.check_counters(masked=COUNTERS[:8] + [REG_ZERO_CHARGE])
+    # Late flags in a flush depend on timing, so LATE_POINTS is not compared.
+    stim.check_counters(masked=COUNTERS[:8] + [REG_ZERO_CHARGE, REG_LATE_POINTS])
     stim.end()
 
     def verify(result):
@@ -1221,7 +1485,8 @@ def case_resets(stim):
         require(all(point_of(work[8 + i], restart + 2 * i, whole[i]) in words for i in range(4)),
                 "waveforms split or late after the core reset")
         require(len(result.received) == 2 + 2 + 4 + 3 + 1 + 1, "resets case makes %d points" % len(result.received))
-        require(result.counters[REG_LATE_POINTS] == 0, "late points after the core reset")
+        require(not any(p.word & LATE_BIT for p in result.received if not flushed(p)),
+                "late points after the core reset")
     return verify
 
 
@@ -1248,11 +1513,13 @@ def case_latency(stim):
     for bank in range(4):
         stim.read(REG_LATENCY + bank, 0x0505)
     stim.release_all()
+    limit = delay_limit(stim, pixels)
     stim.check_counters()
     stim.end()
 
     def verify(result):
-        require(len(result.received) == 8 * 2, "latency case makes %d points" % len(result.received))
+        require(len(result.received) == 8 * 2 + limit, "latency case makes %d points" % len(result.received))
+        require(not any(p.word & LATE_BIT for p in result.received), "late points in the latency case")
     return verify
 
 
@@ -1282,6 +1549,7 @@ def case_workload(stim):
     stim.figure(1)
     stim.wait(200)
     stim.release_all(cycles=1500)
+    light = light_traffic(stim, per_bank)
     stim.check_counters()
     stim.figure(0)
     for bank in range(4):
@@ -1290,7 +1558,7 @@ def case_workload(stim):
 
     def verify(result):
         require(all(result.counters[REG_DROPS + p] == 0 for p in range(4)), "drops in the workload")
-        require(len(result.received) == 4 * rounds, "workload makes %d points" % len(result.received))
+        require(len(result.received) == 4 * rounds + light, "workload makes %d points" % len(result.received))
     return verify
 
 

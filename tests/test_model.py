@@ -6,7 +6,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(
 from aggregator_model import (  # noqa: E402
     MODE_EXTEND, MODE_TRUNCATE, OP_END, OP_SEND, OP_SPI_WR, OP_WAIT, PED_OP_WRITE, REG_BUCKET_SHIFT,
     REG_CONTROL, REG_FRAME_ERRORS, REG_PED_CTRL, REG_PED_WDATA, REG_RELEASE_DELAY, REG_ZERO_CHARGE,
-    SLOTS, Bank, Packet, PointStore, Simulation, Timing, centroid, interval_due, interval_of,
+    SLOTS, Bank, Packet, PointStore, Simulation, Timing, centroid, interval_before, interval_due, interval_of,
     is_ahead, is_quiet, point_fields, point_word, sample_charge, simulate,
 )
 
@@ -18,6 +18,7 @@ class StoreChip:
         self.timing = Timing()
         self.lenient = False
         self.flush_serial = 0
+        self.flushing = False
 
 
 def packet(pixel, time, samples, ident=0):
@@ -129,22 +130,57 @@ def test_allocation_is_next_fit_after_the_last_slot():
     assert [bank.pointer[i] for i in range(3)] == [101, 102, 103]
 
 
-def test_full_ring_evicts_the_oldest_in_ring_order():
-    bank = Bank(0)
-    bank.reset(40)
+def fill_ring(bank, start=300):
     for index in range(SLOTS):
         bank.pedestal[index] = 0
-        assert bank.accept(packet(4 * index, 300, [0]))[0] == []
+        assert bank.accept(packet(4 * index, start + 2 * index, [0]))[0] == []
     assert bank.open_count == SLOTS
 
-    bank.pedestal[300] = 0
-    closes, number = bank.accept(packet(4 * 300, 301, [7]))
-    assert number == 41
-    assert len(closes) == 1 and closes[0].evicted and closes[0].pixel == 0
-    assert bank.evictions == 1
 
-    closes, number = bank.accept(packet(4 * 301, 301, [0]))
-    assert number == 42 and closes[0].pixel == 4
+def evict_new_pixels(bank, count):
+    victims = []
+    for k in range(count):
+        bank.pedestal[300 + k] = 0
+        closes, number = bank.accept(packet(4 * (300 + k), 900, [0]))
+        assert len(closes) == 1 and closes[0].evicted
+        victims.append((number, closes[0].pixel >> 2))
+    return victims
+
+
+def test_full_ring_evicts_the_oldest_in_ring_order():
+    bank = Bank(0)
+    fill_ring(bank)
+    assert evict_new_pixels(bank, 2) == [(0, 0), (1, 1)]
+    assert bank.evictions == 2
+
+
+def test_eviction_after_own_slot_reuse_takes_the_oldest():
+    bank = Bank(0)
+    fill_ring(bank)
+    closes, number = bank.accept(packet(4 * 67, 300 + 2 * 67 + 5, [0]))
+    assert number == 67 and len(closes) == 1 and not closes[0].evicted
+    assert evict_new_pixels(bank, 3) == [(0, 0), (1, 1), (2, 2)]
+
+
+def test_eviction_after_a_sweep_close_takes_the_oldest():
+    bank = Bank(0)
+    fill_ring(bank)
+    bank.close(15, False)
+    bank.pedestal[299] = 0
+    closes, number = bank.accept(packet(4 * 299, 900, [0]))
+    assert closes == [] and number == 15
+    assert evict_new_pixels(bank, 3) == [(0, 0), (1, 1), (2, 2)]
+
+
+def test_eviction_hand_passes_slots_opened_in_its_lap():
+    # after a full lap the reopened slots wait for the next lap
+    bank = Bank(0)
+    fill_ring(bank)
+    assert [number for number, _ in evict_new_pixels(bank, SLOTS)] == list(range(SLOTS))
+    assert bank.hand == 0 and bank.lap == 0
+    bank.pedestal[1000] = 0
+    closes, number = bank.accept(packet(4 * 1000, 950, [0]))
+    assert number == 0 and closes[0].pixel == 4 * 300
 
 
 # CHIP TIME
@@ -204,16 +240,29 @@ def test_interval_due():
 
 # POINT STORE
 
+def run_store(store, chip, cycles=40, start=0):
+    sent = []
+    for cycle in range(start, start + cycles):
+        store.release_step(chip, chip.flushing, cycle)
+        while store.outgoing:
+            sent.append(store.outgoing.popleft()[0])
+    return sent
+
+
+def offer_at(store, chip, pixel, start, samples, cycle):
+    slot = waveform_at(pixel, start, samples)
+    word = point_word(pixel, centroid(slot.start, slot.wsum, slot.charge), slot.charge, False, False)
+    return store.offer(slot, word, chip, cycle)
+
+
 def test_release_in_centroid_order_oldest_interval_first():
     chip = StoreChip(now=50, shift=2, delay=32)
     store = PointStore()
+    run_store(store, chip)
     for pixel, start, samples in [(0x011, 41, [1, 9]), (0x021, 40, [5]), (0x031, 37, [2]), (0x041, 40, [0, 0, 4])]:
         assert offer(store, chip, pixel, start, samples) == "stored"
     chip.chip_time = 200
-    assert store.release_step(chip, False)
-    assert store.release_step(chip, False)
-    assert not store.release_step(chip, False)
-    order = [point_fields(word)["pixel"] for word, _, _ in store.outgoing]
+    order = [point_fields(word)["pixel"] for word in run_store(store, chip, start=1000)]
     # interval 9 (tick 37) leaves before interval 10; there 40.0 < 41+14/16 < 42.0
     assert order == [0x031, 0x021, 0x011, 0x041]
 
@@ -224,26 +273,126 @@ def test_full_bucket_spills_late_into_the_next_interval():
     for index in range(32):
         assert offer(store, chip, 4 * index, 40, [1]) == "stored"
     assert offer(store, chip, 0x400, 41, [1]) == "spilled"
-    assert store.tags[11] == 11
-    word = store.entries[11][0][1]
+    value, word, _, release = store.entries[11][0]
+    assert release == 11
     assert point_fields(word)["late"] == 1
 
 
-def test_bucket_of_an_older_interval_stalls():
+def test_bucket_holds_points_of_several_intervals():
+    # intervals 10 and 26 share bucket 10; the release of 10 leaves 26 stored
     chip = StoreChip(now=50, shift=2, delay=32)
     store = PointStore()
+    run_store(store, chip)
     assert offer(store, chip, 0x001, 40, [1]) == "stored"
-    assert offer(store, chip, 0x002, 40 + 64, [1]) is None
-    assert store.tags[10] == 10
+    assert offer(store, chip, 0x002, 40 + 64, [1]) == "stored"
+    assert len(store.entries[10]) == 2
+    chip.chip_time = 76
+    sent = run_store(store, chip, start=1000)
+    assert [point_fields(word)["pixel"] for word in sent] == [0x001]
+    assert [entry[3] for entry in store.entries[10]] == [26]
+    assert store.pointer == 11
+
+
+def test_point_waits_only_when_home_and_spill_are_full():
+    chip = StoreChip(now=50, shift=2, delay=32)
+    store = PointStore()
+    run_store(store, chip)
+    for index in range(32):
+        assert offer(store, chip, 4 * index, 40 + 64, [1]) == "stored"
+    assert offer(store, chip, 0x400, 40, [1]) == "spilled"
+    for index in range(31):
+        assert offer(store, chip, 4 * index + 1, 44 + 64, [1]) == "stored"
+    assert offer(store, chip, 0x401, 40, [1]) is None
 
 
 def test_released_interval_sends_the_point_late():
-    chip = StoreChip(now=200, shift=2, delay=32)
+    chip = StoreChip(now=50, shift=2, delay=32)
     store = PointStore()
-    assert offer(store, chip, 0x003, 40, [1]) == "bypassed"
-    word, _, _ = store.outgoing[0]
+    run_store(store, chip)
+    assert offer(store, chip, 0x001, 44, [1]) == "stored"
+    chip.chip_time = 200
+    run_store(store, chip, start=1000)
+    assert store.pointer == (200 - 32) >> 2
+    assert offer_at(store, chip, 0x003, 40, [1], 2000) == "bypassed"
+    word = store.outgoing[0][0]
     assert point_fields(word)["late"] == 1
 
+
+def test_pointer_follows_chip_time_both_ways_until_the_first_point():
+    chip = StoreChip(now=0x9000, shift=2, delay=32)
+    store = PointStore()
+    run_store(store, chip)
+    assert store.pointer == (0x9000 - 32) >> 2
+    chip.chip_time = 0x1000
+    run_store(store, chip)
+    assert store.pointer == (0x1000 - 32) >> 2
+    assert offer(store, chip, 0x001, 0x1000, [1]) == "stored"
+    assert not store.following
+
+
+def test_delay_raise_never_moves_the_pointer_back():
+    # the point of interval k + 1 leaves and the pointer passes interval k
+    chip = StoreChip(now=0x14DE, shift=2, delay=8)
+    store = PointStore()
+    run_store(store, chip)
+    assert offer(store, chip, 0x5D1, 0x14DC, [9]) == "stored"
+    chip.chip_time = 0x14F0
+    assert len(run_store(store, chip, start=1000)) == 1
+    assert store.pointer == 0x53A
+    chip.config[REG_RELEASE_DELAY] = 200
+    run_store(store, chip, start=2000)
+    assert store.pointer == 0x53A
+    assert offer_at(store, chip, 0x5D6, 0x14D9, [9], 3000) == "bypassed"
+
+
+def test_overdue_interval_stays_due():
+    # interval 0 ends at tick 4; the lead window is 4,096 ticks ahead
+    assert interval_due(0, 4 + 3000, 2, 3000)
+    assert interval_due(0, 4 + 40000, 2, 3000)
+    assert interval_due(0, (4 + 61439) % 65536, 2, 3000)
+    assert not interval_due(0, (4 + 61440) % 65536, 2, 3000)
+    assert not interval_due(0, 4 + 2999, 2, 3000)
+    assert interval_due(0, 4 + 32767, 2, 32767)
+    assert not interval_due(0, 4 + 32766, 2, 32767)
+
+
+def test_late_rule_after_a_long_stall():
+    # pointer 36,000 ticks behind chip time: a new point near chip time is not late
+    chip = StoreChip(now=0x3000, shift=2, delay=3000)
+    store = PointStore()
+    run_store(store, chip)
+    assert offer(store, chip, 0x001, 0x3000, [1]) == "stored"
+    chip.chip_time = (0x3000 + 36000) % 65536
+    assert store.pointer < 0x3000 >> 2
+    assert not interval_before((chip.chip_time + 50) >> 2, store.pointer, chip.chip_time, 2)
+    assert offer_at(store, chip, 0x002, chip.chip_time + 50, [1], 500) == "stored"
+    assert interval_before(0x2FF0 >> 2, 0x3000 >> 2, chip.chip_time, 2)
+
+
+def test_intervals_released_by_a_flush_stay_released():
+    chip = StoreChip(now=0x8EA0, shift=4, delay=32)
+    store = PointStore()
+    run_store(store, chip)
+    chip.flushing = True
+    for pixel, start in ((0x001, 0x8E90), (0x002, 0x8EA0)):
+        assert offer(store, chip, pixel, start, [1]) == "stored"
+    assert len(run_store(store, chip, start=100)) == 2
+    chip.flushing = False
+    run_store(store, chip, start=1000)
+    assert store.pointer == 0x8EB
+    assert offer_at(store, chip, 0x003, 0x8E94, [1], 2000) == "bypassed"
+
+
+def test_bucket_under_readout_sends_a_new_point_to_the_next_bucket():
+    chip = StoreChip(now=50, shift=2, delay=32)
+    store = PointStore()
+    run_store(store, chip)
+    assert offer(store, chip, 0x001, 40, [1]) == "stored"
+    chip.chip_time = 76
+    store.release_step(chip, False, 100)
+    assert store.readout is not None
+    assert offer_at(store, chip, 0x002, 40 + 64, [1], 500) == "spilled"
+    assert store.entries[11][0][3] == 27
 
 # INGRESS FRAMING
 
