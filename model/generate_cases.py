@@ -385,8 +385,9 @@ def ready_stall(stim, pixels):
     # Twelve points are stored, then out_ready stays low while chip time
     # moves on by about 36,000 ticks, more than 32,768 ticks past their
     # intervals: a header moves it 20,000 ticks, and it then runs at one
-    # tick a core cycle. The points leave in order once out_ready rises, and
-    # waveforms stamped at the chip time after the stall are not late.
+    # tick a core cycle. The points leave in order once out_ready rises, so
+    # POINTS_OUT counts all twelve 300 fe_clk cycles later, and waveforms
+    # stamped at the chip time after the stall are not late.
     stim.reset(RESET_CORE, 20)
     stim.configure(quiet=40, shift=2, delay=3000)
     stored, fresh = pixels[:12], pixels[12:20]
@@ -411,6 +412,7 @@ def ready_stall(stim, pixels):
     now = (base + 80 + 20000 + int((stall + 171) * 20 / 7.5)) & 0xFFFF
     stim.ready(1)
     stim.wait(300)
+    stim.read(REG_POINTS_OUT)
     for i, pixel in enumerate(fresh):
         stim.send(i % 4, pixel, (now + 50 + 2 * i) & 0xFFFF, stim.samples(1))
     stim.settle(20)
