@@ -296,8 +296,6 @@ class Bank:
         self.open_count = 0
         self.last_allocated = last_allocated
         self.hand = 0
-        self.lap = 0
-        self.opened_lap = [0] * SLOTS
         self.closes = deque()
         self.held = {}
         self.sweep_pointer = 0
@@ -313,20 +311,11 @@ class Bank:
         return slot.copy(evicted)
 
     def victim(self, cycle):
-        """Eviction hand: the first slot at or after the hand not opened in its lap."""
-        for start in (self.hand, 0):
-            for number in range(start, SLOTS):
-                if self.opened_lap[number] == self.lap:
-                    continue
-                if self.held.get(number, -1) >= cycle:
-                    raise TimingHazard("eviction meets slot %d while its packet is written back" % number)
-                self.hand = number + 1
-                if self.hand == SLOTS:
-                    self.hand = 0
-                    self.lap ^= 1
-                return number
-            self.lap ^= 1
-        raise CaseError("no slot to evict")
+        number = self.hand
+        if self.held.get(number, -1) >= cycle:
+            raise TimingHazard("eviction meets slot %d while its packet is written back" % number)
+        self.hand = (number + 1) % SLOTS
+        return number
 
     def allocate(self, closes, cycle):
         if self.open_count == SLOTS:
@@ -338,7 +327,6 @@ class Bank:
             while self.slots[chosen].open:
                 chosen = (chosen + 1) % SLOTS
         self.last_allocated = chosen
-        self.opened_lap[chosen] = self.lap
         return chosen
 
     def accept(self, packet, cycle=0):
@@ -361,7 +349,6 @@ class Bank:
                 # a full ring has no reserved slot, so the pixel reopens its own
                 closes.append(self.close(number, False))
                 self.last_allocated = number
-                self.opened_lap[number] = self.lap
             else:
                 if live:
                     closes.append(self.close(number, False))

@@ -718,9 +718,9 @@ def case_spacing(stim):
 
 def case_slots(stim):
     # Assumption: no slot is closed by the sweep while the ring is filled
-    # (quiet time 4000 ticks), so allocation runs in ring order from wherever
-    # the pointer starts after reset, and the first waveform opened is the
-    # first evicted.
+    # (quiet time 4000 ticks), so allocation runs in ring order from slot 0,
+    # where the eviction hand starts after reset, and the first waveform
+    # opened is the first evicted.
     stim.reset(RESET_CHIP, 20)
     stim.configure(quiet=4000)
     bank = 2

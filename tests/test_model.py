@@ -1,13 +1,15 @@
 import os
 import sys
 
+import pytest
+
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "model"))
 
 from aggregator_model import (  # noqa: E402
     MODE_EXTEND, MODE_TRUNCATE, OP_END, OP_SEND, OP_SPI_WR, OP_WAIT, PED_OP_WRITE, REG_BUCKET_SHIFT,
     REG_CONTROL, REG_FRAME_ERRORS, REG_PED_CTRL, REG_PED_WDATA, REG_RELEASE_DELAY, REG_ZERO_CHARGE,
-    SLOTS, Bank, Packet, PointStore, Simulation, Timing, centroid, interval_before, interval_due, interval_of,
-    is_ahead, is_quiet, point_fields, point_word, sample_charge, simulate,
+    SLOTS, Bank, Packet, PointStore, Simulation, Timing, TimingHazard, centroid, interval_before, interval_due,
+    interval_of, is_ahead, is_quiet, point_fields, point_word, sample_charge, simulate,
 )
 
 
@@ -172,15 +174,38 @@ def test_eviction_after_a_sweep_close_takes_the_oldest():
     assert evict_new_pixels(bank, 3) == [(0, 0), (1, 1), (2, 2)]
 
 
-def test_eviction_hand_passes_slots_opened_in_its_lap():
-    # after a full lap the reopened slots wait for the next lap
+def test_eviction_hand_wraps_and_restarts_after_reset():
     bank = Bank(0)
     fill_ring(bank)
     assert [number for number, _ in evict_new_pixels(bank, SLOTS)] == list(range(SLOTS))
-    assert bank.hand == 0 and bank.lap == 0
+    assert bank.hand == 0
     bank.pedestal[1000] = 0
     closes, number = bank.accept(packet(4 * 1000, 950, [0]))
     assert number == 0 and closes[0].pixel == 4 * 300
+    assert bank.hand == 1
+    bank.reset()
+    assert bank.hand == 0
+
+
+def test_eviction_hand_takes_a_reopened_slot_when_it_reaches_it():
+    # The hand keeps ring order, so the younger waveform in slot 67 goes
+    # before the older ones in slots 68 to 255.
+    bank = Bank(0)
+    fill_ring(bank)
+    closes, number = bank.accept(packet(4 * 67, 300 + 2 * 67 + 5, [0]))
+    assert number == 67 and not closes[0].evicted
+    victims = evict_new_pixels(bank, 69)
+    assert victims == [(index, index) for index in range(69)]
+    assert bank.hand == 69
+
+
+def test_eviction_meets_a_slot_still_written_back():
+    bank = Bank(0)
+    fill_ring(bank)
+    bank.held[0] = 40
+    bank.pedestal[300] = 0
+    with pytest.raises(TimingHazard):
+        bank.accept(packet(4 * 300, 900, [0]), cycle=40)
 
 
 # CHIP TIME
