@@ -509,16 +509,17 @@ module context_bank #(
 
   // NEW SLOT CHOICE
 
-  logic [7:0] next_slot;
+  logic [7:0] evict_hand;
   logic [7:0] victim_slot;
-  logic       next_protected;
+  logic       hand_protected;
   logic       use_recent;
   logic       evict;
   logic [7:0] new_slot;
 
-  assign next_slot      = last_slot + 8'd1;
-  assign next_protected = (res_valid & (res_active | acc_pending) & (res_slot == next_slot)) | (acc_pending & (acc_slot == next_slot));
-  assign victim_slot    = next_protected ? last_slot + 8'd2 : next_slot;
+  // Only evictions move the hand, so victims follow ring order whatever order
+  // the allocations take.
+  assign hand_protected = (res_valid & (res_active | acc_pending) & (res_slot == evict_hand)) | (acc_pending & (acc_slot == evict_hand));
+  assign victim_slot    = hand_protected ? evict_hand + 8'd1 : evict_hand;
   assign use_recent     = ~reserve_valid & ~live & recent_valid;
   assign evict          = ~reserve_valid & ~live & ~recent_valid;
 
@@ -576,6 +577,7 @@ module context_bank #(
       clear_pending    <= 1'b0;
       clear_slot       <= '0;
       last_slot        <= 8'hFF;
+      evict_hand       <= '0;
       evict_evt        <= 1'b0;
     end else begin
       close_from_entry <= resolve_valid & ~continues & live & ~resolve_same_pixel;
@@ -587,6 +589,10 @@ module context_bank #(
       clear_pending    <= resolve_valid & ~continues & live & reserve_valid;
       clear_slot       <= live_slot;
       evict_evt        <= resolve_valid & ~continues & evict;
+
+      if (resolve_valid && !continues && evict) begin
+        evict_hand <= victim_slot + 8'd1;
+      end
 
       if (resolve_valid) begin
         res_valid <= 1'b1;
