@@ -235,8 +235,10 @@ Second review
        order, so live waveforms are cut and flagged for no reason.
      - serious
      - A new slot is any closed slot, found by a next-fit search. A slot is
-       evicted only when all 256 are open, and the victim is the slot after
-       the most recent allocation.
+       evicted only when all 256 are open. The victim is the slot at an
+       eviction hand that only evictions move, or the slot after it when the
+       slot at the hand is still being accumulated or written back, and the
+       hand then moves past the victim.
      - ring (with most slots freed by the sweep, a waveform stays open and
        is not evicted while allocation passes its slot, and in a full ring the
        one slot that the sweep freed is taken)

@@ -488,7 +488,8 @@ Where requests meet
        a new waveform
    * - eviction of a slot whose last packet is still being accumulated or
        written back
-     - the next slot in ring order is evicted instead
+     - the slot after it in ring order is evicted instead, and the eviction
+       hand moves past both (*Pixel aggregator specification*, Slots)
    * - flush while packets arrive
      - a waveform opened during the flush may be closed by it. A point that
        the flush closes after the readout of its interval has started leaves

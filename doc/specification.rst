@@ -350,17 +350,29 @@ count and the count stays within the longest waveform, 32 samples
 a new slot opens for the packet. The 32-sample limit keeps the charge within
 13 bits and the weighted sum within 17 bits.
 
-A new slot is any closed slot. A next-fit search over the open bits, starting
-after the last allocated slot in ring order, keeps one closed slot reserved
-ahead of need, and the bank uses it. When no slot is reserved, a packet that
-closes its pixel's waveform reopens that slot for the new one, and any other
-packet takes the most recently closed slot.
+A new slot is any closed slot. A next-fit search over the open bits keeps one
+closed slot reserved ahead of need, and the bank uses it. The search starts
+after the last allocated slot in ring order, and at slot 0 after a chip reset
+or a core soft reset. When no slot is reserved, a packet that closes its
+pixel's waveform reopens that slot for the new one, and any other packet takes
+the most recently closed slot.
 
-A slot is evicted only when all 256 slots of the bank are open. The victim is
-the slot after the most recently allocated one in ring order, which is the one
-allocated longest ago. When the packet before is still being accumulated or
-written back into that slot, the slot after it is taken instead. The evicted
-waveform leaves through the close queue with its evicted flag set.
+A slot is evicted only when all 256 slots of the bank are open. Each bank
+keeps an eviction hand, a slot number that is 0 after a chip reset or a core
+soft reset and that allocations never move. The victim is the slot at the
+hand. When the packet before is still being accumulated or written back into
+that slot, the slot after it is taken instead. The hand then moves to the slot
+after the victim. The evicted waveform leaves through the close queue with its
+evicted flag set.
+
+The hand takes the slots in ring order. Slots opened in ring order, as the
+next-fit search opens them from slot 0 and as each eviction hands its slot to
+the new waveform, are therefore evicted oldest first. The rule has one limit.
+A slot reopened out of ring order ahead of the hand (by its own pixel, as the
+most recently closed slot, or by a next-fit search that jumps over open
+slots) is evicted when the hand reaches it, before older waveforms further
+round the ring. Evicting in exact allocation order would need the order of all
+256 slots, about 1.7 kbit a bank, where the hand takes 8 bits.
 
 Quiet sweep
 -----------
