@@ -119,9 +119,12 @@ $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth
 	@cat $(REPORTS)/synth_cells.txt
 
 # FLOORPLAN
+# The core keeps the release 1.0 outline: 52% of that netlist's standard-cell
+# area (1_synth.v of commit b34902a) and the macros.
 export CORE_UTILIZATION := 52
+export CORE_CELL_AREA := 931952
 
-$(eval $(call stamp,floorplan,$(FLOW_DIR)/floorplan.tcl,$(PLATFORM_SETTINGS) CORE_UTILIZATION))
+$(eval $(call stamp,floorplan,$(FLOW_DIR)/floorplan.tcl,$(PLATFORM_SETTINGS) CORE_UTILIZATION CORE_CELL_AREA))
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(STAMPS)/floorplan

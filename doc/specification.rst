@@ -837,10 +837,12 @@ in the floorplan log of the second full pass, gives:
        core origin (354.72, 355.32)
 
 Synthesis leaves one tie cell of each kind, so the ties do not enter the core
-area, and placement later gives each load its own tie. Every change of the
-netlist moves the standard-cell area a little, so the floorplan stage
-recomputes the core and the die from the netlist that it reads and prints
-each step of the sum.
+area, and placement later gives each load its own tie. The floorplan stage
+sizes the core from the frozen netlist's 931,952 um2 (``CORE_CELL_AREA``), so a
+mend of the RTL keeps the die, the pads and the pinout, and the utilization
+follows the netlist that the stage reads. It prints each step of the sum and
+the netlist's own area. The mended RTL's netlist gives the utilization in the
+run record of its full pass.
 
 Bank stack
 ----------

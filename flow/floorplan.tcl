@@ -26,6 +26,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The outline is that of the release 1.0 netlist, whose standard-cell area
+# CORE_CELL_AREA gives, so that a mend of the RTL keeps the die and the pinout.
+# The utilization then follows the netlist.
+set netlist_area $cell_area
+if {[info exists ::env(CORE_CELL_AREA)] && $::env(CORE_CELL_AREA) ne ""} {
+  set cell_area $::env(CORE_CELL_AREA)
+}
+
 set site [[[ord::get_db] findLib sg13g2_stdcell] findSite CoreSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
@@ -72,9 +80,9 @@ initialize_floorplan \
   -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]] \
   -site CoreSite
 
-set used [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "floorplan: cells %.0f um2 + macros %.0f um2 at %.0f%% = core %.0f um2" \
-  $cell_area $macro_area [expr {100 * $utilization}] $core_target]
+set used [expr {100.0 * ($netlist_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: sized for cells %.0f um2 + macros %.0f um2 at %.0f%% = core %.0f um2 (netlist cells %.0f um2)" \
+  $cell_area $macro_area [expr {100 * $utilization}] $core_target $netlist_area]
 puts [format "floorplan: core %.2f x %.2f um (width at least %.0f), utilization %.2f%%" \
   $core_width $core_height $core_min_width $used]
 puts [format "floorplan: die from core %.2f + 2 x (%.0f seal + %.0f bond pad + %.0f pad + %.0f ring) = %.2f um" \
