@@ -380,13 +380,16 @@ class Bank:
 # POINT STORE
 
 class PointStore:
-    # Margins in core cycles. The model reads a bucket out and moves the
-    # release pointer faster than the implementation does, so a point that
-    # meets a readout near its start or end, or an interval that the pointer
-    # has just passed, could go either way there.
+    # Margins in core cycles. The model reads a bucket and moves the release
+    # pointer faster than the implementation does, so a point that meets a
+    # release near its start or end, or an interval that the pointer has just
+    # passed, could go either way there.
     READOUT_START_MARGIN = 16
     READOUT_END_MARGIN = 120
     PASS_MARGIN = 200
+    # Points of a release still on their way out when its places may already be
+    # free in the implementation (link FIFO and output register).
+    LEAVING_MARGIN = 8
 
     def __init__(self):
         self.reset()
@@ -400,27 +403,45 @@ class PointStore:
         self.pointer = 0
         self.following = True
         self.first_bypassed = False
-        self.shift_unknown = False
         self.readout = None
+        self.read_end = None
         self.readout_start = [None] * BUCKETS
         self.readout_end = [None] * BUCKETS
+        self.freed = [0] * BUCKETS
         self.last_write = [None] * BUCKETS
         self.passes = deque()
 
     def empty(self):
         return self.held == 0 and not self.outgoing
 
-    def shift_changed(self):
-        if not self.following:
-            self.shift_unknown = True
+    def shift_changed(self, old, new):
+        if self.held or self.outgoing or self.readout is not None:
+            raise CaseError("BUCKET_SHIFT changes from %d to %d while points are stored" % (old, new))
 
-    def bucket_state(self, number, cycle):
-        """Returns whether the bucket is being read out, and whether the implementation may differ."""
-        start = self.readout_start[number]
-        end = self.readout_end[number]
+        # first interval of the new size at or after the old start
+        def renumber(interval):
+            return ((((interval << old) % 65536) + (1 << new) - 1) % 65536) >> new
+
+        self.pointer = renumber(self.pointer)
+        self.passes = deque((when, renumber(first), renumber(last)) for when, first, last in self.passes)
+
+    def reading(self, number, cycle):
+        """Whether the bucket is being read into the sort index."""
+        return self.readout is not None and self.readout[0] == number and cycle < self.read_end
+
+    def leaving(self, number):
+        """Places of a release that stay occupied until its points have left."""
+        if self.readout is None or self.readout[0] != number:
+            return 0
+        return self.readout[3]
+
+    def place_hazard(self, number, cycle):
+        """Whether the places of a release in this bucket may be free or not in the implementation."""
         if self.readout is not None and self.readout[0] == number:
-            return True, cycle - start <= self.READOUT_START_MARGIN
-        return False, end is not None and cycle - end <= self.READOUT_END_MARGIN
+            batch = self.readout[2]
+            return sum(1 for entry in self.outgoing if entry[3] == batch) <= self.LEAVING_MARGIN
+        end = self.readout_end[number]
+        return end is not None and cycle - end <= self.READOUT_END_MARGIN
 
     def passed_lately(self, interval, cycle, shift):
         mask = interval_mask(shift)
@@ -437,10 +458,10 @@ class PointStore:
         mask = interval_mask(shift)
         # The points of a flush form one group whose late flags are not compared
         strict = not chip.lenient and not chip.flushing
-        if self.shift_unknown and not chip.lenient:
-            raise TimingHazard("point %s meets a pointer kept across a BUCKET_SHIFT change" % describe_point(word))
         value = centroid(waveform.start, waveform.wsum, waveform.charge)
         interval = interval_of(value, shift)
+
+        # released interval
         if interval_before(interval, self.pointer, now, shift):
             if strict and self.passed_lately(interval, cycle, shift):
                 raise TimingHazard("point %s arrives just after the pointer passed its interval"
@@ -453,12 +474,29 @@ class PointStore:
                 self.following = False
                 self.first_bypassed = True
             return "bypassed"
+
+        # The pointer stays on an interval until its release ends, so a point
+        # of that interval that arrives meanwhile is stored and released a
+        # second time, which may break centroid order. No case may rely on it.
+        if self.readout is not None and self.readout[1] == interval and strict:
+            raise TimingHazard("point %s arrives during the release of its interval" % describe_point(word))
+
+        # home bucket, then the next one
         for number, late, release in ((interval % BUCKETS, False, interval),
                                       ((interval + 1) % BUCKETS, True, (interval + 1) & mask)):
-            reading, uncertain = self.bucket_state(number, cycle)
-            if uncertain and strict:
-                raise TimingHazard("point %s meets the readout of bucket %d" % (describe_point(word), number))
-            if len(self.entries[number]) < BUCKET_POINTS and not reading:
+            if strict and self.readout is not None and self.readout[0] == number \
+                    and abs(cycle - self.readout_start[number]) <= self.READOUT_START_MARGIN:
+                raise TimingHazard("point %s meets the start of the read of bucket %d" % (describe_point(word), number))
+            if self.reading(number, cycle):
+                return None
+            stored = len(self.entries[number])
+            occupied = stored + self.leaving(number)
+            if strict and self.place_hazard(number, cycle):
+                other = stored if occupied > stored else stored + self.freed[number]
+                if (occupied < BUCKET_POINTS) != (other < BUCKET_POINTS):
+                    raise TimingHazard("point %s meets the places of a release in bucket %d as they are freed"
+                                       % (describe_point(word), number))
+            if occupied < BUCKET_POINTS:
                 self.entries[number].append((value, word | (2 if late else 0), waveform, release))
                 self.release_counts[release] = self.release_counts.get(release, 0) + 1
                 self.last_write[number] = cycle
@@ -481,14 +519,18 @@ class PointStore:
                 self.pointer = target
             return False
 
-        # readout in progress holds the pointer on its interval
+        # a release holds the pointer on its interval until its points have
+        # left, and a point of that interval stored meanwhile is released again
         if self.readout is not None:
-            number, interval, batch = self.readout
+            number, interval, batch, places = self.readout
             if any(entry[3] == batch for entry in self.outgoing):
                 return False
             self.readout = None
+            self.read_end = None
             self.readout_end[number] = cycle
-            self.move(interval, (interval + 1) & mask, cycle)
+            self.freed[number] = places
+            if interval not in self.release_counts:
+                self.move(interval, (interval + 1) & mask, cycle)
 
         if self.held == 0 and self.first_bypassed and interval_before(target, self.pointer, now, shift) \
                 and not chip.lenient:
@@ -520,6 +562,7 @@ class PointStore:
         if self.last_write[number] is not None and cycle - self.last_write[number] <= self.READOUT_START_MARGIN \
                 and not chip.lenient and not flushing:
             raise TimingHazard("bucket %d is written just before its readout" % number)
+        occupied = len(self.entries[number])
         chosen = [e for e in self.entries[number] if e[3] == interval]
         self.entries[number] = [e for e in self.entries[number] if e[3] != interval]
         del self.release_counts[interval]
@@ -528,7 +571,9 @@ class PointStore:
         for value, word, waveform, _ in sorted(chosen, key=lambda e: centroid_key(e[0], now)):
             token = ("flush", chip.flush_serial) if flushing else ("release", self.serial, value)
             self.outgoing.append((word, waveform, token, self.serial))
-        self.readout = (number, interval, self.serial)
+        # the read into the sort index takes one occupied place every other cycle
+        self.readout = (number, interval, self.serial, len(chosen))
+        self.read_end = cycle + 2 * occupied + 9
         self.readout_start[number] = cycle
         return True
 
@@ -720,7 +765,7 @@ class Simulation:
         elif address in self.config:
             value = data & (7 if address == REG_BUCKET_SHIFT else 0xFFFF)
             if address == REG_BUCKET_SHIFT and value != self.config[address]:
-                self.store.shift_changed()
+                self.store.shift_changed(self.config[address], value)
             self.config[address] = value
         elif address == REG_PED_WDATA:
             self.pedestal_wdata = data & 0xFF

@@ -1158,7 +1158,7 @@ def case_order(stim):
 def case_backpressure(stim):
     # Assumption: while out_ready is low no point arrives for an interval that
     # is already due, and the interval that waits holds 24 points, more than
-    # the output FIFO can take, so its bucket stays under readout.
+    # the output FIFO can take, so its places stay occupied.
     stim.reset(RESET_CHIP, 20)
     stim.configure(quiet=8, shift=2, delay=40)
     base = 0x5000
@@ -1167,8 +1167,8 @@ def case_backpressure(stim):
     for pixel in old + others:
         stim.pedestal(pixel, 0)
 
-    # old points wait while a point of the aliasing interval arrives, which
-    # finds its home bucket under readout and spills late into the next one
+    # Old points wait while a point of the aliasing interval arrives. Its home
+    # bucket has 24 places held by that release, so it is stored there.
     stim.ready(0)
     for i, pixel in enumerate(old):
         stim.send(i % 4, pixel, base + i % 4, stim.samples(1))
@@ -1223,7 +1223,7 @@ def case_backpressure(stim):
     def verify(result):
         require(len(result.received) == 24 + 3 + 24 + 20 + 12, "backpressure case makes %d points" % len(result.received))
         late = [p.word >> 36 for p in result.received if p.word & LATE_BIT]
-        require(late == [others[1]], "late points under back-pressure: %s" % late)
+        require(late == [], "late points under back-pressure: %s" % late)
     return verify
 
 

@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(
 from aggregator_model import (  # noqa: E402
     MODE_EXTEND, MODE_TRUNCATE, OP_END, OP_SEND, OP_SPI_WR, OP_WAIT, PED_OP_WRITE, REG_BUCKET_SHIFT,
     REG_CONTROL, REG_FRAME_ERRORS, REG_PED_CTRL, REG_PED_WDATA, REG_RELEASE_DELAY, REG_ZERO_CHARGE,
-    SLOTS, Bank, Packet, PointStore, Simulation, Timing, TimingHazard, centroid, interval_before, interval_due,
+    SLOTS, Bank, CaseError, Packet, PointStore, Simulation, Timing, TimingHazard, centroid, interval_before, interval_due,
     interval_of, is_ahead, is_quiet, point_fields, point_word, sample_charge, simulate,
 )
 
@@ -408,16 +408,122 @@ def test_intervals_released_by_a_flush_stay_released():
     assert offer_at(store, chip, 0x003, 0x8E94, [1], 2000) == "bypassed"
 
 
-def test_bucket_under_readout_sends_a_new_point_to_the_next_bucket():
+def release_full_bucket(chip, store):
+    # 32 points of interval 10 fill bucket 10, whose release then starts
+    run_store(store, chip)
+    for index in range(32):
+        assert offer(store, chip, 4 * index, 40, [1]) == "stored"
+    chip.chip_time = 76
+    assert store.release_step(chip, False, 100)
+    assert len(store.outgoing) == 32
+
+
+def test_point_waits_while_its_home_bucket_is_read():
+    chip = StoreChip(now=50, shift=2, delay=32)
+    store = PointStore()
+    run_store(store, chip)
+    for index in range(20):
+        assert offer(store, chip, 4 * index, 40, [1]) == "stored"
+    chip.chip_time = 76
+    assert store.release_step(chip, False, 100)
+    assert store.reading(10, 130)
+    assert offer_at(store, chip, 0x002, 40 + 64, [1], 130) is None
+    assert not store.reading(10, 100 + 73)
+    assert offer_at(store, chip, 0x002, 40 + 64, [1], 100 + 73) == "stored"
+    assert store.entries[10][0][3] == 26
+    assert point_fields(store.entries[10][0][1])["late"] == 0
+
+
+def test_spill_waits_while_the_next_bucket_is_read():
+    chip = StoreChip(now=50, shift=2, delay=32)
+    store = PointStore()
+    run_store(store, chip)
+    for index in range(20):
+        assert offer(store, chip, 4 * index + 1, 44, [1]) == "stored"
+    for index in range(32):
+        assert offer(store, chip, 4 * index + 2, 40 + 64, [1]) == "stored"
+    chip.chip_time = 80
+    assert store.release_step(chip, False, 100)
+    assert store.readout[1] == 11
+    assert offer_at(store, chip, 0x003, 41 + 64, [1], 130) is None
+    assert offer_at(store, chip, 0x003, 41 + 64, [1], 200) == "spilled"
+    assert store.entries[11][0][3] == 27
+
+
+def test_released_places_stay_occupied_until_the_points_have_left():
+    chip = StoreChip(now=50, shift=2, delay=32)
+    store = PointStore()
+    release_full_bucket(chip, store)
+    assert offer_at(store, chip, 0x002, 40 + 64, [1], 300) == "spilled"
+    assert store.entries[11][0][3] == 27
+    store.outgoing.clear()
+    store.release_step(chip, False, 400)
+    assert store.readout is None
+    assert offer_at(store, chip, 0x006, 40 + 64, [1], 400 + PointStore.READOUT_END_MARGIN + 1) == "stored"
+
+
+def test_freeing_of_released_places_is_a_timing_hazard():
+    chip = StoreChip(now=50, shift=2, delay=32)
+    store = PointStore()
+    release_full_bucket(chip, store)
+    while len(store.outgoing) > PointStore.LEAVING_MARGIN:
+        store.outgoing.popleft()
+    with pytest.raises(TimingHazard):
+        offer_at(store, chip, 0x002, 40 + 64, [1], 300)
+    store.outgoing.clear()
+    store.release_step(chip, False, 400)
+    with pytest.raises(TimingHazard):
+        offer_at(store, chip, 0x002, 40 + 64, [1], 450)
+
+
+def test_point_of_the_interval_under_release_is_a_timing_hazard():
+    chip = StoreChip(now=50, shift=2, delay=32)
+    store = PointStore()
+    release_full_bucket(chip, store)
+    with pytest.raises(TimingHazard):
+        offer_at(store, chip, 0x002, 41, [1], 300)
+
+
+def test_point_of_the_interval_under_release_in_a_flush_is_released_again():
     chip = StoreChip(now=50, shift=2, delay=32)
     store = PointStore()
     run_store(store, chip)
     assert offer(store, chip, 0x001, 40, [1]) == "stored"
-    chip.chip_time = 76
-    store.release_step(chip, False, 100)
-    assert store.readout is not None
-    assert offer_at(store, chip, 0x002, 40 + 64, [1], 500) == "spilled"
-    assert store.entries[11][0][3] == 27
+    chip.flushing = True
+    assert store.release_step(chip, True, 100)
+    assert offer_at(store, chip, 0x002, 41, [1], 300) == "stored"
+    store.outgoing.clear()
+    sent = run_store(store, chip, start=400)
+    assert [point_fields(word)["pixel"] for word in sent] == [0x002]
+    assert point_fields(sent[0])["late"] == 0
+
+
+def test_shift_change_moves_the_pointer_to_the_next_interval_start():
+    chip = StoreChip(now=0x1234, shift=2, delay=32)
+    store = PointStore()
+    run_store(store, chip)
+    assert offer(store, chip, 0x001, 0x1234, [1]) == "stored"
+    run_store(store, chip, start=100)
+    chip.chip_time = 0x1300
+    run_store(store, chip, start=1000)
+    assert store.pointer == (0x1300 - 32) >> 2
+    store.shift_changed(2, 4)
+    assert store.pointer == ((0x1300 - 32) + 15) >> 4
+    store.shift_changed(4, 0)
+    assert store.pointer == ((0x1300 - 32) + 15) >> 4 << 4
+    store.pointer = 0xFFFF
+    store.shift_changed(0, 3)
+    assert store.pointer == 0
+
+
+def test_shift_change_with_points_stored_is_refused():
+    chip = StoreChip(now=50, shift=2, delay=32)
+    store = PointStore()
+    run_store(store, chip)
+    assert offer(store, chip, 0x001, 40, [1]) == "stored"
+    with pytest.raises(CaseError):
+        store.shift_changed(2, 3)
+
 
 # INGRESS FRAMING
 
