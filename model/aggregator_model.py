@@ -686,6 +686,8 @@ class Result:
 
 
 class Simulation:
+    FLUSH_IDLE = 1024
+
     def __init__(self, words, timing=None, limit_fe_cycles=3000000, lenient=False):
         self.timing = timing or Timing()
         self.lenient = lenient
@@ -860,6 +862,7 @@ class Simulation:
         self.store.reset()
         self.store_wait = None
         self.flushing = False
+        self.flush_end = None
         self.link_fifo = deque()
 
     def chip_reset_assert(self):
@@ -1030,6 +1033,7 @@ class Simulation:
         self.store_step(cycle)
         if self.flushing and self.flush_done():
             self.flushing = False
+            self.flush_end = cycle
 
     def tick(self):
         self.prescale += 1
@@ -1145,6 +1149,15 @@ class Simulation:
         if self.store_wait is not None and cycle >= self.store_wait[0]:
             waveform = self.store_wait[1]
             word = waveform_point(waveform)
+            # The implementation ends a flush only after the store has been
+            # idle for 1,024 cycles, and the model as soon as it is empty. A
+            # point that is not late could leave at once or wait until due.
+            if self.flush_end is not None and cycle - self.flush_end <= self.FLUSH_IDLE + self.store.PASS_MARGIN \
+                    and not self.lenient:
+                shift = self.config[REG_BUCKET_SHIFT] & 7
+                interval = interval_of(centroid(waveform.start, waveform.wsum, waveform.charge), shift)
+                if not interval_before(interval, self.store.pointer, self.chip_time, shift):
+                    raise TimingHazard("point %s reaches the store as a flush ends" % describe_point(word))
             outcome = self.store.offer(waveform, word, self, cycle)
             if outcome is not None:
                 self.store_wait = None

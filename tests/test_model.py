@@ -525,6 +525,23 @@ def test_shift_change_with_points_stored_is_refused():
         store.shift_changed(2, 3)
 
 
+def flush_then_send(gap):
+    words, send = stimulus_words()
+    send(0x100, [9])
+    words += [(OP_WAIT << 28) | 200, (OP_SPI_WR << 28) | (REG_CONTROL << 16) | 1, (OP_WAIT << 28) | gap]
+    send(0x180, [5])
+    words += [(OP_WAIT << 28) | 3000, OP_END << 28]
+    return words
+
+
+def test_point_that_meets_the_end_of_a_flush_is_a_timing_hazard():
+    # the store's flush runs on for 1,024 idle cycles after the model's
+    with pytest.raises(TimingHazard):
+        simulate(flush_then_send(100))
+    result = simulate(flush_then_send(1500))
+    assert [point_fields(p.word)["late"] for p in result.received] == [0, 0]
+
+
 # INGRESS FRAMING
 
 def stimulus_words():
