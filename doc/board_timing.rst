@@ -195,12 +195,18 @@ Reset
   front-end domain at the second ``fe_clk`` edge. Both clocks must run for
   their domains to leave reset.
 * The ingress FIFOs open after both of their sides are out of reset, through
-  one synchronizer each way. By the RTL this takes about five ``fe_clk``
-  cycles after ``rst_n`` rises. A header that arrives earlier is dropped and
-  counted, and a port takes its first header only after a cycle with its
-  valid low (the last cycle of reset counts). The testbench sends its first
-  packet 11 ``fe_clk`` cycles after ``rst_n`` rises, and the board should
-  wait at least as long.
+  one synchronizer each way. In RTL simulation a header is taken from the
+  4th rising ``fe_clk`` edge after ``rst_n`` rises, at every clock phase. A
+  header that arrives earlier is dropped and counted, and a port takes its
+  first header only after a cycle with its valid low (the last cycle of
+  reset counts). The testbench sends its first packet 11 ``fe_clk`` cycles
+  after ``rst_n`` rises, and the board should wait at least as long.
+* After the SPI write that clears a soft-reset bit, counted from the 32nd
+  rising ``spi_sclk`` edge of that write, a header is taken from the 6th
+  rising ``fe_clk`` edge for the core soft reset (CONTROL[1]) and from the 8th
+  for the front-end soft reset (CONTROL[2]), at every clock phase simulated
+  (the 5th and 7th at some). The board should send its first header no
+  earlier than the 8th and the 10th edge.
 * The SPI shift logic takes ``rst_n`` without a synchronizer. ``spi_cs_n``
   must be high while ``rst_n`` rises, so that no transfer overlaps the
   release, and the first frame may then start at once. The register file

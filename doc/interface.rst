@@ -552,26 +552,37 @@ No port accepts a transfer while the logic behind it is in reset.
        ``out_data`` and ``spi_miso`` low. Registers at reset values, pedestals
        kept.
      - a port needs one cycle with valid low, and a header before its FIFO
-       opens, a few cycles after the release, is dropped and counted. The
-       first granted header loads chip time. SPI works from the first frame.
+       opens is dropped and counted. A header is taken from the 4th rising
+       ``fe_clk`` edge after ``rst_n`` rises. The first granted header loads
+       chip time. SPI works from the first frame.
    * - CONTROL[1], core soft reset
      - packets dropped and counted in DROPS. Open waveforms and stored
        points lost. The point on the link completes, points in the link FIFO are
        lost, ``out_clk`` runs. SPI works, indirect access refused.
-     - a header before the FIFOs reopen is dropped and counted. The first
-       granted header loads chip time. Indirect access is accepted.
+     - a header before the FIFOs reopen is dropped and counted. A header is
+       taken from the 6th rising ``fe_clk`` edge after the 32nd rising
+       ``spi_sclk`` edge of the write that clears the bit (the 5th at some
+       clock phases). The first granted header loads chip time. Indirect
+       access is accepted.
    * - CONTROL[2], front-end soft reset
      - front-end input ignored and not counted. A packet the core has begun
        finishes, others in the FIFO are lost. ``out_clk``, ``out_frame`` and
        ``out_data`` low, the point on the link is cut and the link FIFO is
        lost. Open waveforms and stored points kept. STATUS[3] is 1.
      - a port needs one cycle with valid low (the last reset cycle counts),
-       and a header before its FIFO reopens is dropped and counted. Waveforms
-       continue. The link resumes with the stored points.
+       and a header before its FIFO reopens is dropped and counted. A header
+       is taken from the 8th rising ``fe_clk`` edge after the 32nd rising
+       ``spi_sclk`` edge of the clearing write (the 7th at some clock
+       phases). Waveforms continue. The link resumes with the stored points.
    * - ``spi_cs_n`` high
      - ``spi_miso`` low, a frame in progress is abandoned and writes nothing
      - the next frame works from its first rising edge
 
 A soft-reset bit stays set until it is written 0, and the domain leaves reset
 a few of its clock cycles after that write. A write to CONTROL sets both
-soft-reset bits and the flush bit together.
+soft-reset bits and the flush bit together. The edges above were found in
+RTL simulation over the phases of the three clocks. After a soft reset the
+board should keep two ``fe_clk`` cycles of margin and send its first header
+from the 8th (core) or the 10th (front end) edge after the clearing write,
+and after ``rst_n`` it should wait 11 ``fe_clk`` cycles, as the testbench
+does.
