@@ -50,24 +50,37 @@ module point_store (
   input_state_t      input_state;
   release_state_t    release_state;
   logic [15:0]       release_interval;   // next interval to leave
-  logic [5:0]        bucket_count [16];
-  logic [11:0]       bucket_tag [16];    // interval[15:4] held by the bucket
+  logic [31:0]       bucket_mask [16];   // occupied places
+  logic [11:0]       bucket_tag [16];    // interval[15:4] of the earliest release held
+  logic [15:0]       bucket_occupied;
   logic              locked;
   logic              release_wants;      // pointer decision pending
   logic              flushing;
+  logic              pointer_free;       // no point taken since reset
 
-  // Release-side changes to the pointer and the buckets wait while the input
-  // side decides and acts, so that its decision is never made on stale state.
+  // Release-side changes to the pointer and the buckets, and the end of a
+  // bucket's read into the sort index, wait while the input side decides and
+  // acts, so that its decision is never made on stale state.
   assign locked = (input_state == INPUT_SELECT) || (input_state == INPUT_EVALUATE) || (input_state == INPUT_ACT);
 
   logic any_stored;
 
-  always_comb begin
-    any_stored = 1'b0;
-    for (int b = 0; b < 16; b++) begin
-      any_stored |= (bucket_count[b] != 6'd0);
+  assign any_stored = (bucket_occupied != 16'd0);
+
+  // Ticks are compared in the frame of chip time, in which a tick up to 4,096
+  // ahead of it is ahead and every other tick is behind.
+  logic [15:0] pointer_lead;
+
+  assign pointer_lead = chip_time + 16'd4096 - (release_interval << bucket_shift);
+
+  function automatic logic [4:0] first_set(logic [31:0] value);
+    first_set = '0;
+    for (int j = 31; j >= 0; j--) begin
+      if (value[j]) begin
+        first_set = 5'(j);
+      end
     end
-  end
+  endfunction
 
   // SRAM PORTS
   logic        even_enable;
@@ -130,73 +143,83 @@ module point_store (
     end
   end
 
-  // Select the two buckets the point can go to
-  logic [15:0] behind;
-  logic [3:0]  home_bucket;
-  logic [3:0]  spill_bucket;
+  // Select the home bucket, then the next one when the point must spill.
+  // Both reads share the bucket mux with the release, which uses it only while
+  // the input side is unlocked.
+  logic [15:0] point_lead;
+  logic        spill_try;
+  logic [3:0]  candidate_bucket;
+  logic [3:0]  mask_select;
+  logic [31:0] selected_mask;
+  logic [11:0] selected_tag;
+  logic [3:0]  release_bucket;
+  logic        release_active;
   logic        selected_late;
-  logic [5:0]  home_count;
-  logic [11:0] home_tag;
-  logic [5:0]  spill_count;
-  logic [11:0] spill_tag;
-  logic [11:0] spill_interval_tag;   // tag of the interval after the point's own
+  logic [31:0] candidate_mask;
+  logic [11:0] candidate_tag;
+  logic        candidate_reading;
+  logic [15:0] candidate_interval;   // release the point would belong to
 
-  assign behind       = held_interval - release_interval;
-  assign home_bucket  = held_interval[3:0];
-  assign spill_bucket = home_bucket + 4'd1;
+  assign point_lead       = chip_time + 16'd4096 - (held_interval << bucket_shift);
+  assign candidate_bucket = held_interval[3:0] + {3'd0, spill_try};
+  assign release_active   = (release_state != RELEASE_IDLE);
+  assign mask_select      = (input_state == INPUT_SELECT) ? candidate_bucket : release_interval[3:0];
+  assign selected_mask    = bucket_mask[mask_select];
+  assign selected_tag     = bucket_tag[mask_select];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       selected_late      <= 1'b0;
-      home_count         <= '0;
-      home_tag           <= '0;
-      spill_count        <= '0;
-      spill_tag          <= '0;
-      spill_interval_tag <= '0;
+      candidate_mask     <= '0;
+      candidate_tag      <= '0;
+      candidate_reading  <= 1'b0;
+      candidate_interval <= '0;
     end else if (input_state == INPUT_SELECT) begin
-      selected_late      <= behind[4'd15 - {1'b0, bucket_shift}];
-      home_count         <= bucket_count[home_bucket];
-      home_tag           <= bucket_tag[home_bucket];
-      spill_count        <= bucket_count[spill_bucket];
-      spill_tag          <= bucket_tag[spill_bucket];
-      spill_interval_tag <= (held_interval[15:4] + {11'd0, &home_bucket}) & interval_mask[15:4];
+      selected_late      <= (point_lead > pointer_lead);
+      candidate_mask     <= selected_mask;
+      candidate_tag      <= selected_tag;
+      candidate_reading  <= (release_state == RELEASE_READ) && (release_bucket == candidate_bucket);
+      candidate_interval <= (held_interval + {15'd0, spill_try}) & interval_mask;
     end
   end
 
-  // Evaluate: a bucket is open to an interval when empty, or holding it with room left
-  logic        home_match;
-  logic        spill_match;
-  logic        home_open;
-  logic        spill_open;
+  // Evaluate: a bucket takes any interval while it has room and is not being
+  // read into the sort index. Its tag keeps the release nearest the pointer.
+  // A point whose home bucket is being read waits for the end of that read
+  // rather than spill, because it is not late.
+  logic        candidate_open;
+  logic        candidate_retry;
+  logic [15:0] candidate_offset;
+  logic [15:0] tag_offset;
+  logic        candidate_first;
   action_t     action;
   logic [3:0]  action_bucket;
   logic [4:0]  action_slot;
   logic [11:0] action_tag;
+  logic [15:0] action_interval;
 
-  assign home_match  = (home_tag == held_interval[15:4]);
-  assign spill_match = (spill_tag == spill_interval_tag);
-  assign home_open   = (home_count == 6'd0) || (home_match && !home_count[5]);
-  assign spill_open  = (spill_count == 6'd0) || (spill_match && !spill_count[5]);
+  assign candidate_open   = !(&candidate_mask) && !candidate_reading;
+  assign candidate_retry  = !selected_late && !candidate_open && !candidate_reading && !spill_try;
+  assign candidate_offset = (candidate_interval - release_interval) & interval_mask;
+  assign tag_offset       = ({candidate_tag, candidate_interval[3:0]} - release_interval) & interval_mask;
+  assign candidate_first  = (candidate_mask == 32'd0) || (candidate_offset < tag_offset);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      action        <= ACTION_STALL;
-      action_bucket <= '0;
-      action_slot   <= '0;
-      action_tag    <= '0;
+      action          <= ACTION_STALL;
+      action_bucket   <= '0;
+      action_slot     <= '0;
+      action_tag      <= '0;
+      action_interval <= '0;
     end else if (input_state == INPUT_EVALUATE) begin
+      action_bucket   <= candidate_interval[3:0];
+      action_slot     <= first_set(~candidate_mask);
+      action_tag      <= candidate_first ? candidate_interval[15:4] : candidate_tag;
+      action_interval <= candidate_interval;
       if (selected_late) begin
         action <= ACTION_BYPASS;
-      end else if (home_open) begin
-        action        <= ACTION_WRITE;
-        action_bucket <= home_bucket;
-        action_slot   <= home_count[4:0];
-        action_tag    <= held_interval[15:4];
-      end else if (home_match && home_count[5] && spill_open) begin
-        action        <= ACTION_SPILL;
-        action_bucket <= spill_bucket;
-        action_slot   <= spill_count[4:0];
-        action_tag    <= spill_interval_tag;
+      end else if (candidate_open) begin
+        action <= spill_try ? ACTION_SPILL : ACTION_WRITE;
       end else begin
         action <= ACTION_STALL;
       end
@@ -211,7 +234,8 @@ module point_store (
   logic bypass_done;
   logic write_request;
   logic write_done;
-  logic release_changed;             // pointer moved or bucket cleared at the last edge
+  logic release_changed;             // pointer moved, or a bucket read or cleared, at the last edge
+  logic readout_done;
 
   assign bypass_request = (input_state == INPUT_ACT) && (action == ACTION_BYPASS);
   assign bypass_done    = bypass_request && !output_busy;
@@ -222,6 +246,7 @@ module point_store (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       input_state <= INPUT_EMPTY;
+      spill_try   <= 1'b0;
       late_evt    <= 1'b0;
     end else begin
       late_evt <= bypass_done || (write_done && (action == ACTION_SPILL));
@@ -229,13 +254,19 @@ module point_store (
         INPUT_EMPTY: begin
           if (take_point) begin
             input_state <= INPUT_SELECT;
+            spill_try   <= 1'b0;
           end
         end
         INPUT_SELECT: begin
           input_state <= INPUT_EVALUATE;
         end
         INPUT_EVALUATE: begin
-          input_state <= INPUT_ACT;
+          if (candidate_retry) begin
+            input_state <= INPUT_SELECT;
+            spill_try   <= 1'b1;
+          end else begin
+            input_state <= INPUT_ACT;
+          end
         end
         INPUT_ACT: begin
           if (bypass_done || write_done) begin
@@ -247,6 +278,7 @@ module point_store (
         INPUT_WAIT: begin
           if (release_changed) begin
             input_state <= INPUT_SELECT;
+            spill_try   <= 1'b0;
           end
         end
         default: begin
@@ -259,7 +291,9 @@ module point_store (
   // RELEASE POINTER
   // The due test is three registers deep, so a decision waits until the
   // pointer has been still for three cycles and the hit vector has seen the
-  // last bucket change.
+  // last bucket change. An interval is due from RELEASE_DELAY ticks after its
+  // end until its end falls into the lead window, so an overdue interval stays
+  // due however long the release was held back.
   logic [15:0] next_start;           // first tick after interval release_interval
   logic [15:0] window_start;         // first tick after interval release_interval + 16
   logic [15:0] next_gap;
@@ -267,6 +301,7 @@ module point_store (
   logic        next_due;
   logic        window_due;
   logic [15:0] target_interval;      // first interval that is not yet due
+  logic        target_ahead;         // target_interval lies after the pointer
   logic [1:0]  pointer_age;
   logic        bucket_changed;
   logic [15:0] window_hit;
@@ -274,6 +309,9 @@ module point_store (
   logic        store_busy;           // some bucket holds points
   logic [11:0] window_tag_low;
   logic [11:0] window_tag_high;
+  logic [15:0] target_lead;
+
+  assign target_lead = chip_time + 16'd4096 - (target_interval << bucket_shift);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -284,14 +322,16 @@ module point_store (
       next_due        <= 1'b0;
       window_due      <= 1'b0;
       target_interval <= '0;
+      target_ahead    <= 1'b0;
     end else begin
       next_start      <= (release_interval + 16'd1) << bucket_shift;
       window_start    <= (release_interval + 16'd17) << bucket_shift;
       next_gap        <= chip_time - next_start;
       window_gap      <= chip_time - window_start;
-      next_due        <= !next_gap[15] && (next_gap >= release_delay);
-      window_due      <= !window_gap[15] && (window_gap >= release_delay);
+      next_due        <= (next_gap >= release_delay) && (next_gap[15:12] != 4'hf);
+      window_due      <= (window_gap >= release_delay) && (window_gap[15:12] != 4'hf);
       target_interval <= (chip_time - release_delay) >> bucket_shift;
+      target_ahead    <= (target_lead < pointer_lead);
     end
   end
 
@@ -309,18 +349,21 @@ module point_store (
       store_busy  <= 1'b0;
     end else begin
       store_busy  <= any_stored;
-      current_hit <= (bucket_count[release_interval[3:0]] != 6'd0) && (bucket_tag[release_interval[3:0]] == window_tag_low);
+      current_hit <= bucket_occupied[release_interval[3:0]] && (bucket_tag[release_interval[3:0]] == window_tag_low);
       for (int b = 0; b < 16; b++) begin
         if (4'(b) >= release_interval[3:0]) begin
-          window_hit[b] <= (bucket_count[b] != 6'd0) && (bucket_tag[b] == window_tag_low);
+          window_hit[b] <= bucket_occupied[b] && (bucket_tag[b] == window_tag_low);
         end else begin
-          window_hit[b] <= (bucket_count[b] != 6'd0) && (bucket_tag[b] == window_tag_high);
+          window_hit[b] <= bucket_occupied[b] && (bucket_tag[b] == window_tag_high);
         end
       end
     end
   end
 
   // Pointer decisions
+  // The pointer never moves back over an interval it has passed. Only from a
+  // reset to the first point taken does an empty store load it from chip time
+  // in either direction, so that the first load of chip time brings it along.
   logic        pointer_work;
   logic        decide;
   logic        start_release;
@@ -329,7 +372,16 @@ module point_store (
 
   assign decide = (release_state == RELEASE_IDLE) && (pointer_age == 2'd3) && !bucket_changed && !locked;
 
-  assign pointer_work  = store_busy ? (next_due || flushing) : (target_interval != release_interval);
+  always_comb begin
+    if (store_busy) begin
+      pointer_work = next_due || flushing;
+    end else if (pointer_free) begin
+      pointer_work = (target_interval != release_interval);
+    end else begin
+      pointer_work = next_due;
+    end
+  end
+
   assign release_wants = (release_state == RELEASE_IDLE) && (pointer_age == 2'd3) && pointer_work;
 
   always_comb begin
@@ -338,9 +390,15 @@ module point_store (
     pointer_next  = (release_interval + 16'd1) & interval_mask;
     if (decide) begin
       if (!store_busy) begin
-        // An empty store follows chip time directly, also backwards after a reset
-        pointer_load = (target_interval != release_interval);
-        pointer_next = target_interval;
+        if (pointer_free) begin
+          pointer_load = (target_interval != release_interval);
+          pointer_next = target_interval;
+        end else if (next_due) begin
+          pointer_load = 1'b1;
+          if (target_ahead) begin
+            pointer_next = target_interval;
+          end
+        end
       end else if (next_due || flushing) begin
         pointer_load = 1'b1;
         if (current_hit) begin
@@ -364,13 +422,27 @@ module point_store (
     end
   end
 
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pointer_free <= 1'b1;
+    end else if (take_point) begin
+      pointer_free <= 1'b0;
+    end
+  end
+
   // RELEASE SEQUENCE
-  // A released bucket is read once into the sort index, which orders it by
-  // centroid, then read again slot by slot in that order.
-  logic [3:0]  release_bucket;
-  logic [5:0]  release_count;
+  // A released bucket is read once, place by place, and the points that belong
+  // to the released interval go into the sort index, which orders them by
+  // centroid. Those places are then read again in that order and cleared. The
+  // other points stay where they are for the releases of their own intervals.
+  logic [15:0] release_target;       // interval being released
+  logic [15:0] release_previous;     // interval before it, whose points spilled
+  logic [5:0]  release_count;        // points of the released interval
   logic [11:0] release_base;         // low centroid bits where interval k - 1 begins
-  logic [5:0]  read_slot;
+  logic [31:0] release_sent;         // places that leave
+  logic [31:0] read_pending;
+  logic [4:0]  read_slot;
+  logic        read_slot_valid;
   logic [5:0]  emit_left;
   logic        readout_issue;
   logic        emit_issue;
@@ -382,6 +454,11 @@ module point_store (
   logic        insert_shift;
   logic [11:0] insert_key;
   logic [4:0]  insert_slot;
+  logic        keep_check;
+  logic [15:0] keep_interval;
+  logic        kept_any;
+  logic [15:0] kept_offset;
+  logic [11:0] kept_tag;
   logic        emit_sent;
   logic        emit_captured;
   logic        emit_busy;            // emit_sent or emit_captured
@@ -391,37 +468,58 @@ module point_store (
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      release_bucket <= '0;
-      release_count  <= '0;
-      release_base   <= '0;
+      release_bucket   <= '0;
+      release_target   <= '0;
+      release_previous <= '0;
+      release_base     <= '0;
     end else if (start_release) begin
-      release_bucket <= release_interval[3:0];
-      release_count  <= bucket_count[release_interval[3:0]];
-      release_base   <= {8'((release_interval - 16'd1) << bucket_shift), 4'd0};
+      release_bucket   <= release_interval[3:0];
+      release_target   <= release_interval;
+      release_previous <= (release_interval - 16'd1) & interval_mask;
+      release_base     <= {8'((release_interval - 16'd1) << bucket_shift), 4'd0};
     end
   end
 
-  assign readout_issue     = (release_state == RELEASE_READ) && (read_slot != release_count) && !readout_sent;
+  assign readout_issue     = (release_state == RELEASE_READ) && read_slot_valid && !readout_sent;
   assign emit_issue        = (release_state == RELEASE_EMIT) && (emit_left != 6'd0) && !output_busy && !bypass_request;
   assign release_read_even = (readout_issue || emit_issue) && !release_bucket[0];
   assign release_read_odd  = (readout_issue || emit_issue) && release_bucket[0];
   assign bucket_clear      = (release_state == RELEASE_CLEAR) && !locked;
+  assign readout_done      = (release_state == RELEASE_READ) && !read_slot_valid && (read_pending == 32'd0) && !readout_sent &&
+                             !readout_captured && !insert && !insert_shift && !keep_check && !locked;
 
-  // Readout pipeline: SRAM, capture, key, compare, shift. Reads go out every
-  // other cycle, so that each compare sees the index left by the last shift.
+  // Readout pipeline: place, SRAM, capture, key and match, compare, shift.
+  // Reads go out every other cycle, so that each compare sees the index left
+  // by the last shift. The next occupied place is found in the cycle between
+  // two reads, so the encoder never drives the SRAM address.
   logic [47:0]       even_capture;
   logic [47:0]       odd_capture;
-  logic [11:0]       release_low_centroid;
+  logic [47:0]       release_capture;
+  logic [15:0]       captured_interval;
+  logic              captured_match;
   logic [31:0]       index_valid;
   logic [31:0][11:0] index_key;
   logic [31:0][4:0]  index_slot;
 
-  assign release_low_centroid = release_bucket[0] ? odd_capture[27:16] : even_capture[27:16];
+  logic              release_write;
+  logic [15:0]       keep_offset;
+  logic [15:0]       write_offset;
+
+  assign release_write     = write_done && release_active && (action_bucket == release_bucket);
+  assign keep_offset       = (keep_interval - release_target) & interval_mask;
+  assign write_offset      = (action_interval - release_target) & interval_mask;
+  assign release_capture   = release_bucket[0] ? odd_capture : even_capture;
+  assign captured_interval = release_capture[35:20] >> bucket_shift;
+  assign captured_match    = release_capture[1] ? (captured_interval == release_previous) : (captured_interval == release_target);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       release_state         <= RELEASE_IDLE;
+      read_pending          <= '0;
       read_slot             <= '0;
+      read_slot_valid       <= 1'b0;
+      release_count         <= '0;
+      release_sent          <= '0;
       emit_left             <= '0;
       readout_sent          <= 1'b0;
       readout_captured      <= 1'b0;
@@ -431,29 +529,62 @@ module point_store (
       insert_shift          <= 1'b0;
       insert_key            <= '0;
       insert_slot           <= '0;
+      keep_check            <= 1'b0;
+      keep_interval         <= '0;
+      kept_any              <= 1'b0;
+      kept_offset           <= '0;
+      kept_tag              <= '0;
     end else begin
       readout_sent          <= readout_issue;
-      readout_sent_slot     <= read_slot[4:0];
+      readout_sent_slot     <= read_slot;
       readout_captured      <= readout_sent;
       readout_captured_slot <= readout_sent_slot;
-      insert                <= readout_captured;
+      insert                <= readout_captured && captured_match;
       insert_shift          <= insert;
+      keep_check            <= readout_captured && !captured_match;
+
+      // Key and match
       if (readout_captured) begin
-        insert_key  <= release_low_centroid - release_base;
-        insert_slot <= readout_captured_slot;
+        insert_key    <= release_capture[27:16] - release_base;
+        insert_slot   <= readout_captured_slot;
+        keep_interval <= (captured_interval + {15'd0, release_capture[1]}) & interval_mask;
+        if (captured_match) begin
+          release_count                       <= release_count + 6'd1;
+          release_sent[readout_captured_slot] <= 1'b1;
+        end
+      end
+
+      // Earliest release among the points kept, and those written while the
+      // sort index empties
+      if (keep_check && (!kept_any || (keep_offset < kept_offset))) begin
+        kept_any    <= 1'b1;
+        kept_offset <= keep_offset;
+        kept_tag    <= keep_interval[15:4];
+      end else if (release_write && (!kept_any || (write_offset < kept_offset))) begin
+        kept_any    <= 1'b1;
+        kept_offset <= write_offset;
+        kept_tag    <= action_interval[15:4];
       end
 
       case (release_state)
         RELEASE_IDLE: begin
           if (start_release) begin
-            release_state <= RELEASE_READ;
-            read_slot     <= '0;
+            release_state   <= RELEASE_READ;
+            read_pending    <= selected_mask;
+            read_slot_valid <= 1'b0;
+            release_count   <= '0;
+            release_sent    <= '0;
+            kept_any        <= 1'b0;
           end
         end
         RELEASE_READ: begin
           if (readout_issue) begin
-            read_slot <= read_slot + 6'd1;
-          end else if (!readout_sent && !readout_captured && !insert && !insert_shift) begin
+            read_slot_valid <= 1'b0;
+          end else if (!read_slot_valid && (read_pending != 32'd0)) begin
+            read_slot       <= first_set(read_pending);
+            read_slot_valid <= 1'b1;
+            read_pending    <= read_pending & (read_pending - 32'd1);
+          end else if (readout_done) begin
             release_state <= RELEASE_EMIT;
             emit_left     <= release_count;
           end
@@ -521,7 +652,7 @@ module point_store (
   logic [7:0] release_address;
   logic [7:0] write_address;
 
-  assign release_slot    = (release_state == RELEASE_READ) ? read_slot[4:0] : index_slot[0];
+  assign release_slot    = (release_state == RELEASE_READ) ? read_slot : index_slot[0];
   assign release_address = {release_bucket[3:1], release_slot};
   assign write_address   = {action_bucket[3:1], action_slot};
 
@@ -605,14 +736,22 @@ module point_store (
     end
   end
 
-  // BUCKET COUNTERS AND TAGS
+  // BUCKET MASKS AND TAGS
+  // A write and a clear never fall in one cycle, so every bucket can take
+  // both from the same two vectors.
   logic [15:0] bucket_clk;
+  logic [31:0] place_set;
+  logic [31:0] place_clear;
+
+  assign place_set   = write_done ? (32'd1 << action_slot) : 32'd0;
+  assign place_clear = bucket_clear ? release_sent : 32'd0;
 
   for (genvar b = 0; b < 16; b++) begin : g_bucket
     logic        bucket_write;
     logic        bucket_reset;
-    logic [5:0]  count;
+    logic [31:0] mask;
     logic [11:0] tag;
+    logic        occupied;
 
     assign bucket_write = write_done && (action_bucket == 4'(b));
     assign bucket_reset = bucket_clear && (release_bucket == 4'(b));
@@ -626,18 +765,19 @@ module point_store (
 
     always_ff @(posedge bucket_clk[b] or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        count <= '0;
-        tag   <= '0;
-      end else if (bucket_write) begin
-        count <= {1'b0, action_slot} + 6'd1;
-        tag   <= action_tag;
-      end else if (bucket_reset) begin
-        count <= '0;
+        mask     <= '0;
+        tag      <= '0;
+        occupied <= 1'b0;
+      end else begin
+        mask     <= (mask | place_set) & ~place_clear;
+        tag      <= bucket_write ? action_tag : kept_tag;
+        occupied <= bucket_write || kept_any;
       end
     end
 
-    assign bucket_count[b] = count;
-    assign bucket_tag[b]   = tag;
+    assign bucket_mask[b]     = mask;
+    assign bucket_tag[b]      = tag;
+    assign bucket_occupied[b] = occupied;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -646,7 +786,7 @@ module point_store (
       release_changed <= 1'b0;
     end else begin
       bucket_changed  <= write_done || bucket_clear;
-      release_changed <= pointer_load || bucket_clear;
+      release_changed <= pointer_load || bucket_clear || readout_done;
     end
   end
 
