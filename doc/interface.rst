@@ -249,14 +249,23 @@ Time order
 ----------
 
 Points leave by time bucket. A point's interval is its centroid tick shifted
-right by ``BUCKET_SHIFT``. Interval *k* leaves once
-``chip_time - ((k + 1) << BUCKET_SHIFT)``, as a signed 16-bit number, is at
-least ``RELEASE_DELAY``. Intervals leave in increasing order, and the points
+right by ``BUCKET_SHIFT``. Interval *k* is due while
+``(chip_time - ((k + 1) << BUCKET_SHIFT)) mod 65536`` lies in
+``RELEASE_DELAY`` to 61439. The remaining 4,096 ticks are the lead window, in
+which a tick counts as ahead of chip time. An overdue interval therefore stays
+due through a stall of ``out_ready`` of up to 61,439 ticks. During a flush all
+intervals are due at once. Intervals leave in increasing order, and the points
 of an interval leave in increasing order of their full 20-bit centroid,
 compared as a signed 20-bit wrap-around difference. Points with equal
-centroids leave in any order. The points without the late flag therefore
-leave in non-decreasing centroid order, and at most 32 points of one interval
-keep that order. During a flush all intervals are due at once.
+centroids leave in any order.
+
+The store walks the intervals in order and passes an interval only when it is
+due or a flush runs, whether it holds points or not. An interval counts as
+released once the store has passed it, and it stays released, also after a
+flush, once the store has emptied and after a larger ``RELEASE_DELAY`` is
+written. A later point of a released interval leaves at once with the late
+flag. The points without the late flag therefore leave in non-decreasing
+centroid order, and at most 32 points of one interval keep that order.
 
 Chip time is a 16-bit tick count that advances every ``TICK_CYCLES`` core
 cycles. After each reset of the core datapath the first accepted header
@@ -356,7 +365,8 @@ them and to read-only registers are ignored.
      - RELEASE_DELAY
      - RW
      - 32
-     - ticks after an interval's end before it leaves, below 32768
+     - ticks after an interval's end before it leaves, below 32768. A larger
+       value holds back the intervals not yet released.
    * - 0x08
      - PED_CTRL
      - RW
@@ -491,8 +501,8 @@ Where requests meet
      - the next slot in ring order is evicted instead
    * - flush while packets arrive
      - a waveform opened during the flush may be closed by it. A point that
-       the flush closes after the readout of its interval has started leaves
-       at once with the late flag.
+       the flush closes after its interval has been released leaves at once
+       with the late flag.
    * - indirect pedestal access against traffic
      - the access takes only pixel table cycles that lookups and pointer writes
        leave free. A packet of that pixel uses the old or the new pedestal, and
@@ -507,16 +517,14 @@ Where requests meet
    * - two points in one time bucket
      - they leave in full-centroid order, and equal centroids leave in any
        order
-   * - a point for a bucket that still holds an older interval
-     - the point waits, holding back the banks behind it, until that interval
-       has left
-   * - a point for a bucket that holds a newer interval
-     - the point waits until that interval has left, then goes out at once
-       with the late flag
+   * - a point for a bucket that holds points of other intervals
+     - the point joins them, and each interval's points leave at its own
+       release
    * - a point for a full bucket
-     - it goes to the next interval's bucket with the late flag, or waits when
-       that bucket is full or holds another interval
-   * - a point whose interval has already left or is leaving
+     - it goes to the next interval's bucket with the late flag and leaves
+       with that interval, or waits, holding back the banks behind it, until a
+       release frees a place when that bucket is full too
+   * - a point whose interval has already been released
      - it goes out at once with the late flag
    * - headers of several banks loading chip time in one cycle
      - the most advanced timestamp wins

@@ -385,10 +385,12 @@ Writing 1 to the flush bit of CONTROL makes the sweep of each bank close all
 open slots whatever their age, until no slot is open or a whole lap has passed
 without a skip. The point store then releases all stored intervals in order
 and keeps doing so until it has been idle for 1,024 core cycles. Chip time is
-not touched. A point that the flush closes after the readout of its interval
-has started leaves at once with the late flag, as any point of a released
-interval does. A flush is meant for quiet input, because a waveform opened
-while it runs may be closed by it.
+not touched. The intervals that the release pointer passes during the flush
+stay released, also once the store has emptied, so a point that the flush
+closes for one of them leaves at once with the late flag, as any point of a
+released interval does, and time order holds across the flush. A flush is
+meant for quiet input, because a waveform opened while it runs may be closed
+by it.
 
 Close queue and back-pressure
 -----------------------------
@@ -424,56 +426,80 @@ with zero charge makes no point and is counted in ZERO_CHARGE.
 Point store
 ===========
 
-The two 256x48 SRAMs hold 16 buckets of 32 points, the even buckets in
+The two 256x48 SRAMs hold 16 buckets of 32 places, the even buckets in
 ``u_store_even`` and the odd ones in ``u_store_odd``, so a write and a release
 rarely meet on one SRAM. A point belongs to interval
 ``centroid_tick >> BUCKET_SHIFT``, and its home bucket is ``interval mod 16``.
-Each bucket holds points of one interval only, and keeps that interval as a
-tag with a count of its points.
+A bucket holds points of any of the intervals that map to it, and points
+spilled from the interval before. Each stored point belongs to the release of
+one interval, its own or, for a spilled point, the next one. A bucket keeps a
+mask of its occupied places and, as its tag, the earliest release among its
+points.
+
+Ticks wrap at 65,536, and the store judges every tick against chip time. A
+tick up to 4,096 ticks ahead of chip time is ahead of it (the lead window),
+and every other tick is behind it. Two ticks are ordered by
+``u(x) = (chip_time - x + 4096) mod 65536``, the larger *u* being the earlier.
 
 Placement
 ---------
 
-The input side takes one point at a time and decides in three cycles:
+The input side takes one point at a time and decides in three cycles, or in
+five when it tries the next bucket:
 
-1. A point whose interval has already been released goes straight to the
-   output with its late flag set. An interval counts as released once its
-   readout has started.
-2. A point goes to its home bucket when the bucket is empty, or holds the
-   point's interval and has fewer than 32 points.
-3. A point whose home bucket is full with its interval spills into the next
-   interval's bucket with its late flag set, when that bucket is empty or
-   holds the next interval with room left.
-4. In all other cases, including a bucket that still holds another interval,
-   the store stalls the builder until a release changes the buckets, then
-   decides again.
+1. A point of an interval that the release pointer has passed goes straight
+   to the output with its late flag set. Interval *k* has been passed when
+   ``u(k << BUCKET_SHIFT) > u(pointer << BUCKET_SHIFT)``.
+2. A point goes to its home bucket when the bucket has fewer than 32 points,
+   whatever intervals it holds. It takes the lowest free place.
+3. A point whose home bucket is full spills into the next bucket with its late
+   flag set, when that bucket has fewer than 32 points. It then belongs to the
+   release of the next interval.
+4. Otherwise the store stalls the builder until a release changes the
+   buckets, then decides again.
 
-Rule 4 keeps a new point out of a bucket that still holds the interval 16
-intervals older, which happens when ``out_ready`` holds the release back.
-When the bucket holds a newer interval, the point waits until that interval
-leaves and then goes out late under rule 1. Each late point is counted once in
+A point never waits because its bucket holds another interval, so the store
+fills up to its 512 places before anything waits. A bucket that is being read
+into the sort index takes no point. A point whose home bucket is being read
+waits until the read ends, at most 72 core cycles, and is then placed as
+above, because it is not late. The places of a released interval stay
+occupied until all its points have left, so that no new point lands in a place
+that the sort index still names. Each late point is counted once in
 LATE_POINTS.
 
 Release
 -------
 
-Interval *k* is due when ``chip_time - ((k + 1) << BUCKET_SHIFT)``, taken as a
-signed 16-bit number, is at least ``RELEASE_DELAY``, and all intervals are due
-during a flush. A release pointer walks the intervals in order. When its
-interval is due and its bucket holds it, the bucket is released. When its
-bucket does not hold it, the pointer moves on, and it jumps 16 intervals at a
-time while none of the next 16 is held and they are all due. While the store is
-empty, the pointer follows ``(chip_time - RELEASE_DELAY) >> BUCKET_SHIFT``
-directly, which also brings it back after chip time has been reloaded.
+Interval *k* ends at ``end(k) = ((k + 1) << BUCKET_SHIFT) mod 65536``. It is
+due when ``(chip_time - end(k)) mod 65536`` lies in ``RELEASE_DELAY`` to 61439,
+that is from ``RELEASE_DELAY`` ticks after its end until its end would fall
+into the lead window. An overdue interval therefore stays due however long
+``out_ready`` has held the release back, up to 61,439 ticks. All intervals are
+due during a flush.
 
-A released bucket is read once into a 32-entry sort index, one read every
-other cycle, and then read again in sorted order, one point every three
-cycles. The points of a bucket leave in order of their full centroid (16.4
-fixed point), compared as a signed 20-bit wrap-around difference. Equal
-centroids leave in any order. A spilled point sorts by its centroid like
-any other. The sort key is the centroid less the start of interval *k* - 1 in
-12 bits, which covers the bucket's points and those spilled into it for
-any ``BUCKET_SHIFT`` up to 7.
+A release pointer walks the intervals in order, and an interval counts as
+released once the pointer has passed it. The pointer passes an interval only
+when the interval is due or a flush runs. When its interval is due and its
+bucket holds a point of that release, the bucket is released and the pointer
+moves on. When the bucket holds none, the pointer moves on, and it jumps 16
+intervals at a time while none of the next 16 is held and they are all due.
+
+The pointer never moves back. While the store is empty, it moves forward to
+``(chip_time - RELEASE_DELAY) >> BUCKET_SHIFT`` once its own interval is due,
+so a larger ``RELEASE_DELAY`` makes it wait. Only from a reset of the core
+datapath until the store takes its first point does it follow that value in
+either direction, so that the first load of chip time brings it along.
+
+A released bucket is read once into a 32-entry sort index, one occupied place
+every other cycle. Only the points of the released interval enter the index.
+The others stay in their places for their own releases, and the earliest of
+those releases becomes the bucket's tag. The places in the index are then read
+again in sorted order, one point every three cycles, and freed. The points of
+a release leave in order of their full centroid (16.4 fixed point), compared
+as a signed 20-bit wrap-around difference. Equal centroids leave in any order.
+A spilled point sorts by its centroid like any other. The sort key is the
+centroid less the start of interval *k* - 1 in 12 bits, which covers the
+interval's points and those spilled into it for any ``BUCKET_SHIFT`` up to 7.
 
 It follows that the points without the late flag leave in non-decreasing
 centroid order. The densest track kept in order has 32 points in one interval
@@ -1058,7 +1084,7 @@ and count them. The sustained workload uses waveforms of two 16-sample packets,
 Release delay
 -------------
 
-A point is on time when it reaches its bucket before the bucket is due. In the
+A point is on time when it reaches its bucket before its interval is due. In the
 worst case the centroid lies at the start of its interval and at the first of
 *L* samples, and the sweep closes the slot up to one lap after it turned quiet.
 With the lap *S* in ticks the point is on time when
@@ -1069,6 +1095,17 @@ An idle bank with all slots open laps in 1,024 core cycles, about 10 ticks at
 ``TICK_CYCLES`` = 100, and traffic makes the lap longer. With the reset values
 (32, 2 and 8) waveforms of up to 16 samples are on time, and the longest
 waveforms need a ``RELEASE_DELAY`` of 48 or more.
+
+A longer delay costs only places. With *D* = ``RELEASE_DELAY >> BUCKET_SHIFT``
+and *n* points an interval, about *D* + 2 intervals are stored at a time, and
+each bucket holds about (*D* + 2) / 16 of them. The builder waits only when a
+point's bucket and the next are both full, so
+
+* ``n * (D + 2) / 16 <= 32``
+
+keeps the store from holding the builder back. At six points an interval this
+allows *D* up to about 80 intervals (320 ticks at the reset value of
+``BUCKET_SHIFT``).
 
 SRAM read
 ---------
