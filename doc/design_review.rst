@@ -460,3 +460,75 @@ placement (run record *Clock plan trials*).
        stages in front of its clock pin; the paths that it starts had over
        5 ns to spare and its hold paths over 1.4 ns at slow.
      - sign-off setup and hold; own check ``clock_plan`` (spread per tap)
+
+Point store placement
+=====================
+
+The placement of the point store was changed so that a bucket holds points of
+several intervals (specification, *Point store*). The change was reviewed in
+the same way, by working cases through the store cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - With ``RELEASE_DELAY`` at 128 (32 intervals at ``BUCKET_SHIFT`` 2)
+       and about six points an interval, every new interval finds its home
+       bucket still holding the interval 16 older, which is not yet due.
+       Under one interval to a bucket the builder stalls, the stall reaches
+       the ingress FIFOs, and about a third of the packets drop, at a load
+       far under the link rate. The register allows any delay below 32768.
+     - serious
+     - A bucket holds points of any of its intervals, and each point belongs
+       to the release of its own interval, or of the next one when it has
+       spilled. A bucket keeps a 32-bit mask of its occupied places and, as
+       its tag, the earliest release among its points. A release takes only
+       the points of its interval into the sort index and leaves the others
+       in their places. The store now fills to its 512 places before the
+       builder waits (specification, *Release delay*).
+     - backpressure (a point of the aliasing interval joins the bucket whose
+       release ``out_ready`` holds back, and leaves at its own release)
+   * - S2
+     - A point written while its bucket's release is being emitted could
+       take a place that the sort index still names, or a kept point could
+       be moved into one. The index would then send the new point in place
+       of a released one.
+     - serious
+     - No point is ever moved. The places of the released interval stay set
+       in the mask until the bucket is cleared, a new point takes only a free
+       place, and the clear removes only the places that were sent.
+     - backpressure (the point of the aliasing interval is written while the
+       older interval's 24 points are emitted)
+   * - S3
+     - After a release the bucket's tag must name its next release. With the
+       released interval left as the tag, the pointer would pass the kept
+       points' interval, since its own bucket shows no point of it, and those
+       points would never leave in time.
+     - serious
+     - The tag is recomputed during the read into the sort index as the
+       earliest release among the points kept, compared by their distance
+       from the pointer, and a point written during the emission takes part.
+       A read of the bucket takes no new point, so the read sees every
+       point. A point whose home bucket is being read waits for the read (at
+       most 72 core cycles) rather than spill, because it is not late.
+     - backpressure (the tag after a point written during the emission). No
+       bench run yet releases a bucket that keeps points of a later interval
+       through its read.
+   * - S4
+     - The placement decision needs the first free place of a bucket. A
+       16-way mux of the 32-bit masks feeding a 32-bit priority encoder in
+       the same cycle, and an encoder driving the SRAM address during the
+       read, would each take most of the 7.5 ns period.
+     - moderate
+     - The home and the next bucket are read in turn through one registered
+       mux, which the release also uses for its mask while the input side is
+       idle, and the encoder works from that register. During the read the
+       next occupied place is found in the cycle between two reads and
+       registered. The SRAM captures keep no logic ahead of them.
+     - sign-off setup of the next layout
