@@ -517,9 +517,8 @@ the same way, by working cases through the store cycle by cycle.
        A read of the bucket takes no new point, so the read sees every
        point. A point whose home bucket is being read waits for the read (at
        most 72 core cycles) rather than spill, because it is not late.
-     - backpressure (the tag after a point written during the emission). No
-       bench run yet releases a bucket that keeps points of a later interval
-       through its read.
+     - overload (releases that keep points of a later interval through the
+       read), backpressure (a point written during the emission)
    * - S4
      - The placement decision needs the first free place of a bucket. A
        16-way mux of the 32-bit masks feeding a 32-bit priority encoder in
