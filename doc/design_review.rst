@@ -516,7 +516,7 @@ the same way, by working cases through the store cycle by cycle.
        from the pointer, and a point written during the emission takes part.
        A read of the bucket takes no new point, so the read sees every
        point. A point whose home bucket is being read waits for the read (at
-       most 72 core cycles) rather than spill, because it is not late.
+       most 73 core cycles) rather than spill, because it is not late.
      - overload (releases that keep points of a later interval through the
        read), backpressure (a point written during the emission)
    * - S4

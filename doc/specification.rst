@@ -461,7 +461,7 @@ five when it tries the next bucket:
 A point never waits because its bucket holds another interval, so the store
 fills up to its 512 places before anything waits. A bucket that is being read
 into the sort index takes no point. A point whose home bucket is being read
-waits until the read ends, at most 72 core cycles, and is then placed as
+waits until the read ends, at most 73 core cycles, and is then placed as
 above, because it is not late. The places of a released interval stay
 occupied until all its points have left, so that no new point lands in a place
 that the sort index still names. Each late point is counted once in

@@ -41,10 +41,21 @@ module point_store (
   } release_state_t;
 
   // Intervals are kept as tick >> bucket_shift, so only their low 16 - bucket_shift
-  // bits count and every sum is masked to that width.
+  // bits count and every sum is masked to that width. The shift is registered
+  // here, because it fans out to most of the arithmetic below and may change
+  // only while no point is stored.
+  logic [2:0]  interval_shift;
   logic [15:0] interval_mask;
 
-  assign interval_mask = 16'hffff >> bucket_shift;
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      interval_shift <= '0;
+      interval_mask  <= 16'hffff;
+    end else begin
+      interval_shift <= bucket_shift;
+      interval_mask  <= 16'hffff >> bucket_shift;
+    end
+  end
 
   // STATE SHARED BY BOTH SIDES
   input_state_t      input_state;
@@ -71,7 +82,7 @@ module point_store (
   // ahead of it is ahead and every other tick is behind.
   logic [15:0] pointer_lead;
 
-  assign pointer_lead = chip_time + 16'd4096 - (release_interval << bucket_shift);
+  assign pointer_lead = chip_time + 16'd4096 - (release_interval << interval_shift);
 
   function automatic logic [4:0] first_set(logic [31:0] value);
     first_set = '0;
@@ -139,7 +150,7 @@ module point_store (
       held_interval <= '0;
     end else begin
       held_point    <= point_data;
-      held_interval <= point_data[35:20] >> bucket_shift;
+      held_interval <= point_data[35:20] >> interval_shift;
     end
   end
 
@@ -160,7 +171,7 @@ module point_store (
   logic        candidate_reading;
   logic [15:0] candidate_interval;   // release the point would belong to
 
-  assign point_lead       = chip_time + 16'd4096 - (held_interval << bucket_shift);
+  assign point_lead       = chip_time + 16'd4096 - (held_interval << interval_shift);
   assign candidate_bucket = held_interval[3:0] + {3'd0, spill_try};
   assign release_active   = (release_state != RELEASE_IDLE);
   assign mask_select      = (input_state == INPUT_SELECT) ? candidate_bucket : release_interval[3:0];
@@ -311,7 +322,7 @@ module point_store (
   logic [11:0] window_tag_high;
   logic [15:0] target_lead;
 
-  assign target_lead = chip_time + 16'd4096 - (target_interval << bucket_shift);
+  assign target_lead = chip_time + 16'd4096 - (target_interval << interval_shift);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -324,13 +335,13 @@ module point_store (
       target_interval <= '0;
       target_ahead    <= 1'b0;
     end else begin
-      next_start      <= (release_interval + 16'd1) << bucket_shift;
-      window_start    <= (release_interval + 16'd17) << bucket_shift;
+      next_start      <= (release_interval + 16'd1) << interval_shift;
+      window_start    <= (release_interval + 16'd17) << interval_shift;
       next_gap        <= chip_time - next_start;
       window_gap      <= chip_time - window_start;
       next_due        <= (next_gap >= release_delay) && (next_gap[15:12] != 4'hf);
       window_due      <= (window_gap >= release_delay) && (window_gap[15:12] != 4'hf);
-      target_interval <= (chip_time - release_delay) >> bucket_shift;
+      target_interval <= (chip_time - release_delay) >> interval_shift;
       target_ahead    <= (target_lead < pointer_lead);
     end
   end
@@ -448,6 +459,7 @@ module point_store (
   logic        emit_issue;
   logic        readout_sent;
   logic        readout_captured;
+  logic        readout_keyed;
   logic [4:0]  readout_sent_slot;
   logic [4:0]  readout_captured_slot;
   logic        insert;
@@ -476,7 +488,7 @@ module point_store (
       release_bucket   <= release_interval[3:0];
       release_target   <= release_interval;
       release_previous <= (release_interval - 16'd1) & interval_mask;
-      release_base     <= {8'((release_interval - 16'd1) << bucket_shift), 4'd0};
+      release_base     <= {8'((release_interval - 16'd1) << interval_shift), 4'd0};
     end
   end
 
@@ -486,17 +498,20 @@ module point_store (
   assign release_read_odd  = (readout_issue || emit_issue) && release_bucket[0];
   assign bucket_clear      = (release_state == RELEASE_CLEAR) && !locked;
   assign readout_done      = (release_state == RELEASE_READ) && !read_slot_valid && (read_pending == 32'd0) && !readout_sent &&
-                             !readout_captured && !insert && !insert_shift && !keep_check && !locked;
+                             !readout_captured && !readout_keyed && !insert && !insert_shift && !keep_check && !locked;
 
-  // Readout pipeline: place, SRAM, capture, key and match, compare, shift.
+  // Readout pipeline: place, SRAM, capture, key, match, compare, shift.
   // Reads go out every other cycle, so that each compare sees the index left
   // by the last shift. The next occupied place is found in the cycle between
   // two reads, so the encoder never drives the SRAM address.
   logic [47:0]       even_capture;
   logic [47:0]       odd_capture;
   logic [47:0]       release_capture;
-  logic [15:0]       captured_interval;
-  logic              captured_match;
+  logic [4:0]        keyed_slot;
+  logic [11:0]       keyed_key;
+  logic [15:0]       keyed_interval;     // own interval of the point read
+  logic              keyed_spilled;
+  logic              keyed_match;
   logic [31:0]       index_valid;
   logic [31:0][11:0] index_key;
   logic [31:0][4:0]  index_slot;
@@ -509,8 +524,7 @@ module point_store (
   assign keep_offset       = (keep_interval - release_target) & interval_mask;
   assign write_offset      = (action_interval - release_target) & interval_mask;
   assign release_capture   = release_bucket[0] ? odd_capture : even_capture;
-  assign captured_interval = release_capture[35:20] >> bucket_shift;
-  assign captured_match    = release_capture[1] ? (captured_interval == release_previous) : (captured_interval == release_target);
+  assign keyed_match       = keyed_spilled ? (keyed_interval == release_previous) : (keyed_interval == release_target);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -525,6 +539,11 @@ module point_store (
       readout_captured      <= 1'b0;
       readout_sent_slot     <= '0;
       readout_captured_slot <= '0;
+      readout_keyed         <= 1'b0;
+      keyed_slot            <= '0;
+      keyed_key             <= '0;
+      keyed_interval        <= '0;
+      keyed_spilled         <= 1'b0;
       insert                <= 1'b0;
       insert_shift          <= 1'b0;
       insert_key            <= '0;
@@ -539,18 +558,27 @@ module point_store (
       readout_sent_slot     <= read_slot;
       readout_captured      <= readout_sent;
       readout_captured_slot <= readout_sent_slot;
-      insert                <= readout_captured && captured_match;
+      readout_keyed         <= readout_captured;
+      insert                <= readout_keyed && keyed_match;
       insert_shift          <= insert;
-      keep_check            <= readout_captured && !captured_match;
+      keep_check            <= readout_keyed && !keyed_match;
 
-      // Key and match
+      // Key and interval
       if (readout_captured) begin
-        insert_key    <= release_capture[27:16] - release_base;
-        insert_slot   <= readout_captured_slot;
-        keep_interval <= (captured_interval + {15'd0, release_capture[1]}) & interval_mask;
-        if (captured_match) begin
-          release_count                       <= release_count + 6'd1;
-          release_sent[readout_captured_slot] <= 1'b1;
+        keyed_slot     <= readout_captured_slot;
+        keyed_key      <= release_capture[27:16] - release_base;
+        keyed_interval <= release_capture[35:20] >> interval_shift;
+        keyed_spilled  <= release_capture[1];
+      end
+
+      // Match with the released interval
+      if (readout_keyed) begin
+        insert_key    <= keyed_key;
+        insert_slot   <= keyed_slot;
+        keep_interval <= (keyed_interval + {15'd0, keyed_spilled}) & interval_mask;
+        if (keyed_match) begin
+          release_count            <= release_count + 6'd1;
+          release_sent[keyed_slot] <= 1'b1;
         end
       end
 
