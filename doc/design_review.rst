@@ -525,9 +525,12 @@ the same way, by working cases through the store cycle by cycle.
        the same cycle, and an encoder driving the SRAM address during the
        read, would each take most of the 7.5 ns period.
      - moderate
-     - The home and the next bucket are read in turn through one registered
-       mux, which the release also uses for its mask while the input side is
-       idle, and the encoder works from that register. During the read the
-       next occupied place is found in the cycle between two reads and
-       registered. The SRAM captures keep no logic ahead of them.
+     - The home and the next bucket are read in turn through one 16-way mux,
+       which the release also uses for its mask while the input side is
+       idle. Its select comes from a register and its output is registered,
+       and the encoder works from that register. During the read the next
+       occupied place is found in the cycle between two reads, and the
+       point's interval is matched one cycle after its capture. The SRAM
+       captures keep no logic ahead of them, and ``BUCKET_SHIFT`` is
+       registered in the store.
      - sign-off setup of the next layout

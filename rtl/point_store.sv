@@ -172,9 +172,8 @@ module point_store (
   logic [15:0] candidate_interval;   // release the point would belong to
 
   assign point_lead       = chip_time + 16'd4096 - (held_interval << interval_shift);
-  assign candidate_bucket = held_interval[3:0] + {3'd0, spill_try};
+  assign candidate_bucket = mask_select;
   assign release_active   = (release_state != RELEASE_IDLE);
-  assign mask_select      = (input_state == INPUT_SELECT) ? candidate_bucket : release_interval[3:0];
   assign selected_mask    = bucket_mask[mask_select];
   assign selected_tag     = bucket_tag[mask_select];
 
@@ -296,6 +295,22 @@ module point_store (
           input_state <= INPUT_EMPTY;
         end
       endcase
+    end
+  end
+
+  // Bucket mux select, straight from a register. Outside a selection it
+  // follows the pointer, which is still for three cycles before a release.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mask_select <= '0;
+    end else if (take_point) begin
+      mask_select <= 4'(point_data[35:20] >> interval_shift);
+    end else if ((input_state == INPUT_EVALUATE) && candidate_retry) begin
+      mask_select <= held_interval[3:0] + 4'd1;
+    end else if ((input_state == INPUT_WAIT) && release_changed) begin
+      mask_select <= held_interval[3:0];
+    end else begin
+      mask_select <= release_interval[3:0];
     end
   end
 
