@@ -465,8 +465,8 @@ Point store placement
 =====================
 
 The placement of the point store was changed so that a bucket holds points of
-several intervals (specification, *Point store*). The change was reviewed in
-the same way, by working cases through the store cycle by cycle.
+several intervals (specification, *Point store*). These are the cases of that
+change, each worked through the store cycle by cycle.
 
 .. list-table::
    :header-rows: 1
