@@ -488,7 +488,9 @@ The pointer never moves back. While the store is empty, it moves forward to
 ``(chip_time - RELEASE_DELAY) >> BUCKET_SHIFT`` once its own interval is due,
 so a larger ``RELEASE_DELAY`` makes it wait. Only from a reset of the core
 datapath until the store takes its first point does it follow that value in
-either direction, so that the first load of chip time brings it along.
+either direction, so that the first load of chip time brings it along. A new
+``BUCKET_SHIFT`` renumbers the intervals, and the pointer then moves to the
+first interval of the new size that starts at or after its old start.
 
 A released bucket is read once into a 32-entry sort index, one occupied place
 every other cycle. Only the points of the released interval enter the index.

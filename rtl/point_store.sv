@@ -386,6 +386,18 @@ module point_store (
     end
   end
 
+  // A new BUCKET_SHIFT, which is legal only with the store empty, renumbers
+  // the intervals. The pointer is then moved to the first new interval that
+  // starts at or after its old start, so that no released tick is released
+  // again and the pointer is not left ahead of chip time.
+  logic        shift_change;
+  logic [15:0] pointer_start;
+  logic [15:0] shifted_pointer;
+
+  assign shift_change    = (bucket_shift != interval_shift);
+  assign pointer_start   = release_interval << interval_shift;
+  assign shifted_pointer = (pointer_start + ((16'd1 << bucket_shift) - 16'd1)) >> bucket_shift;
+
   // Pointer decisions
   // The pointer never moves back over an interval it has passed. Only from a
   // reset to the first point taken does an empty store load it from chip time
@@ -396,7 +408,7 @@ module point_store (
   logic        pointer_load;
   logic [15:0] pointer_next;
 
-  assign decide = (release_state == RELEASE_IDLE) && (pointer_age == 2'd3) && !bucket_changed && !locked;
+  assign decide = (release_state == RELEASE_IDLE) && (pointer_age == 2'd3) && !bucket_changed && !locked && !shift_change;
 
   always_comb begin
     if (store_busy) begin
@@ -439,6 +451,9 @@ module point_store (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       release_interval <= '0;
+      pointer_age      <= '0;
+    end else if (shift_change) begin
+      release_interval <= shifted_pointer;
       pointer_age      <= '0;
     end else if (pointer_load) begin
       release_interval <= pointer_next;
