@@ -45,14 +45,17 @@ module point_store (
   // here, because it fans out to most of the arithmetic below and may change
   // only while no point is stored.
   logic [2:0]  interval_shift;
+  logic [2:0]  previous_shift;
   logic [15:0] interval_mask;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       interval_shift <= '0;
+      previous_shift <= '0;
       interval_mask  <= 16'hffff;
     end else begin
       interval_shift <= bucket_shift;
+      previous_shift <= interval_shift;
       interval_mask  <= 16'hffff >> bucket_shift;
     end
   end
@@ -394,9 +397,9 @@ module point_store (
   logic [15:0] pointer_start;
   logic [15:0] shifted_pointer;
 
-  assign shift_change    = (bucket_shift != interval_shift);
-  assign pointer_start   = release_interval << interval_shift;
-  assign shifted_pointer = (pointer_start + ((16'd1 << bucket_shift) - 16'd1)) >> bucket_shift;
+  assign shift_change    = (previous_shift != interval_shift);
+  assign pointer_start   = release_interval << previous_shift;
+  assign shifted_pointer = (pointer_start + ((16'd1 << interval_shift) - 16'd1)) >> interval_shift;
 
   // Pointer decisions
   // The pointer never moves back over an interval it has passed. Only from a
