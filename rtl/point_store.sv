@@ -37,7 +37,7 @@ module point_store (
     RELEASE_IDLE,
     RELEASE_READ,
     RELEASE_EMIT,
-    RELEASE_CLEAR
+    RELEASE_COMPACT
   } release_state_t;
 
   // Intervals are kept as tick >> bucket_shift, so only their low 16 - bucket_shift
@@ -52,19 +52,19 @@ module point_store (
     if (!core_rst_n) begin
       interval_shift <= '0;
       previous_shift <= '0;
-      interval_mask  <= 16'hffff;
     end else begin
       interval_shift <= bucket_shift;
       previous_shift <= interval_shift;
-      interval_mask  <= 16'hffff >> bucket_shift;
     end
   end
+
+  assign interval_mask = 16'hffff >> interval_shift;
 
   // STATE SHARED BY BOTH SIDES
   input_state_t      input_state;
   release_state_t    release_state;
   logic [15:0]       release_interval;   // next interval to leave
-  logic [31:0]       bucket_mask [16];   // occupied places
+  logic [5:0]        bucket_count [16];  // places 0 to count - 1 hold points
   logic [11:0]       bucket_tag [16];    // interval[15:4] of the earliest release held
   logic [15:0]       bucket_occupied;
   logic              locked;
@@ -72,9 +72,9 @@ module point_store (
   logic              flushing;
   logic              pointer_free;       // no point taken since reset
 
-  // Release-side changes to the pointer and the buckets, and the end of a
-  // bucket's read into the sort index, wait while the input side decides and
-  // acts, so that its decision is never made on stale state.
+  // Release-side changes to the pointer and the buckets, and the start and
+  // end of the phases that close a bucket to new points, wait while the input
+  // side decides and acts, so that its decision is never made on stale state.
   assign locked = (input_state == INPUT_SELECT) || (input_state == INPUT_EVALUATE) || (input_state == INPUT_ACT);
 
   logic any_stored;
@@ -86,15 +86,6 @@ module point_store (
   logic [15:0] pointer_lead;
 
   assign pointer_lead = chip_time + 16'd4096 - (release_interval << interval_shift);
-
-  function automatic logic [4:0] first_set(logic [31:0] value);
-    first_set = '0;
-    for (int j = 31; j >= 0; j--) begin
-      if (value[j]) begin
-        first_set = 5'(j);
-      end
-    end
-  endfunction
 
   // SRAM PORTS
   logic        even_enable;
@@ -164,42 +155,43 @@ module point_store (
   logic        spill_try;
   logic [3:0]  candidate_bucket;
   logic [3:0]  mask_select;
-  logic [31:0] selected_mask;
+  logic [5:0]  selected_count;
   logic [11:0] selected_tag;
   logic [3:0]  release_bucket;
   logic        release_active;
+  logic        release_closed;       // bucket read into the index or compacted
   logic        selected_late;
-  logic [31:0] candidate_mask;
+  logic [5:0]  candidate_count;
   logic [11:0] candidate_tag;
   logic        candidate_reading;
   logic [15:0] candidate_interval;   // release the point would belong to
 
-  assign point_lead       = chip_time + 16'd4096 - (held_interval << interval_shift);
-  assign candidate_bucket = mask_select;
-  assign release_active   = (release_state != RELEASE_IDLE);
-  assign selected_mask    = bucket_mask[mask_select];
-  assign selected_tag     = bucket_tag[mask_select];
+  assign point_lead         = chip_time + 16'd4096 - (held_interval << interval_shift);
+  assign candidate_bucket   = mask_select;
+  assign release_active     = (release_state != RELEASE_IDLE);
+  assign release_closed     = (release_state == RELEASE_READ) || (release_state == RELEASE_COMPACT);
+  assign selected_count     = bucket_count[mask_select];
+  assign selected_tag       = bucket_tag[mask_select];
+  assign candidate_interval = (held_interval + {15'd0, spill_try}) & interval_mask;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      selected_late      <= 1'b0;
-      candidate_mask     <= '0;
-      candidate_tag      <= '0;
-      candidate_reading  <= 1'b0;
-      candidate_interval <= '0;
+      selected_late     <= 1'b0;
+      candidate_count   <= '0;
+      candidate_tag     <= '0;
+      candidate_reading <= 1'b0;
     end else if (input_state == INPUT_SELECT) begin
-      selected_late      <= (point_lead > pointer_lead);
-      candidate_mask     <= selected_mask;
-      candidate_tag      <= selected_tag;
-      candidate_reading  <= (release_state == RELEASE_READ) && (release_bucket == candidate_bucket);
-      candidate_interval <= (held_interval + {15'd0, spill_try}) & interval_mask;
+      selected_late     <= (point_lead > pointer_lead);
+      candidate_count   <= selected_count;
+      candidate_tag     <= selected_tag;
+      candidate_reading <= release_closed && (release_bucket == candidate_bucket);
     end
   end
 
-  // Evaluate: a bucket takes any interval while it has room and is not being
-  // read into the sort index. Its tag keeps the release nearest the pointer.
-  // A point whose home bucket is being read waits for the end of that read
-  // rather than spill, because it is not late.
+  // Evaluate: a bucket takes any interval while it has room and is neither
+  // read into the sort index nor compacted. Its tag keeps the release nearest
+  // the pointer. A point whose home bucket is closed waits for the end of that
+  // phase rather than spill, because it is not late.
   logic        candidate_open;
   logic        candidate_retry;
   logic [15:0] candidate_offset;
@@ -209,26 +201,23 @@ module point_store (
   logic [3:0]  action_bucket;
   logic [4:0]  action_slot;
   logic [11:0] action_tag;
-  logic [15:0] action_interval;
 
-  assign candidate_open   = !(&candidate_mask) && !candidate_reading;
+  assign candidate_open   = !candidate_count[5] && !candidate_reading;
   assign candidate_retry  = !selected_late && !candidate_open && !candidate_reading && !spill_try;
   assign candidate_offset = (candidate_interval - release_interval) & interval_mask;
   assign tag_offset       = ({candidate_tag, candidate_interval[3:0]} - release_interval) & interval_mask;
-  assign candidate_first  = (candidate_mask == 32'd0) || (candidate_offset < tag_offset);
+  assign candidate_first  = (candidate_count == 6'd0) || (candidate_offset < tag_offset);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      action          <= ACTION_STALL;
-      action_bucket   <= '0;
-      action_slot     <= '0;
-      action_tag      <= '0;
-      action_interval <= '0;
+      action        <= ACTION_STALL;
+      action_bucket <= '0;
+      action_slot   <= '0;
+      action_tag    <= '0;
     end else if (input_state == INPUT_EVALUATE) begin
-      action_bucket   <= candidate_interval[3:0];
-      action_slot     <= first_set(~candidate_mask);
-      action_tag      <= candidate_first ? candidate_interval[15:4] : candidate_tag;
-      action_interval <= candidate_interval;
+      action_bucket <= candidate_interval[3:0];
+      action_slot   <= candidate_count[4:0];
+      action_tag    <= candidate_first ? candidate_interval[15:4] : candidate_tag;
       if (selected_late) begin
         action <= ACTION_BYPASS;
       end else if (candidate_open) begin
@@ -242,19 +231,19 @@ module point_store (
   // Act once the SRAM or the output register is free
   logic release_read_even;
   logic release_read_odd;
+  logic compact_write;
   logic output_busy;
   logic bypass_request;
   logic bypass_done;
   logic write_request;
   logic write_done;
-  logic release_changed;             // pointer moved, or a bucket read or cleared, at the last edge
+  logic release_changed;             // pointer moved, or a bucket read or compacted, at the last edge
   logic readout_done;
 
   assign bypass_request = (input_state == INPUT_ACT) && (action == ACTION_BYPASS);
   assign bypass_done    = bypass_request && !output_busy;
   assign write_request  = (input_state == INPUT_ACT) && ((action == ACTION_WRITE) || (action == ACTION_SPILL));
-  assign write_done     = write_request && !(action_bucket[0] ? release_read_odd : release_read_even);
-  assign write_data     = {held_point[47:2], held_point[1] | (action == ACTION_SPILL), held_point[0]};
+  assign write_done     = write_request && !compact_write && !(action_bucket[0] ? release_read_odd : release_read_even);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -477,188 +466,172 @@ module point_store (
   // RELEASE SEQUENCE
   // A released bucket is read once, place by place, and the points that belong
   // to the released interval go into the sort index, which orders them by
-  // centroid. Those places are then read again in that order and cleared. The
-  // other points stay where they are for the releases of their own intervals.
-  logic [15:0] release_target;       // interval being released
-  logic [15:0] release_previous;     // interval before it, whose points spilled
-  logic [5:0]  release_count;        // points of the released interval
-  logic [11:0] release_base;         // low centroid bits where interval k - 1 begins
-  logic [31:0] release_sent;         // places that leave
-  logic [31:0] read_pending;
-  logic [4:0]  read_slot;
-  logic        read_slot_valid;
+  // centroid. Those places are then read again in that order. Last, if any
+  // point stays, the bucket is compacted: its places are read again and every
+  // point of another release is written down to the next free place from 0.
+  logic [5:0]  release_count;        // places to read
+  logic [15:0] release_start;        // first tick of interval k - 1
+  logic [5:0]  read_slot;
   logic [5:0]  emit_left;
+  logic [5:0]  compact_slot;         // next place a kept point is written to
   logic        readout_issue;
   logic        emit_issue;
   logic        readout_sent;
   logic        readout_captured;
-  logic        readout_keyed;
   logic [4:0]  readout_sent_slot;
   logic [4:0]  readout_captured_slot;
   logic        insert;
   logic        insert_shift;
   logic [11:0] insert_key;
   logic [4:0]  insert_slot;
-  logic        keep_check;
-  logic [15:0] keep_interval;
-  logic        kept_any;
-  logic [15:0] kept_offset;
+  logic        keep_check;           // the point read stays, write it down
+  logic        kept_any;             // some point stays in the bucket
+  logic [11:0] kept_offset;          // earliest kept release, in steps of 16 intervals
   logic [11:0] kept_tag;
   logic        emit_sent;
   logic        emit_captured;
   logic        emit_busy;            // emit_sent or emit_captured
   logic        emit_parity_sent;
   logic        emit_parity_captured;
+  logic        compact_done;
   logic        bucket_clear;
+  logic        release_write;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      release_bucket   <= '0;
-      release_target   <= '0;
-      release_previous <= '0;
-      release_base     <= '0;
+      release_bucket <= '0;
+      release_start  <= '0;
     end else if (start_release) begin
-      release_bucket   <= release_interval[3:0];
-      release_target   <= release_interval;
-      release_previous <= (release_interval - 16'd1) & interval_mask;
-      release_base     <= {8'((release_interval - 16'd1) << interval_shift), 4'd0};
+      release_bucket <= release_interval[3:0];
+      release_start  <= (release_interval - 16'd1) << interval_shift;
     end
   end
 
-  assign readout_issue     = (release_state == RELEASE_READ) && read_slot_valid && !readout_sent;
-  assign emit_issue        = (release_state == RELEASE_EMIT) && (emit_left != 6'd0) && !output_busy && !bypass_request;
+  // Compaction reads wait for the write of the point before, which takes
+  // the SRAM port in the cycle after its match.
+  assign readout_issue = release_closed && (read_slot != release_count) && !readout_sent &&
+                         ((release_state == RELEASE_READ) || (!readout_captured && !compact_write && kept_any));
+  assign emit_issue    = (release_state == RELEASE_EMIT) && (emit_left != 6'd0) && !output_busy && !bypass_request;
+  assign compact_write = (release_state == RELEASE_COMPACT) && keep_check;
+  assign release_write = write_done && release_active && (action_bucket == release_bucket);
+
   assign release_read_even = (readout_issue || emit_issue) && !release_bucket[0];
   assign release_read_odd  = (readout_issue || emit_issue) && release_bucket[0];
-  assign bucket_clear      = (release_state == RELEASE_CLEAR) && !locked;
-  assign readout_done      = (release_state == RELEASE_READ) && !read_slot_valid && (read_pending == 32'd0) && !readout_sent &&
-                             !readout_captured && !readout_keyed && !insert && !insert_shift && !keep_check && !locked;
+  assign readout_done      = (release_state == RELEASE_READ) && (read_slot == release_count) && !readout_sent &&
+                             !readout_captured && !insert && !insert_shift && !locked;
+  assign compact_done      = (release_state == RELEASE_COMPACT) && ((read_slot == release_count) || !kept_any) &&
+                             !readout_sent && !readout_captured && !keep_check && !locked;
+  assign bucket_clear      = compact_done;
 
-  // Readout pipeline: place, SRAM, capture, key, match, compare, shift.
-  // Reads go out every other cycle, so that each compare sees the index left
-  // by the last shift. The next occupied place is found in the cycle between
-  // two reads, so the encoder never drives the SRAM address.
+  // Readout pipeline: SRAM, capture, match and key, compare, shift. Reads go
+  // out every other cycle, so that each compare sees the index left by the
+  // last shift. A point belongs to the release when it lies in interval k, or
+  // in k - 1 and spilled, which is one tick subtraction from the start of
+  // k - 1 and a test of the interval step.
   logic [47:0]       even_capture;
   logic [47:0]       odd_capture;
   logic [47:0]       release_capture;
-  logic [4:0]        keyed_slot;
-  logic [11:0]       keyed_key;
-  logic [15:0]       keyed_interval;     // own interval of the point read
-  logic              keyed_spilled;
-  logic              keyed_match;
+  logic [15:0]       capture_offset;     // ticks after the start of k - 1
+  logic [15:0]       capture_step;       // intervals after k - 1
+  logic              capture_match;
   logic [31:0]       index_valid;
   logic [31:0][11:0] index_key;
   logic [31:0][4:0]  index_slot;
 
-  logic              release_write;
-  logic [15:0]       keep_offset;
-  logic [15:0]       write_offset;
+  assign release_capture = release_bucket[0] ? odd_capture : even_capture;
+  assign capture_offset  = release_capture[35:20] - release_start;
+  assign capture_step    = capture_offset >> interval_shift;
+  assign capture_match   = (capture_step[15:1] == 15'd0) && (capture_step[0] != release_capture[1]);
 
-  assign release_write     = write_done && release_active && (action_bucket == release_bucket);
-  assign keep_offset       = (keep_interval - release_target) & interval_mask;
-  assign write_offset      = (action_interval - release_target) & interval_mask;
-  assign release_capture   = release_bucket[0] ? odd_capture : even_capture;
-  assign keyed_match       = keyed_spilled ? (keyed_interval == release_previous) : (keyed_interval == release_target);
+  // A kept point lies 16 m intervals after k, and its step is 16 m or
+  // 16 m + 1, so the step's high bits order the kept releases. The tag adds
+  // them to k at the end.
+  logic [11:0] release_tag;
+
+  assign release_tag = release_interval[15:4] - {11'd0, (release_interval[3:0] == 4'd0)};
+  assign kept_tag    = (release_tag + kept_offset) & interval_mask[15:4];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       release_state         <= RELEASE_IDLE;
-      read_pending          <= '0;
-      read_slot             <= '0;
-      read_slot_valid       <= 1'b0;
       release_count         <= '0;
-      release_sent          <= '0;
+      read_slot             <= '0;
       emit_left             <= '0;
+      compact_slot          <= '0;
       readout_sent          <= 1'b0;
       readout_captured      <= 1'b0;
       readout_sent_slot     <= '0;
       readout_captured_slot <= '0;
-      readout_keyed         <= 1'b0;
-      keyed_slot            <= '0;
-      keyed_key             <= '0;
-      keyed_interval        <= '0;
-      keyed_spilled         <= 1'b0;
       insert                <= 1'b0;
       insert_shift          <= 1'b0;
       insert_key            <= '0;
       insert_slot           <= '0;
       keep_check            <= 1'b0;
-      keep_interval         <= '0;
       kept_any              <= 1'b0;
       kept_offset           <= '0;
-      kept_tag              <= '0;
     end else begin
       readout_sent          <= readout_issue;
-      readout_sent_slot     <= read_slot;
+      readout_sent_slot     <= read_slot[4:0];
       readout_captured      <= readout_sent;
       readout_captured_slot <= readout_sent_slot;
-      readout_keyed         <= readout_captured;
-      insert                <= readout_keyed && keyed_match;
+      insert                <= readout_captured && capture_match && (release_state == RELEASE_READ);
       insert_shift          <= insert;
-      keep_check            <= readout_keyed && !keyed_match;
+      keep_check            <= readout_captured && !capture_match;
 
-      // Key and interval
       if (readout_captured) begin
-        keyed_slot     <= readout_captured_slot;
-        keyed_key      <= release_capture[27:16] - release_base;
-        keyed_interval <= release_capture[35:20] >> interval_shift;
-        keyed_spilled  <= release_capture[1];
+        insert_key  <= {capture_offset[7:0], release_capture[19:16]};
+        insert_slot <= readout_captured_slot;
       end
 
-      // Match with the released interval
-      if (readout_keyed) begin
-        insert_key    <= keyed_key;
-        insert_slot   <= keyed_slot;
-        keep_interval <= (keyed_interval + {15'd0, keyed_spilled}) & interval_mask;
-        if (keyed_match) begin
-          release_count            <= release_count + 6'd1;
-          release_sent[keyed_slot] <= 1'b1;
+      if (readout_issue) begin
+        read_slot <= read_slot + 6'd1;
+      end
+
+      // Points that stay, and the earliest of their releases
+      if (readout_captured && !capture_match) begin
+        kept_any <= 1'b1;
+        if ((release_state == RELEASE_COMPACT) && (capture_step[15:4] < kept_offset)) begin
+          kept_offset <= capture_step[15:4];
         end
+      end else if (release_write) begin
+        kept_any      <= 1'b1;
+        release_count <= {1'b0, action_slot} + 6'd1;
       end
 
-      // Earliest release among the points kept, and those written while the
-      // sort index empties
-      if (keep_check && (!kept_any || (keep_offset < kept_offset))) begin
-        kept_any    <= 1'b1;
-        kept_offset <= keep_offset;
-        kept_tag    <= keep_interval[15:4];
-      end else if (release_write && (!kept_any || (write_offset < kept_offset))) begin
-        kept_any    <= 1'b1;
-        kept_offset <= write_offset;
-        kept_tag    <= action_interval[15:4];
+      if (compact_write) begin
+        compact_slot <= compact_slot + 6'd1;
       end
 
       case (release_state)
         RELEASE_IDLE: begin
           if (start_release) begin
-            release_state   <= RELEASE_READ;
-            read_pending    <= selected_mask;
-            read_slot_valid <= 1'b0;
-            release_count   <= '0;
-            release_sent    <= '0;
-            kept_any        <= 1'b0;
+            release_state <= RELEASE_READ;
+            release_count <= selected_count;
+            read_slot     <= '0;
+            emit_left     <= '0;
+            kept_any      <= 1'b0;
           end
         end
         RELEASE_READ: begin
-          if (readout_issue) begin
-            read_slot_valid <= 1'b0;
-          end else if (!read_slot_valid && (read_pending != 32'd0)) begin
-            read_slot       <= first_set(read_pending);
-            read_slot_valid <= 1'b1;
-            read_pending    <= read_pending & (read_pending - 32'd1);
-          end else if (readout_done) begin
+          if (insert) begin
+            emit_left <= emit_left + 6'd1;
+          end
+          if (readout_done) begin
             release_state <= RELEASE_EMIT;
-            emit_left     <= release_count;
           end
         end
         RELEASE_EMIT: begin
-          if (emit_left == 6'd0) begin
-            release_state <= RELEASE_CLEAR;
+          if ((emit_left == 6'd0) && !locked) begin
+            release_state <= RELEASE_COMPACT;
+            read_slot     <= '0;
+            compact_slot  <= '0;
+            kept_offset   <= '1;
           end else if (emit_issue) begin
             emit_left <= emit_left - 6'd1;
           end
         end
-        RELEASE_CLEAR: begin
-          if (bucket_clear) begin
+        RELEASE_COMPACT: begin
+          if (compact_done) begin
             release_state <= RELEASE_IDLE;
           end
         end
@@ -708,21 +681,27 @@ module point_store (
     odd_capture <= odd_read_data;
   end
 
-  // SRAM address and control, release reads first
+  // SRAM address and control, release first. A compaction write takes the
+  // shared write data, so the input side waits for it on either SRAM.
   logic [4:0] release_slot;
   logic [7:0] release_address;
   logic [7:0] write_address;
+  logic       release_even;
+  logic       release_odd;
 
-  assign release_slot    = (release_state == RELEASE_READ) ? read_slot : index_slot[0];
+  assign release_slot    = compact_write ? compact_slot[4:0] : (release_closed ? read_slot[4:0] : index_slot[0]);
   assign release_address = {release_bucket[3:1], release_slot};
   assign write_address   = {action_bucket[3:1], action_slot};
+  assign release_even    = release_read_even || (compact_write && !release_bucket[0]);
+  assign release_odd     = release_read_odd || (compact_write && release_bucket[0]);
 
-  assign even_enable  = release_read_even || (write_done && !action_bucket[0]);
+  assign write_data   = compact_write ? release_capture : {held_point[47:2], held_point[1] | (action == ACTION_SPILL), held_point[0]};
+  assign even_enable  = release_even || (write_done && !action_bucket[0]);
   assign even_write   = !release_read_even;
-  assign even_address = release_read_even ? release_address : write_address;
-  assign odd_enable   = release_read_odd || (write_done && action_bucket[0]);
+  assign even_address = release_even ? release_address : write_address;
+  assign odd_enable   = release_odd || (write_done && action_bucket[0]);
   assign odd_write    = !release_read_odd;
-  assign odd_address  = release_read_odd ? release_address : write_address;
+  assign odd_address  = release_odd ? release_address : write_address;
 
   // SORT INDEX
   // Keys are centroids less the start of interval k - 1, which covers both the
@@ -797,22 +776,14 @@ module point_store (
     end
   end
 
-  // BUCKET MASKS AND TAGS
-  // A write and a clear never fall in one cycle, so every bucket can take
-  // both from the same two vectors.
+  // BUCKET COUNTERS AND TAGS
   logic [15:0] bucket_clk;
-  logic [31:0] place_set;
-  logic [31:0] place_clear;
-
-  assign place_set   = write_done ? (32'd1 << action_slot) : 32'd0;
-  assign place_clear = bucket_clear ? release_sent : 32'd0;
 
   for (genvar b = 0; b < 16; b++) begin : g_bucket
     logic        bucket_write;
     logic        bucket_reset;
-    logic [31:0] mask;
+    logic [5:0]  count;
     logic [11:0] tag;
-    logic        occupied;
 
     assign bucket_write = write_done && (action_bucket == 4'(b));
     assign bucket_reset = bucket_clear && (release_bucket == 4'(b));
@@ -826,19 +797,20 @@ module point_store (
 
     always_ff @(posedge bucket_clk[b] or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        mask     <= '0;
-        tag      <= '0;
-        occupied <= 1'b0;
-      end else begin
-        mask     <= (mask | place_set) & ~place_clear;
-        tag      <= bucket_write ? action_tag : kept_tag;
-        occupied <= bucket_write || kept_any;
+        count <= '0;
+        tag   <= '0;
+      end else if (bucket_write) begin
+        count <= {1'b0, action_slot} + 6'd1;
+        tag   <= action_tag;
+      end else if (bucket_reset) begin
+        count <= compact_slot;
+        tag   <= kept_tag;
       end
     end
 
-    assign bucket_mask[b]     = mask;
+    assign bucket_count[b]    = count;
     assign bucket_tag[b]      = tag;
-    assign bucket_occupied[b] = occupied;
+    assign bucket_occupied[b] = (count != 6'd0);
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
