@@ -41,24 +41,33 @@ module point_store (
   } release_state_t;
 
   // Intervals are kept as tick >> bucket_shift, so only their low 16 - bucket_shift
-  // bits count and every sum is masked to that width. The shift is registered
-  // here, because it fans out to most of the arithmetic below and may change
-  // only while no point is stored.
+  // bits count and every sum is masked to that width. The store works from
+  // its own copy of the shift, which follows BUCKET_SHIFT one step a cycle so
+  // that the pointer can be converted by halving or doubling. BUCKET_SHIFT
+  // may change only while no point is stored.
+  logic [2:0]  shift_target;
   logic [2:0]  interval_shift;
-  logic [2:0]  previous_shift;
+  logic        shift_change;
+  logic        shift_up;
   logic [15:0] interval_mask;
+  logic [15:0] tick_mask;            // tick bits above the interval
+
+  assign shift_change  = (interval_shift != shift_target);
+  assign shift_up      = (interval_shift < shift_target);
+  assign interval_mask = 16'hffff >> interval_shift;
+  assign tick_mask     = 16'hffff << interval_shift;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      shift_target   <= '0;
       interval_shift <= '0;
-      previous_shift <= '0;
     end else begin
-      interval_shift <= bucket_shift;
-      previous_shift <= interval_shift;
+      shift_target <= bucket_shift;
+      if (shift_change) begin
+        interval_shift <= shift_up ? interval_shift + 3'd1 : interval_shift - 3'd1;
+      end
     end
   end
-
-  assign interval_mask = 16'hffff >> interval_shift;
 
   // STATE SHARED BY BOTH SIDES
   input_state_t      input_state;
@@ -82,10 +91,14 @@ module point_store (
   assign any_stored = (bucket_occupied != 16'd0);
 
   // Ticks are compared in the frame of chip time, in which a tick up to 4,096
-  // ahead of it is ahead and every other tick is behind.
-  logic [15:0] pointer_lead;
+  // ahead of it is ahead and every other tick is behind. A tick x lies before
+  // y in that frame when lead - x > lead - y, which three compares decide
+  // without a subtraction.
+  logic [15:0] lead_edge;            // first tick beyond the lead window
+  logic [15:0] pointer_tick;
 
-  assign pointer_lead = chip_time + 16'd4096 - (release_interval << interval_shift);
+  assign lead_edge    = chip_time + 16'd4096;
+  assign pointer_tick = release_interval << interval_shift;
 
   // SRAM PORTS
   logic        even_enable;
@@ -128,7 +141,7 @@ module point_store (
 
   // A new point waits while the release side has a decision to make, because
   // under sustained input the lock would otherwise starve the release side.
-  assign point_ready = (input_state == INPUT_EMPTY) && !release_wants;
+  assign point_ready = (input_state == INPUT_EMPTY) && !release_wants && !shift_change;
   assign take_point  = point_valid && point_ready;
 
   clock_gate u_input_gate (
@@ -151,7 +164,7 @@ module point_store (
   // Select the home bucket, then the next one when the point must spill.
   // Both reads share the bucket mux with the release, which uses it only while
   // the input side is unlocked.
-  logic [15:0] point_lead;
+  logic [15:0] point_tick;
   logic        spill_try;
   logic [3:0]  candidate_bucket;
   logic [3:0]  mask_select;
@@ -161,27 +174,42 @@ module point_store (
   logic        release_active;
   logic        release_closed;       // bucket read into the index or compacted
   logic        selected_late;
+  logic        candidate_before;     // candidate_interval lies before the pointer
+  logic        candidate_first;      // candidate's release is the bucket's earliest
   logic [5:0]  candidate_count;
   logic [11:0] candidate_tag;
   logic        candidate_reading;
   logic [15:0] candidate_interval;   // release the point would belong to
 
-  assign point_lead         = chip_time + 16'd4096 - (held_interval << interval_shift);
+  assign point_tick         = held_point[35:20] & tick_mask;
   assign candidate_bucket   = mask_select;
   assign release_active     = (release_state != RELEASE_IDLE);
   assign release_closed     = (release_state == RELEASE_READ) || (release_state == RELEASE_COMPACT);
   assign selected_count     = bucket_count[mask_select];
   assign selected_tag       = bucket_tag[mask_select];
   assign candidate_interval = (held_interval + {15'd0, spill_try}) & interval_mask;
+  assign candidate_before   = (candidate_interval < release_interval);
+
+  // The late test is made on the home pass and kept for the spill pass, whose
+  // compare with the pointer is shared with it. Releases in a bucket are
+  // ordered from the pointer, which takes the same three compares.
+  logic [15:0] selected_interval;    // earliest release held by the bucket
+
+  assign selected_interval = {selected_tag, candidate_interval[3:0]};
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       selected_late     <= 1'b0;
+      candidate_first   <= 1'b0;
       candidate_count   <= '0;
       candidate_tag     <= '0;
       candidate_reading <= 1'b0;
     end else if (input_state == INPUT_SELECT) begin
-      selected_late     <= (point_lead > pointer_lead);
+      if (!spill_try) begin
+        selected_late <= (lead_edge < point_tick) ^ (lead_edge < pointer_tick) ^ candidate_before;
+      end
+      candidate_first   <= (selected_count == 6'd0) || ((candidate_interval[15:4] < selected_tag) ^ candidate_before ^
+                           (selected_interval < release_interval));
       candidate_count   <= selected_count;
       candidate_tag     <= selected_tag;
       candidate_reading <= release_closed && (release_bucket == candidate_bucket);
@@ -194,9 +222,6 @@ module point_store (
   // phase rather than spill, because it is not late.
   logic        candidate_open;
   logic        candidate_retry;
-  logic [15:0] candidate_offset;
-  logic [15:0] tag_offset;
-  logic        candidate_first;
   action_t     action;
   logic [3:0]  action_bucket;
   logic [4:0]  action_slot;
@@ -204,9 +229,6 @@ module point_store (
 
   assign candidate_open   = !candidate_count[5] && !candidate_reading;
   assign candidate_retry  = !selected_late && !candidate_open && !candidate_reading && !spill_try;
-  assign candidate_offset = (candidate_interval - release_interval) & interval_mask;
-  assign tag_offset       = ({candidate_tag, candidate_interval[3:0]} - release_interval) & interval_mask;
-  assign candidate_first  = (candidate_count == 6'd0) || (candidate_offset < tag_offset);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -313,13 +335,11 @@ module point_store (
   // end until its end falls into the lead window, so an overdue interval stays
   // due however long the release was held back.
   logic [15:0] next_start;           // first tick after interval release_interval
-  logic [15:0] window_start;         // first tick after interval release_interval + 16
   logic [15:0] next_gap;
-  logic [15:0] window_gap;
+  logic [15:0] window_gap;           // the same for interval release_interval + 16
   logic        next_due;
   logic        window_due;
   logic [15:0] target_interval;      // first interval that is not yet due
-  logic        target_ahead;         // target_interval lies after the pointer
   logic [1:0]  pointer_age;
   logic        bucket_changed;
   logic [15:0] window_hit;
@@ -327,29 +347,24 @@ module point_store (
   logic        store_busy;           // some bucket holds points
   logic [11:0] window_tag_low;
   logic [11:0] window_tag_high;
-  logic [15:0] target_lead;
 
-  assign target_lead = chip_time + 16'd4096 - (target_interval << interval_shift);
+  assign window_gap = next_gap - (16'd16 << interval_shift);
 
+  // The target comes from the same gap as next_due, so that a due pointer
+  // never finds it behind itself.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       next_start      <= '0;
-      window_start    <= '0;
       next_gap        <= '0;
-      window_gap      <= '0;
       next_due        <= 1'b0;
       window_due      <= 1'b0;
       target_interval <= '0;
-      target_ahead    <= 1'b0;
     end else begin
       next_start      <= (release_interval + 16'd1) << interval_shift;
-      window_start    <= (release_interval + 16'd17) << interval_shift;
       next_gap        <= chip_time - next_start;
-      window_gap      <= chip_time - window_start;
       next_due        <= (next_gap >= release_delay) && (next_gap[15:12] != 4'hf);
       window_due      <= (window_gap >= release_delay) && (window_gap[15:12] != 4'hf);
-      target_interval <= (chip_time - release_delay) >> interval_shift;
-      target_ahead    <= (target_lead < pointer_lead);
+      target_interval <= (next_gap - release_delay + next_start) >> interval_shift;
     end
   end
 
@@ -378,17 +393,13 @@ module point_store (
     end
   end
 
-  // A new BUCKET_SHIFT, which is legal only with the store empty, renumbers
-  // the intervals. The pointer is then moved to the first new interval that
-  // starts at or after its old start, so that no released tick is released
-  // again and the pointer is not left ahead of chip time.
-  logic        shift_change;
-  logic [15:0] pointer_start;
+  // A new BUCKET_SHIFT renumbers the intervals. Each step of the shift moves
+  // the pointer to the first new interval that starts at or after its old
+  // start, so that no released tick is released again and the pointer is not
+  // left ahead of chip time.
   logic [15:0] shifted_pointer;
 
-  assign shift_change    = (previous_shift != interval_shift);
-  assign pointer_start   = release_interval << previous_shift;
-  assign shifted_pointer = (pointer_start + ((16'd1 << interval_shift) - 16'd1)) >> interval_shift;
+  assign shifted_pointer = shift_up ? ((release_interval + 16'd1) >> 1) & (interval_mask >> 1) : release_interval << 1;
 
   // Pointer decisions
   // The pointer never moves back over an interval it has passed. Only from a
@@ -425,9 +436,7 @@ module point_store (
           pointer_next = target_interval;
         end else if (next_due) begin
           pointer_load = 1'b1;
-          if (target_ahead) begin
-            pointer_next = target_interval;
-          end
+          pointer_next = target_interval;
         end
       end else if (next_due || flushing) begin
         pointer_load = 1'b1;
@@ -491,8 +500,6 @@ module point_store (
   logic        emit_sent;
   logic        emit_captured;
   logic        emit_busy;            // emit_sent or emit_captured
-  logic        emit_parity_sent;
-  logic        emit_parity_captured;
   logic        compact_done;
   logic        bucket_clear;
   logic        release_write;
@@ -831,22 +838,18 @@ module point_store (
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      emit_sent            <= 1'b0;
-      emit_captured        <= 1'b0;
-      emit_busy            <= 1'b0;
-      emit_parity_sent     <= 1'b0;
-      emit_parity_captured <= 1'b0;
-      out_valid            <= 1'b0;
-      out_data             <= '0;
+      emit_sent     <= 1'b0;
+      emit_captured <= 1'b0;
+      emit_busy     <= 1'b0;
+      out_valid     <= 1'b0;
+      out_data      <= '0;
     end else begin
-      emit_sent            <= emit_issue;
-      emit_busy            <= emit_issue || emit_sent;
-      emit_parity_sent     <= release_bucket[0];
-      emit_captured        <= emit_sent;
-      emit_parity_captured <= emit_parity_sent;
+      emit_sent     <= emit_issue;
+      emit_busy     <= emit_issue || emit_sent;
+      emit_captured <= emit_sent;
       if (emit_captured) begin
         out_valid <= 1'b1;
-        out_data  <= emit_parity_captured ? odd_capture : even_capture;
+        out_data  <= release_capture;
       end else if (bypass_done) begin
         out_valid <= 1'b1;
         out_data  <= {held_point[47:2], 1'b1, held_point[0]};
