@@ -167,7 +167,7 @@ module point_store (
   logic [15:0] point_tick;
   logic        spill_try;
   logic [3:0]  candidate_bucket;
-  logic [3:0]  mask_select;
+  logic [3:0]  bucket_select;
   logic [5:0]  selected_count;
   logic [11:0] selected_tag;
   logic [3:0]  release_bucket;
@@ -182,11 +182,11 @@ module point_store (
   logic [15:0] candidate_interval;   // release the point would belong to
 
   assign point_tick         = held_point[35:20] & tick_mask;
-  assign candidate_bucket   = mask_select;
+  assign candidate_bucket   = bucket_select;
   assign release_active     = (release_state != RELEASE_IDLE);
   assign release_closed     = (release_state == RELEASE_READ) || (release_state == RELEASE_COMPACT);
-  assign selected_count     = bucket_count[mask_select];
-  assign selected_tag       = bucket_tag[mask_select];
+  assign selected_count     = bucket_count[bucket_select];
+  assign selected_tag       = bucket_tag[bucket_select];
   assign candidate_interval = (held_interval + {15'd0, spill_try}) & interval_mask;
   assign candidate_before   = (candidate_interval < release_interval);
 
@@ -316,15 +316,15 @@ module point_store (
   // follows the pointer, which is still for three cycles before a release.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      mask_select <= '0;
+      bucket_select <= '0;
     end else if (take_point) begin
-      mask_select <= 4'(point_data[35:20] >> interval_shift);
+      bucket_select <= 4'(point_data[35:20] >> interval_shift);
     end else if ((input_state == INPUT_EVALUATE) && candidate_retry) begin
-      mask_select <= held_interval[3:0] + 4'd1;
+      bucket_select <= held_interval[3:0] + 4'd1;
     end else if ((input_state == INPUT_WAIT) && release_changed) begin
-      mask_select <= held_interval[3:0];
+      bucket_select <= held_interval[3:0];
     end else begin
-      mask_select <= release_interval[3:0];
+      bucket_select <= release_interval[3:0];
     end
   end
 
@@ -504,11 +504,13 @@ module point_store (
   logic        bucket_clear;
   logic        release_write;
 
+  // The bucket, its start and count follow the pointer while no release
+  // runs, so that the release decision does not drive their loads.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       release_bucket <= '0;
       release_start  <= '0;
-    end else if (start_release) begin
+    end else if (release_state == RELEASE_IDLE) begin
       release_bucket <= release_interval[3:0];
       release_start  <= (release_interval - 16'd1) << interval_shift;
     end
@@ -611,9 +613,9 @@ module point_store (
 
       case (release_state)
         RELEASE_IDLE: begin
+          release_count <= selected_count;
           if (start_release) begin
             release_state <= RELEASE_READ;
-            release_count <= selected_count;
             read_slot     <= '0;
             emit_left     <= '0;
             kept_any      <= 1'b0;
@@ -802,14 +804,16 @@ module point_store (
       .gated_clk   (bucket_clk[b])
     );
 
+    // A compaction ends only while the input side is idle, so the input
+    // state alone tells a write from the end of a compaction.
     always_ff @(posedge bucket_clk[b] or negedge core_rst_n) begin
       if (!core_rst_n) begin
         count <= '0;
         tag   <= '0;
-      end else if (bucket_write) begin
+      end else if (input_state == INPUT_ACT) begin
         count <= {1'b0, action_slot} + 6'd1;
         tag   <= action_tag;
-      end else if (bucket_reset) begin
+      end else begin
         count <= compact_slot;
         tag   <= kept_tag;
       end
