@@ -487,11 +487,11 @@ change, each worked through the store cycle by cycle.
      - serious
      - A bucket holds points of any of its intervals, and each point belongs
        to the release of its own interval, or of the next one when it has
-       spilled. A bucket keeps a 32-bit mask of its occupied places and, as
-       its tag, the earliest release among its points. A release takes only
-       the points of its interval into the sort index and leaves the others
-       in their places. The store now fills to its 512 places before the
-       builder waits (specification, *Release delay*).
+       spilled. A bucket keeps a count of its points and, as its tag, the
+       earliest release among them. A release takes only the points of its
+       interval into the sort index, and a compaction then moves the others
+       down to the places from 0. The store now fills to its 512 places
+       before the builder waits (specification, *Release delay*).
      - backpressure (a point of the aliasing interval joins the bucket whose
        release ``out_ready`` holds back, and leaves at its own release)
    * - S2
@@ -500,9 +500,11 @@ change, each worked through the store cycle by cycle.
        be moved into one. The index would then send the new point in place
        of a released one.
      - serious
-     - No point is ever moved. The places of the released interval stay set
-       in the mask until the bucket is cleared, a new point takes only a free
-       place, and the clear removes only the places that were sent.
+     - A new point is written at the bucket's count, and the index names
+       only places below the count at the start of the release. Kept points
+       are moved only by the compaction, which starts after the last point
+       of the release has left and writes each point at or below the place
+       it was read from. The bucket takes no point while it is compacted.
      - backpressure (the point of the aliasing interval is written while the
        older interval's 24 points are emitted)
    * - S3
@@ -511,26 +513,28 @@ change, each worked through the store cycle by cycle.
        points' interval, since its own bucket shows no point of it, and those
        points would never leave in time.
      - serious
-     - The tag is recomputed during the read into the sort index as the
-       earliest release among the points kept, compared by their distance
-       from the pointer, and a point written during the emission takes part.
-       A read of the bucket takes no new point, so the read sees every
-       point. A point whose home bucket is being read waits for the read (at
-       most 73 core cycles) rather than spill, because it is not late.
+     - The tag is recomputed during the compaction as the earliest release
+       among the points kept, those written during the emission included,
+       compared by their distance from the released interval. The bucket
+       takes no new point while it is read or compacted, so both passes see
+       every point. A point whose home bucket is in either phase waits (at
+       most 128 core cycles) rather than spill, because it is not late.
      - overload (releases that keep points of a later interval through the
        read), backpressure (a point written during the emission)
    * - S4
-     - The placement decision needs the first free place of a bucket. A
-       16-way mux of the 32-bit masks feeding a 32-bit priority encoder in
-       the same cycle, and an encoder driving the SRAM address during the
-       read, would each take most of the 7.5 ns period.
+     - The placement decision orders the point's release against the
+       pointer and the bucket's tag, and the compaction writes back a point
+       that it has just matched. Circular compares built from subtractions
+       behind the 16-way mux of the counts and tags, or a match of the
+       captured point driving the SRAM write enable, would each take most
+       of the 7.5 ns period.
      - moderate
      - The home and the next bucket are read in turn through one 16-way mux,
-       which the release also uses for its mask while the input side is
-       idle. Its select comes from a register and its output is registered,
-       and the encoder works from that register. During the read the next
-       occupied place is found in the cycle between two reads, and the
-       point's interval is matched one cycle after its capture. The SRAM
-       captures keep no logic ahead of them, and ``BUCKET_SHIFT`` is
-       registered in the store.
+       which the release also uses for its count while the input side is
+       idle. Its select comes from a register and its output is registered.
+       Each circular order is three plain compares, registered in the select
+       stage. The match of a captured point is registered, and the
+       compaction writes the point in the next cycle from the capture. The
+       SRAM captures keep no logic ahead of them, and the store's copy of
+       ``BUCKET_SHIFT`` is a register.
      - sign-off setup of the next layout

@@ -433,8 +433,8 @@ rarely meet on one SRAM. A point belongs to interval
 A bucket holds points of any of the intervals that map to it, and points
 spilled from the interval before. Each stored point belongs to the release of
 one interval, its own or, for a spilled point, the next one. A bucket keeps a
-mask of its occupied places and, as its tag, the earliest release among its
-points.
+count of its points, which fill its places from 0 upward, and, as its tag, the
+earliest release among them.
 
 Ticks wrap at 65,536, and the store judges every tick against chip time. A
 tick up to 4,096 ticks ahead of chip time is ahead of it (the lead window),
@@ -451,7 +451,8 @@ five when it tries the next bucket:
    to the output with its late flag set. Interval *k* has been passed when
    ``u(k << BUCKET_SHIFT) > u(pointer << BUCKET_SHIFT)``.
 2. A point goes to its home bucket when the bucket has fewer than 32 points,
-   whatever intervals it holds. It takes the lowest free place.
+   whatever intervals it holds. It is written at the place that the count
+   names.
 3. A point whose home bucket is full spills into the next bucket with its late
    flag set, when that bucket has fewer than 32 points. It then belongs to the
    release of the next interval.
@@ -459,13 +460,11 @@ five when it tries the next bucket:
    buckets, then decides again.
 
 A point never waits because its bucket holds another interval, so the store
-fills up to its 512 places before anything waits. A bucket that is being read
-into the sort index takes no point. A point whose home bucket is being read
-waits until the read ends, at most 73 core cycles, and is then placed as
-above, because it is not late. The places of a released interval stay
-occupied until all its points have left, so that no new point lands in a place
-that the sort index still names. Each late point is counted once in
-LATE_POINTS.
+fills up to its 512 places before anything waits. A bucket takes no point
+while it is read into the sort index or compacted (see *Release*). A point
+whose home bucket is in either phase waits until the phase ends, at most 128
+core cycles, and is then placed as above, because it is not late. Each late
+point is counted once in LATE_POINTS.
 
 Release
 -------
@@ -492,16 +491,36 @@ either direction, so that the first load of chip time brings it along. A new
 ``BUCKET_SHIFT`` renumbers the intervals, and the pointer then moves to the
 first interval of the new size that starts at or after its old start.
 
-A released bucket is read once into a 32-entry sort index, one occupied place
-every other cycle. Only the points of the released interval enter the index.
-The others stay in their places for their own releases, and the earliest of
-those releases becomes the bucket's tag. The places in the index are then read
-again in sorted order, one point every three cycles, and freed. The points of
-a release leave in order of their full centroid (16.4 fixed point), compared
-as a signed 20-bit wrap-around difference. Equal centroids leave in any order.
-A spilled point sorts by its centroid like any other. The sort key is the
-centroid less the start of interval *k* - 1 in 12 bits, which covers the
-interval's points and those spilled into it for any ``BUCKET_SHIFT`` up to 7.
+The release of interval *k* runs in three phases:
+
+* Read. Places 0 to count - 1 of the bucket are read into a 32-entry sort
+  index, one place every other cycle, and only the points of release *k*
+  enter it. The read takes at most 68 core cycles, and its end waits for a
+  placement decision in progress.
+* Emit. The places in the index are read again in sorted order, and their
+  points leave one every three cycles while the output register is free, so a
+  full release takes at least 96 cycles. The phase lasts as long as
+  ``out_ready`` holds the output back.
+* Compaction. When points of other releases stay in the bucket, its places
+  are read once more and each of those points is written to the next place
+  from 0. The count becomes the number kept, and the tag the earliest release
+  among them. A place takes three cycles, four when its point is kept, so the
+  compaction takes at most 128 core cycles, and its start and end wait for a
+  placement decision in progress. When no point stays, the count is cleared
+  at once.
+
+During the emit the bucket takes new points at its count, above every place
+that the sort index names, and the compaction keeps them. The compaction
+writes a point only at or below the place it was read from, after the last
+point of release *k* has left, so it overwrites no place that the index still
+names.
+
+The points of a release leave in order of their full centroid (16.4 fixed
+point), compared as a signed 20-bit wrap-around difference. Equal centroids
+leave in any order. A spilled point sorts by its centroid like any other. The
+sort key is the centroid less the start of interval *k* - 1 in 12 bits, which
+covers the interval's points and those spilled into it for any
+``BUCKET_SHIFT`` up to 7.
 
 It follows that the points without the late flag leave in non-decreasing
 centroid order. The densest track kept in order has 32 points in one interval
