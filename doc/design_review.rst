@@ -462,3 +462,81 @@ placement (run record *Clock plan trials*).
        stages in front of its clock pin; the paths that it starts had over
        5 ns to spare and its hold paths over 1.4 ns at slow.
      - sign-off setup and hold; own check ``clock_plan`` (spread per tap)
+
+Point store placement
+=====================
+
+The placement of the point store was changed so that a bucket holds points of
+several intervals (specification, *Point store*). These are the cases of that
+change, each worked through the store cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - With ``RELEASE_DELAY`` at 128 (32 intervals at ``BUCKET_SHIFT`` 2)
+       and about six points an interval, every new interval finds its home
+       bucket still holding the interval 16 older, which is not yet due.
+       Under one interval to a bucket the builder stalls, the stall reaches
+       the ingress FIFOs, and about a third of the packets drop, at a load
+       far under the link rate. The register allows any delay below 32768.
+     - serious
+     - A bucket holds points of any of its intervals, and each point belongs
+       to the release of its own interval, or of the next one when it has
+       spilled. A bucket keeps a count of its points and, as its tag, the
+       earliest release among them. A release takes only the points of its
+       interval into the sort index, and a compaction then moves the others
+       down to the places from 0. The store now fills to its 512 places
+       before the builder waits (specification, *Release delay*).
+     - backpressure (a point of the aliasing interval joins the bucket whose
+       release ``out_ready`` holds back, and leaves at its own release)
+   * - S2
+     - A point written while its bucket's release is being emitted could
+       take a place that the sort index still names, or a kept point could
+       be moved into one. The index would then send the new point in place
+       of a released one.
+     - serious
+     - A new point is written at the bucket's count, and the index names
+       only places below the count at the start of the release. Kept points
+       are moved only by the compaction, which starts after the last point
+       of the release has left and writes each point at or below the place
+       it was read from. The bucket takes no point while it is compacted.
+     - backpressure (the point of the aliasing interval is written while the
+       older interval's 24 points are emitted)
+   * - S3
+     - After a release the bucket's tag must name its next release. With the
+       released interval left as the tag, the pointer would pass the kept
+       points' interval, since its own bucket shows no point of it, and those
+       points would never leave in time.
+     - serious
+     - The tag is recomputed during the compaction as the earliest release
+       among the points kept, those written during the emission included,
+       compared by their distance from the released interval. The bucket
+       takes no new point while it is read or compacted, so both passes see
+       every point. A point whose home bucket is in either phase waits (at
+       most 128 core cycles) rather than spill, because it is not late.
+     - overload (releases that keep points of a later interval through the
+       read), backpressure (a point written during the emission)
+   * - S4
+     - The placement decision orders the point's release against the
+       pointer and the bucket's tag, and the compaction writes back a point
+       that it has just matched. Circular compares built from subtractions
+       behind the 16-way mux of the counts and tags, or a match of the
+       captured point driving the SRAM write enable, would each take most
+       of the 7.5 ns period.
+     - moderate
+     - The home and the next bucket are read in turn through one 16-way mux,
+       which the release also uses for its count while the input side is
+       idle. Its select comes from a register and its output is registered.
+       Each circular order is three plain compares, registered in the select
+       stage. The match of a captured point is registered, and the
+       compaction writes the point in the next cycle from the capture. The
+       SRAM captures keep no logic ahead of them, and the store's copy of
+       ``BUCKET_SHIFT`` is a register.
+     - sign-off setup of the next layout
