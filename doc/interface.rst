@@ -522,6 +522,10 @@ Where requests meet
    * - a point for a bucket that holds points of other intervals
      - the point joins them, and each interval's points leave at its own
        release
+   * - a point for a bucket that is being read into the sort index or
+       compacted
+     - the point waits for that phase to end, at most 128 core cycles, and is
+       then placed without the late flag
    * - a point for a full bucket
      - it goes to the next interval's bucket with the late flag and leaves
        with that interval, or waits, holding back the banks behind it, until a

@@ -405,6 +405,16 @@ released interval does, and time order holds across the flush. A flush is
 meant for quiet input, because a waveform opened while it runs may be closed
 by it.
 
+During a flush the pointer passes empty intervals 16 at a time, one step every
+four core cycles, so before the flush's first point it may walk for as long as
+it lags chip time. With ``BUCKET_SHIFT`` 0 and ``RELEASE_DELAY`` 32767 that is
+8,192 core cycles (61 us at 133 MHz), and 15,360 cycles (115 us) when
+``out_ready`` has held the release back to the end of the due window. No
+register shows that a flush runs. A host may take the flush as finished once
+no point has left for 17,408 core cycles (131 us) after the write or after the
+flush's last point, which covers the longest walk, a sweep lap and the store's
+1,024 idle cycles.
+
 Close queue and back-pressure
 -----------------------------
 
@@ -1120,8 +1130,11 @@ Point rate
 The output link sets the sustained point rate. A point is 6 bytes at 2 bytes
 per 20 ns, so one point every 60 ns, 16.7 M points/s. The builder makes 26.7 M
 points/s and the store emits a released bucket at 44 M points/s. A released
-bucket is read into the sort index before it is emitted, so the link may idle
-for a few point times between full buckets. One-sample packets with their
+bucket is read into the sort index before it is emitted and compacted after,
+so the link may idle between full buckets. In the worst case, full buckets
+that each keep points of a later release, a bucket of 32 points takes 68 core
+cycles of read, 256 of emit at the link's rate and 128 of compaction, so the
+store sends 9.4 M points/s, still twice the sustained workload. One-sample packets with their
 one-cycle gap would make 4 x 50 MHz / 6 = 33 M points/s, twice the link rate,
 and the back-pressure then reaches the ingress FIFOs, which drop whole packets
 and count them. The sustained workload uses waveforms of two 16-sample packets,
