@@ -540,3 +540,54 @@ change, each worked through the store cycle by cycle.
        SRAM captures keep no logic ahead of them, and the store's copy of
        ``BUCKET_SHIFT`` is a register.
      - sign-off setup of the next layout
+
+Mends of the output link, the crossings and the outline
+=======================================================
+
+The mends of the output link's begin rule, of the FIFO crossings' resets and
+of the eviction victim changed the RTL after its freeze. These are their cases
+beyond the tests that show each defect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - To begin a point at the edge after a high ``out_ready`` sample, the
+       serializer must have the point's first pair ready. Loading the shift
+       register from the FIFO in the same edge as the sample would put the
+       FIFO read and the Gray pointer behind the ``out_ready`` input, whose
+       budget leaves 9 ns at its pad.
+     - moderate
+     - The serializer takes the next point into its shift register ahead of
+       the decision, and the sample only selects between its first pair and
+       idle lanes. The link then holds four points in the FIFO and one in the
+       serializer, and a core soft reset discards that one with the others.
+     - backpressure (begin rule at the pins, ``out_ready`` moved 2 to 9 ns
+       after the edge); output_link unit bench (five points held with
+       ``out_ready`` low); sign-off ``out_ready`` budget of the next layout
+   * - M2
+     - One more register behind each pointer or count synchronizer makes the
+       ingress free-space test see the core's reads one ``fe_clk`` cycle
+       later.
+     - minor
+     - The lag is about four cycles and 5 bytes, so two longest packets and
+       the lag fit in 45 of the 48 bytes, and the hold-off at line rate falls
+       by one cycle to about 200 ns (specification, *Ingress depth*).
+     - basic (two and four ports on one bank), workload
+   * - M3
+     - The mended output link and ingress ports add 11,500 um2 of standard
+       cells. At 52% of the mended netlist's area the core grows to 1,876 um
+       and the die to 2,585 um, over the 6,680,000 um2 outline.
+     - serious
+     - The floorplan sizes the core from the frozen netlist's standard-cell
+       area, so the die stays 2,580 um, the pads and pinout stay those of
+       release 1.0, and the utilization rises to about 52.3%, inside the
+       floorplan check's 51 to 53%. The point store's mend keeps its area
+       (152,021 against 153,216 um2 for the store alone).
+     - own check ``utilization``; sign-off outline goal of the next layout
