@@ -502,8 +502,9 @@ due during a flush.
 A release pointer walks the intervals in order, and an interval counts as
 released once the pointer has passed it. The pointer passes an interval only
 when the interval is due or a flush runs. When its interval is due and its
-bucket holds a point of that release, the bucket is released and the pointer
-moves on. When the bucket holds none, the pointer moves on, and it jumps 16
+bucket holds a point of that release, the release starts and the pointer moves
+on in the same cycle, so a point of that interval that arrives during the
+release is late. When the bucket holds none, the pointer moves on, and it jumps 16
 intervals at a time while none of the next 16 is held and they are all due.
 
 The pointer never moves back. While the store is empty, it moves forward to
