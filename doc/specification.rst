@@ -497,7 +497,12 @@ due when ``(chip_time - end(k)) mod 65536`` lies in ``RELEASE_DELAY`` to 61439,
 that is from ``RELEASE_DELAY`` ticks after its end until its end would fall
 into the lead window. An overdue interval therefore stays due however long
 ``out_ready`` has held the release back, up to 61,439 ticks. All intervals are
-due during a flush.
+due during a flush. Beyond that bound the pointer's interval reads as ahead of
+chip time, so new points leave late for up to 4,096 ticks, and nothing is
+released for up to 4,096 + ``RELEASE_DELAY`` ticks. This needs an ``out_ready`` stall of
+over 61,439 - ``RELEASE_DELAY`` ticks, or a header step of that size with the
+store empty, which only a ``RELEASE_DELAY`` of 28,673 or more allows within
+the 32,767 ticks by which a header may move chip time.
 
 A release pointer walks the intervals in order, and an interval counts as
 released once the pointer has passed it. The pointer passes an interval only
