@@ -531,7 +531,11 @@ report_arrival_spread core_clk
 core_clock_report
 
 # TIMING REPAIR
+source $::env(FLOW_DIR)/repair_chains.tcl
 repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_passes $::env(SETUP_REPAIR_PASSES)
+if {[remove_repair_chains $::env(REPAIR_CHAIN_LENGTH)] > 0} {
+  repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_passes $::env(SETUP_REPAIR_PASSES)
+}
 # A clock gate's enable can need hold delay too, and with the gate under
 # dont_touch the repair finds no load to buffer and stops (RSZ-3009). The
 # gates have a single size and are barred from use, so nothing else changes.
