@@ -25,15 +25,41 @@ commit b34902a, also gave **SIGNOFF PASS** (30 passed, `lock` and `record`
 among them): the chip is **signed off and released as 1.0** from commit
 b34902a (*Release run* below). The hand-off documents (views, pinout, board
 timing, integration notes) are from this pass. The eleventh and twelfth
-full passes are the first two attempts at release 1.1 (*Release 1.1 in
-progress*): the twelfth, of commit 267bc0b, passed every sign-off group
+full passes are the two attempts at release 1.1 (*Release 1.1
+attempts*): the twelfth, of commit 267bc0b, passed every sign-off group
 and goal (SIGNOFF FAIL only on a pending row that the met setup goal no
 longer needed, since removed), and two of the project's own checks are
 open. The layout
 picture is from it, and `runs/signoff.csv` now holds its figures (release
 1.0's are at b34902a).
 
-## Release 1.1 in progress
+## RTL mends after release 1.0
+
+Six defects of the release 1.0 RTL were found at the chip's pins. Each has a
+test that fails on the unmended RTL and passes on the mended one (run record
+*RTL mends at the pins*), and the specification, the interface and the
+review table (rows S1 to S4, M1 to M3, R5) state the mended behaviour.
+
+| Defect | Mend | Test |
+|---|---|---|
+| The release pointer went back over released intervals when the store emptied (during a flush, or after a `RELEASE_DELAY` raise), and their points left without the late flag | The pointer never moves back, except from a core datapath reset until the store takes its first point; intervals passed by a flush stay released | sweep (flush on quiet input), order (`RELEASE_DELAY` raise) |
+| A point began two edges after a high `out_ready` sample, also when the sample at the edge before was low | The serializer takes the next point ahead of the decision, and the sample at the edge before selects between its first pair and idle lanes | backpressure (begin rule checked at the pins, `out_ready` moved 2 to 9 ns after the edge) |
+| An interval reached after its due window waited until chip time wrapped, and new points after a long stall left late | An interval is due from `RELEASE_DELAY` to 61,439 ticks past its end, and a point is late only when its interval lies behind the pointer, both judged in a chip-time frame with a 4,096-tick lead window | backpressure (36,000-tick stall; 500-tick header steps), latency (`RELEASE_DELAY` 32767) |
+| A `RELEASE_DELAY` beyond about 16 intervals stalled the store in light traffic, and packets dropped | A bucket holds points of every interval that maps to it; a release takes only its own points and a compaction pass closes up the rest | workload (`RELEASE_DELAY` 128, about six points an interval, DROPS read 0) |
+| Eviction took the slot after the last allocation, not the oldest waveform | An eviction hand that only evictions move; a slot reopened ahead of the hand is the rule's stated limit | slots (p67 reopens its slot), ring (the sweep frees p15) |
+| A soft reset could replay a point or a packet across a clock crossing when two synchronizers took it one edge apart | Each receiving side takes the other side's pointer or count one register after the open flag | unit benches of the output link and an ingress port (`make unit-tests`), with one synchronizer forced one edge late |
+
+On the mended RTL (commit d090dd1) `signoff run --only design,bench,coverage,mutants`
+passes (bench 17 of 17, mutants with the release's three survivors), all
+eight unit runs pass, and the model's 41 unit tests pass. The floorplan now
+sizes the core from the release 1.0 netlist's standard-cell area, so the
+die (2,580 um), the pads and the pinout stay those of release 1.0 and the
+utilization follows the netlist (52.23% for the mended RTL); the point store
+keeps its area (152,021 against 153,216 um2). The clock stage takes out the
+setup repair's chains of rebuffers, which on the mended RTL had put 46
+buffers in series on one path (commit 2a1dc57).
+
+## Release 1.1 attempts
 
 Release 1.1 keeps the RTL and the limits and rebuilds the back end so
 that the routed chip meets timing with margin instead of after four ECO
@@ -87,7 +113,8 @@ twelfth gave **SIGNOFF FAIL** on one item only: the pending row for the
 setup goal, written after the eleventh pass, had nothing left under it
 ("remove the row"). Every group and every goal passed (27 groups; setup
 +0.123 ns, hold +0.047 ns), and the row is removed. Two of the project's
-own checks stay open, so 1.1 is not released and release 1.0 stands. Against the targets:
+own checks stay open, so 1.1 is not released and release 1.0 stands. The
+attempts stopped there, and their back end stays in the flow. Against the targets:
 
 | Target | Required | Twelfth pass (second attempt) | Eleventh pass (first attempt) | Release 1.0 |
 |---|---|---|---|---|
@@ -195,9 +222,11 @@ assertion fault was fixed); the first table of this kind came from
 
 ## RTL freeze
 
-The RTL is frozen at commit 5acbab4, the last commit that changed `rtl/`. No
-full pass has called for an RTL change. A later change needs a reason from a
-report, a review finding or a failing test.
+The RTL was frozen at commit 5acbab4 and released as 1.0 at b34902a. No full
+pass called for an RTL change. After the release, six defects found at the
+pins were mended, each with a failing test (*RTL mends after release 1.0*).
+A later change needs a reason from a report, a review finding or a failing
+test.
 
 ## What is closed and what is open
 
@@ -317,7 +346,8 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the model's unit tests and
+It runs the model's unit tests, the unit benches of the output link's and
+an ingress port's reset crossings (`make unit-tests`), and
 `signoff run signoff/pixel_aggregator.toml --only lock,design,bench,mutants,coverage`
 beside the flow through placement, then `signoff run --early` on the placed
 database and the floorplan check.
@@ -354,7 +384,7 @@ final database 0.2, the GDS 9.5, the whole sign-off run 70 at `-j 10`
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench |
 | `model/` | Python reference model and the generator of the test cases |
-| `tests/` | model unit tests and the generated cases |
+| `tests/` | model unit tests, the generated cases, and unit benches of the reset crossings (`tests/units/`) |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | synthesis and OpenROAD stage scripts, floorplan check |
 | `checks/` | the project's own checks of the final layout and netlist |
