@@ -664,8 +664,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([sign_off_misses $figures] >
   if {abs($slack_aside - $slack_held) > 1e-12} {
     error "eco: setting the wires aside changed the extracted slack"
   }
+  # A slow driver's loads can include a clock gate's enable, which the new
+  # buffer takes over, so the clock cells are free while it is placed: in the
+  # thirteenth pass the point store's input gate clone held one (ODB-0370).
   if {[catch {
+  unset_dont_touch $clock_cells
   buffer_slow_path_drivers $::env(ECO_PATH_SLEW)
+  set_dont_touch $clock_cells
   if {$round > 1} {
     mend_hold_endpoints $::env(ECO_HOLD_MEND) $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
   }
