@@ -288,6 +288,16 @@ judged only after the tree, and DRC only on a GDS.
      - 0 router violations, 0 antenna; DRC clean; grid and IR pass; no slew or capacitance pin over
      - 1,334,112 cell area at sign-off
      - Twelfth full pass: gate clones, late capture of the summary registers, second repair at global routing
+   * - thirteenth full pass, make signoff from a clean checkout of the mended RTL: rebuffer chains taken out at the clock stage, ECO round 1 of 2 kept, sign-off without DRC
+     - 5c69d38 (stages to reset trees from d090dd1, the same inputs; clock, hold and global routing of 2a1dc57 in a scratch folder)
+     - GDS with seal ring and fill; sign-off without DRC (SIGNOFF FAIL: antenna, slack, goals)
+     - -0.010 (extracted)
+     - -0.010
+     - met (+0.0096 at fast, shift); func +0.062 at fast
+     - 0
+     - 0 router violations; 1 antenna net over at sign-off; DRC not run; grid and IR pass
+     - 1,348,300 cell area at sign-off
+     - Thirteenth full pass: the mended RTL laid out
 
 The area is that of the placed standard cells and macros. The trial synthesis
 that set the ingress depth is recorded in *Trial synthesis and ingress depth*.

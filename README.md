@@ -9,7 +9,7 @@ byte link with a forwarded clock. The core runs at 133 MHz with ten SRAMs
 inside a 72-pad ring. Configuration, pedestals and counters are reached over
 SPI.
 
-![Routed chip, twelfth full pass](runs/final.png)
+![Routed chip, thirteenth full pass (mended RTL)](runs/final.png)
 
 The chip has been taken through every stage to a GDS with seal ring and fill
 twelve times. The tenth full pass is the second `make signoff` from a clean
@@ -29,9 +29,21 @@ full passes are the two attempts at release 1.1 (*Release 1.1
 attempts*): the twelfth, of commit 267bc0b, passed every sign-off group
 and goal (SIGNOFF FAIL only on a pending row that the met setup goal no
 longer needed, since removed), and two of the project's own checks are
-open. The layout
-picture is from it, and `runs/signoff.csv` now holds its figures (release
-1.0's are at b34902a).
+open. `runs/signoff.csv` holds the twelfth pass's figures (release 1.0's
+are at b34902a).
+
+After the release, six defects found at the pins were mended in the RTL
+(*RTL mends after release 1.0*). The thirteenth full pass laid the mended
+RTL out (flow of commit 5c69d38, run record *Thirteenth full pass*) on the
+outline and pads of release 1.0, and the layout picture is from it. Its
+sign-off run left out only the kit's DRC decks, which did not fit in the
+session, and gave **SIGNOFF FAIL** on three groups: setup at slow misses
+by 0.010 ns at one endpoint, hold at fast is +0.0096 ns against the
++0.03 ns goal, and one link clock net breaks the antenna rule. Everything
+else passed, LVS, gate-level simulation, equivalence, crossings, the
+clocks, IR drop and power among them. So the mended RTL is **not signed
+off**: release 1.0 (of the unmended RTL) stands, and the misses are in
+`signoff/pending`.
 
 ## RTL mends after release 1.0
 
@@ -133,7 +145,7 @@ register's clock with the two cloned gates. Detailed routing took 48.1
 minutes and the ECO stage 49.2 (two rounds, against 77.8 for four in the
 eleventh pass).
 
-What limits the two open items (both second attempts, in
+What limited the two open items in the twelfth pass (second attempts, in
 `signoff/pending`): the routed database loses most where a weak gate
 drives a long net (an sg13g2_a22oi_1 on 0.15 pF at global routing and
 0.19 pF routed, 1.49 and 1.96 ns of delay), which nothing before the ECO
@@ -265,6 +277,18 @@ Closed:
 - Lookup latency per bank on the RTL and the final netlist (above).
 
 Open:
+- The mended RTL (thirteenth pass): setup -0.010 ns at slow, the hold goal
+  (+0.0096 against +0.03 ns), one antenna net over the rule, DRC not run,
+  and the own checks `flow_targets` (routed -1.014 ns against -0.550 ns at
+  global routing, ECO round 1 kept with one miss) and `clock_plan` (tap
+  means 0.331 ns apart at slow, the south taps late after routing; the
+  point store's SRAM lead 0.067 ns). Each stands in `signoff/pending`. The
+  ECO stage keeps a round that still has antenna violations after its two
+  diode passes, and judges its changes on placement estimates (its second
+  round read +0.100 ns so and -0.383 ns routed).
+- The eviction hand evicts a slot reopened ahead of it before older slots
+  further round the ring (specification, *Slots*); no bench run tells the
+  hand from an exact order.
 - Repeatability: a `make signoff` of commit 377dc21 in a fresh clone on an
   empty build folder rewrote `runs/signoff.csv` byte for byte, and its stage
   outputs from `1_synth.v` to `9_final.odb` have the tenth pass's sha256
@@ -285,7 +309,8 @@ Open:
   0.332 ns below global routing (target 0.3; the eleventh pass met it at
   0.199), and the own check `clock_plan` finds the tap means 0.202 ns
   apart at slow after routing (bound 0.15; the south-west tap late), both
-  in `signoff/pending` as second attempts. The sign-off goals (setup
+  in `signoff/pending`, whose rows now give the thirteenth pass's figures
+  with the best ones. The twelfth pass's sign-off goals (setup
   +0.123 ns, hold +0.047 ns) and the ECO stage's two rounds are met.
   Within a tap the gated groups are not balanced against each other
   (review K1). The point store's logic straddles its SRAM row; moving the
