@@ -97,7 +97,7 @@ On commit d090dd1 (all mends merged):
 tests pass. The three surviving mutants are those of release 1.0.
 
 Scratch simulations of the units alone, outside the repository, also
-exercised each issue input at full size: 40,000 ticks of ``out_ready`` low at
+exercised each input of the defects at full size: 40,000 ticks of ``out_ready`` low at
 ``TICK_CYCLES`` 1 (all 24 stored points out within 50 us of the rise, 24 new
 points on time), ``RELEASE_DELAY`` 128 with about six points an interval
 (1,800 of 1,800 points out, none late), 2,030 points with ``out_ready``
