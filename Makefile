@@ -282,13 +282,18 @@ $(BUILD_DIR)/9_2_route.odb: $(BUILD_DIR)/9_1_grt.odb $(STAMPS)/route
 # slower once routed, so the setup margin is 0.15 ns.
 export ECO_ROUNDS := 4
 export ECO_SETUP_MARGIN := 0.15
-# Setup slack at slow that the release asks of sign-off (ns)
+# Setup slack at slow and hold slack at fast that the specification's
+# goals ask of sign-off (ns)
 export ECO_SETUP_GOAL := 0.10
+export ECO_HOLD_GOAL := 0.03
 export ECO_HOLD_MARGIN := 0.05
 # From the second round on, a register input whose extracted hold slack is
 # under this figure (ns) gets a delay cell in front of it (eco.tcl, HOLD
-# ENDPOINTS THAT THE REPAIR LEAVES).
-export ECO_HOLD_MEND := 0.02
+# ENDPOINTS THAT THE REPAIR LEAVES): the hold goal and 0.01 ns.
+export ECO_HOLD_MEND := 0.04
+# Diode passes after a round's detailed routing, while the router's check
+# finds an antenna violation
+export ECO_ANTENNA_PASSES := 4
 # A gate on a failing setup path at slow whose extracted output slew is over
 # this figure (ns) gets a buffer beside it that drives its routed net. In the
 # ninth full pass the two gates of the worst path read 1.32 and 1.34 ns, and
@@ -303,7 +308,7 @@ export ECO_SLOW_C_SCALE := 1.12
 export ECO_FAST_C_SCALE := 0.88
 export ECO_DROUTE_END_ITER := 15
 
-ECO_SETTINGS := ECO_ROUNDS LANE_LOAD_REACH ECO_SLOW_C_SCALE ECO_FAST_C_SCALE ECO_SETUP_MARGIN ECO_SETUP_GOAL ECO_HOLD_MARGIN ECO_HOLD_MEND ECO_PATH_SLEW ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_DROUTE_END_ITER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_METAL4 GRT_ADJUST_METAL5 SETUP_REPAIR_TNS SETUP_REPAIR_PASSES SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS
+ECO_SETTINGS := ECO_ROUNDS LANE_LOAD_REACH ECO_SLOW_C_SCALE ECO_FAST_C_SCALE ECO_SETUP_MARGIN ECO_SETUP_GOAL ECO_HOLD_GOAL ECO_HOLD_MEND ECO_ANTENNA_PASSES ECO_HOLD_MARGIN ECO_PATH_SLEW ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_DROUTE_END_ITER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_METAL4 GRT_ADJUST_METAL5 SETUP_REPAIR_TNS SETUP_REPAIR_PASSES SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS
 $(eval $(call stamp,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/scenes.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_DIR)/func_repair.sdc $(SDC_FILE) $(SHIFT_SDC_FILE),$(PLATFORM_SETTINGS) $(ECO_SETTINGS)))
 
 eco: $(BUILD_DIR)/9_3_eco.odb

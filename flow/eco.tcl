@@ -2,7 +2,11 @@ set build $::env(BUILD_DIR)
 set reports $::env(REPORTS)
 set started [clock seconds]
 
-read_db $build/9_2_route.odb
+# The stage starts from the routed database. ECO_FROM_DB and ECO_FIRST_ROUND
+# let a trial start from an earlier round's database, outside the build.
+set from_db [expr {[info exists ::env(ECO_FROM_DB)] ? $::env(ECO_FROM_DB) : "$build/9_2_route.odb"}]
+set first_round [expr {[info exists ::env(ECO_FIRST_ROUND)] ? $::env(ECO_FIRST_ROUND) : 1}]
+read_db $from_db
 source $::env(FLOW_DIR)/scenes.tcl
 
 # HELD CELLS
@@ -202,9 +206,14 @@ proc buffer_driver_output {inst outputs index {prefix eco_drive_buffer}} {
 # ECO_PATH_SLEW an sg13g2_buf_4 beside it that takes over its loads, while
 # the extraction still describes the routed nets. Held cells, registers,
 # pads and clock, port and held nets are left (buffer_driver_output).
-proc buffer_slow_path_drivers {threshold} {
+# The first round takes paths that fail; later rounds take every path under
+# the release's setup goal. In the thirteenth full pass the first round left
+# the point store's late decision at +0.075 ns at slow behind an
+# sg13g2_nor2_2 on 0.21 pF (1.32 ns of slew, 1.01 ns of delay), which a bound
+# of zero never reached.
+proc buffer_slow_path_drivers {threshold slack_bound} {
   set found [dict create]
-  foreach path [find_timing_paths -path_delay max -scenes func_slow -slack_max 0 \
+  foreach path [find_timing_paths -path_delay max -scenes func_slow -slack_max $slack_bound \
                   -group_path_count 200 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -444,12 +453,19 @@ proc report_figures {figures} {
     [dict get $figures hold_count]]
   puts [format "  pins over  slew %d  capacitance %d  fanout %d" \
     [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout]]
+  if {[dict exists $figures antenna]} {
+    puts [format "  antenna violations %d" [dict get $figures antenna]]
+  }
 }
 
+# The least hold slack of the four scenes.
 proc worst_hold {figures} {
-  set worst 0.0
+  set worst {}
   foreach scene {func_slow func_fast shift_slow shift_fast} {
-    set worst [expr {min($worst, [dict get $figures hold_$scene])}]
+    set slack [dict get $figures hold_$scene]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
   }
   return $worst
 }
@@ -460,8 +476,8 @@ proc improved {before after} {
     || [worst_hold $after] > [worst_hold $before] + 0.005
     || [dict get $after setup_count] < [dict get $before setup_count]
     || [dict get $after hold_count] < [dict get $before hold_count]
-    || [dict get $after slew] + [dict get $after capacitance]
-       < [dict get $before slew] + [dict get $before capacitance]}]
+    || [dict get $after slew] + [dict get $after capacitance] + [dict get $after antenna]
+       < [dict get $before slew] + [dict get $before capacitance] + [dict get $before antenna]}]
 }
 
 proc misses {figures} {
@@ -476,9 +492,21 @@ proc misses {figures} {
 # violation of the classes that sign-off judges (setup, hold, slew and
 # capacitance; fanout has no limit there), and among equals when its worst
 # setup slack at slow is higher.
+# Antenna violations that the router's check finds count as misses too.
+# Among rounds with as many misses, the one further short of the release's
+# setup and hold goals is the worse (the sum of both shortfalls).
 proc sign_off_misses {figures} {
   return [expr {[dict get $figures setup_count] + [dict get $figures hold_count]
-    + [dict get $figures slew] + [dict get $figures capacitance]}]
+    + [dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures antenna]}]
+}
+
+proc goal_shortfall {figures} {
+  return [expr {max(0.0, $::env(ECO_SETUP_GOAL) - [dict get $figures setup_wns_core])
+    + max(0.0, $::env(ECO_HOLD_GOAL) - [worst_hold $figures])}]
+}
+
+proc goals_met {figures} {
+  return [expr {[sign_off_misses $figures] == 0 && [goal_shortfall $figures] == 0.0}]
 }
 
 proc better {figures best} {
@@ -486,6 +514,11 @@ proc better {figures best} {
   set best_misses [sign_off_misses $best]
   if {$misses != $best_misses} {
     return [expr {$misses < $best_misses}]
+  }
+  set shortfall [goal_shortfall $figures]
+  set best_shortfall [goal_shortfall $best]
+  if {abs($shortfall - $best_shortfall) > 1e-6} {
+    return [expr {$shortfall < $best_shortfall}]
   }
   return [expr {[dict get $figures setup_wns_core] > [dict get $best setup_wns_core]}]
 }
@@ -630,16 +663,18 @@ proc isolate_lane_loads {} {
 # EXTRACTION
 extract_routed
 set figures [timing_figures "routed database"]
+dict set figures antenna [check_antennas]
 report_figures $figures
 set summary [list [list 0 $figures 0 0 0 [expr {[clock seconds] - $started}]]]
 set best $figures
 set best_round 0
 
-# Rounds go on while sign-off would find a miss or setup at slow is under
-# the release's goal. The fanout pins that the stage counts are left out:
-# the six that stayed through rounds 2 to 4 of the tenth pass passed sign-off.
+# Rounds go on while sign-off would find a miss or setup at slow or hold at
+# fast is short of the release's goal. The fanout pins that the stage counts
+# are left out: the six that stayed through rounds 2 to 4 of the tenth pass
+# passed sign-off.
 set stopped 0
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([sign_off_misses $figures] > 0 || [dict get $figures setup_wns_core] < $::env(ECO_SETUP_GOAL))} {incr round} {
+for {set round $first_round} {$round <= $::env(ECO_ROUNDS) && ![goals_met $figures]} {incr round} {
   set round_start [clock seconds]
   remove_fillers
   set before [cell_states]
@@ -669,15 +704,26 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([sign_off_misses $figures] >
   # thirteenth pass the point store's input gate clone held one (ODB-0370).
   if {[catch {
   unset_dont_touch $clock_cells
-  buffer_slow_path_drivers $::env(ECO_PATH_SLEW)
+  buffer_slow_path_drivers $::env(ECO_PATH_SLEW) [expr {$round == 1 ? 0 : $::env(ECO_SETUP_GOAL)}]
   set_dont_touch $clock_cells
   if {$round > 1} {
     mend_hold_endpoints $::env(ECO_HOLD_MEND) $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
   }
   upsize_violator_drivers $::env(REPORTS)/9_3_eco_electrical.txt
-  unset_dont_touch $clock_cells
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-  set_dont_touch $clock_cells
+  # repair_design runs while the extraction finds a pin over its slew or
+  # capacitance limit. With none, it acts only on its margins and on
+  # placement estimates: in the thirteenth full pass the second round found
+  # 25 "capacitance violations" where the extraction found none, and put an
+  # sg13g2_buf_2 beside the point store's sg13g2_buf_2 that drove 0.20 pF,
+  # which then drove the same loads; both read 0.58 and 0.78 ns once routed
+  # and the store's spill decision went from over +0.15 to -0.32 ns.
+  if {[dict get $figures slew] + [dict get $figures capacitance] > 0} {
+    unset_dont_touch $clock_cells
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    set_dont_touch $clock_cells
+  } else {
+    puts "eco: the extraction finds no pin over its slew or capacitance limit, so repair_design does not run"
+  }
 
   # Removing a buffer merges two nets whose global routes came from the
   # database, and the router then stops (GRT-0703), so buffers stay.
@@ -753,8 +799,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([sign_off_misses $figures] >
 
   # ANTENNAS
   # As in the routing stage, every dont_touch net (delay lines, reset
-  # trees) is free while the diodes go in (ODB-0373).
-  for {set pass 1} {$pass <= 2 && $violations == 0 && [check_antennas]} {incr pass} {
+  # trees) is free while the diodes go in (ODB-0373). Passes go on while the
+  # router's check finds a violation, up to ECO_ANTENNA_PASSES, and what the
+  # last check finds counts as a miss of the round. In the thirteenth full
+  # pass the first round ended its two passes without a check, kept a link
+  # clock leaf over the rule (ratio 413 against 200 at sign-off) and was the
+  # stage's result.
+  for {set pass 1} {$pass <= $::env(ECO_ANTENNA_PASSES) && $violations == 0 && [check_antennas]} {incr pass} {
     remove_fillers
     set held_nets {}
     foreach net [[ord::get_db_block] getNets] {
@@ -772,13 +823,18 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([sign_off_misses $figures] >
     set violations [detailed_route_checked]
   }
   global_connect
+  set antennas [check_antennas -report_file $reports/9_3_eco_antenna_round$round.rpt]
+  puts "eco: round $round leaves $antennas antenna violations by the router's check"
 
   extract_routed
   set previous $figures
   set figures [timing_figures "round $round"]
+  dict set figures antenna $antennas
   report_figures $figures
   lappend summary [list $round $figures $violations $added [llength $changed] \
     [expr {[clock seconds] - $round_start}]]
+  # Every routed round is kept for reading, the stage's result or not.
+  write_db $build/9_3_eco_round$round.odb
   if {$violations > 0} {
     puts "eco: round $round left $violations router violations, so its database is not written"
     write_db $build/9_3_eco_unrouted.odb
@@ -802,22 +858,22 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([sign_off_misses $figures] >
 # Setup is at func_slow, without and with out_ready, and hold at each scene
 # (func and shift, slow and fast).
 set table [open $reports/9_3_eco_rounds.txt w]
-puts $table [format "%-5s %8s %8s %9s %7s %8s %8s %8s %8s %6s %5s %5s %6s %6s %6s %7s %7s" \
-  round wns_core wns tns setup_n hold_fs hold_ff hold_ss hold_sf hold_n slew cap fanout router added changed minutes]
+puts $table [format "%-5s %8s %8s %9s %7s %8s %8s %8s %8s %6s %5s %5s %6s %7s %6s %6s %7s %7s" \
+  round wns_core wns tns setup_n hold_fs hold_ff hold_ss hold_sf hold_n slew cap fanout antenna router added changed minutes]
 foreach entry $summary {
   lassign $entry round figures violations added changed seconds
-  puts $table [format "%-5s %8s %8s %9s %7d %8s %8s %8s %8s %6d %5d %5d %6d %6d %6d %7d %7.1f" \
+  puts $table [format "%-5s %8s %8s %9s %7d %8s %8s %8s %8s %6d %5d %5d %6d %7d %6d %6d %7d %7.1f" \
     $round [dict get $figures setup_wns_core] [dict get $figures setup_wns] [dict get $figures setup_tns] \
     [dict get $figures setup_count] \
     [dict get $figures hold_func_slow] [dict get $figures hold_func_fast] \
     [dict get $figures hold_shift_slow] [dict get $figures hold_shift_fast] [dict get $figures hold_count] \
     [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout] \
-    $violations $added $changed [expr {$seconds / 60.0}]]
+    [dict get $figures antenna] $violations $added $changed [expr {$seconds / 60.0}]]
 }
 if {$stopped} {
   puts $table "round $stopped stopped in repair"
 }
-puts $table "the database is round $best_round's (the fewest setup, hold, slew and capacitance misses, then the best setup slack)"
+puts $table "the database is round $best_round's (the fewest setup, hold, slew, capacitance and antenna misses, then the least short of the setup and hold goals, then the best setup slack)"
 close $table
 puts [file_text $reports/9_3_eco_rounds.txt]
 
