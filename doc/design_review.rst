@@ -369,6 +369,41 @@ Later full passes
        and no pin is over.
      - sign-off electrical items ``slew/*`` of the tenth full pass, which
        pass
+   * - L6
+     - In the thirteenth full pass (mended RTL) the ECO stage's first round
+       left setup at -0.010 ns at slow and hold at +0.010 ns at fast, short
+       of the +0.10 and +0.03 ns goals, and one link clock leaf over the
+       antenna rule after its two diode passes. Its second round read
+       +0.100 ns on placement estimates and -0.383 ns routed, because
+       ``repair_design``, acting on its 20% margins and on estimates while
+       the extraction found no pin over a limit, put an ``sg13g2_buf_2`` in
+       series with the point store's ``sg13g2_buf_2`` on 0.20 pF.
+     - serious
+     - From the second round on, ``repair_design`` runs only while the
+       extraction finds a pin over its slew or capacitance limit, slow
+       drivers are buffered on every path under the setup goal, and a
+       register input under 0.04 ns of hold gets a delay cell. Diode passes
+       go on while the router's check finds a violation (up to four), and
+       what is left counts as a miss. The rounds go on, and are ranked, by
+       their shortfall from the setup and hold goals.
+     - sign-off slack, antenna and goals items of the fourteenth pass, which
+       pass
+   * - L7
+     - After routing, both south taps of the core clock plan come about
+       0.4 ns later than the clock stage's estimate, and the tap means lie
+       0.33 ns apart at slow (bound 0.15). The south branch's second
+       repeater drives a net that detours round the point store's even
+       SRAM, which no routing layer crosses: 1,371 um routed against
+       406 um in the estimate, 293 fF against 84 fF, and 0.30 ns more from
+       the hub to each south tap. The trunk's first net also detours under
+       that SRAM (768 against 427 um), which adds 0.10 ns at every tap.
+     - moderate
+     - Open. The plan's south branch should run round the SRAM row, with
+       its repeaters placed along that path, so that the estimate matches
+       the route. That needs a new clock stage and every stage after it,
+       and has not been run. Balancing the taps on global-routing
+       parasitics alone overstates this net (0.60 against 0.42 ns).
+     - own check ``clock_plan`` (fails, listed in ``signoff/pending``)
 
 Core clock plan
 ===============

@@ -298,6 +298,16 @@ judged only after the tree, and DRC only on a GDS.
      - 0 router violations; 1 antenna net over at sign-off; DRC not run; grid and IR pass
      - 1,348,300 cell area at sign-off
      - Thirteenth full pass: the mended RTL laid out
+   * - fourteenth pass, ECO stage of bd12172 and everything after it on the thirteenth pass's routed database: round 2 of 2 kept, whole sign-off with --record
+     - eda4b07 (synthesis to detailed routing the thirteenth pass's)
+     - GDS with seal ring and fill; whole sign-off (SIGNOFF PASS)
+     - +0.126 (sign-off)
+     - 0
+     - met (+0.050 at fast, func and shift)
+     - 0
+     - 0 router violations, 0 antenna; DRC clean; LVS clean; grid and IR pass
+     - 1,348,530 cell area at sign-off
+     - Fourteenth pass: the mended RTL's ECO stage again
 
 The area is that of the placed standard cells and macros. The trial synthesis
 that set the ingress depth is recorded in *Trial synthesis and ingress depth*.

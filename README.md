@@ -9,13 +9,13 @@ byte link with a forwarded clock. The core runs at 133 MHz with ten SRAMs
 inside a 72-pad ring. Configuration, pedestals and counters are reached over
 SPI.
 
-![Routed chip, thirteenth full pass (mended RTL)](runs/final.png)
+![Routed chip, fourteenth pass (mended RTL, signed off)](runs/final.png)
 
 The chip has been taken through every stage to a GDS with seal ring and fill
-twelve times. The tenth full pass is the second `make signoff` from a clean
+thirteen times. The tenth full pass is the second `make signoff` from a clean
 checkout (flow of commit ddbf50b, *Tenth full pass* in `runs/`): synthesis
-to GDS, the whole sign-off run with `--record` (`runs/signoff.csv`), the
-hand-off views and the own checks. Its verdict is **SIGNOFF PASS** (28
+to GDS, the whole sign-off run with `--record` (`runs/signoff.csv` at
+b34902a), the hand-off views and the own checks. Its verdict is **SIGNOFF PASS** (28
 groups passed; not applicable: lock in the clone, frozen, rebuilt, levels,
 faults, record), with `signoff/pending` empty, and every own check passes:
 setup +0.036 ns at slow, hold +0.046 ns at fast, the output window, the
@@ -29,21 +29,27 @@ full passes are the two attempts at release 1.1 (*Release 1.1
 attempts*): the twelfth, of commit 267bc0b, passed every sign-off group
 and goal (SIGNOFF FAIL only on a pending row that the met setup goal no
 longer needed, since removed), and two of the project's own checks are
-open. `runs/signoff.csv` holds the twelfth pass's figures (release 1.0's
-are at b34902a).
+open. Release 1.0's `runs/signoff.csv` is at b34902a, the twelfth pass's
+at 0be75e1.
 
 After the release, six defects found at the pins were mended in the RTL
 (*RTL mends after release 1.0*). The thirteenth full pass laid the mended
 RTL out (flow of commit 5c69d38, run record *Thirteenth full pass*) on the
-outline and pads of release 1.0, and the layout picture is from it. Its
-sign-off run left out only the kit's DRC decks, which did not fit in the
-session, and gave **SIGNOFF FAIL** on three groups: setup at slow misses
-by 0.010 ns at one endpoint, hold at fast is +0.0096 ns against the
-+0.03 ns goal, and one link clock net breaks the antenna rule. Everything
-else passed, LVS, gate-level simulation, equivalence, crossings, the
-clocks, IR drop and power among them. So the mended RTL is **not signed
-off**: release 1.0 (of the unmended RTL) stands, and the misses are in
-`signoff/pending`.
+outline and pads of release 1.0 and missed sign-off on setup, the hold
+goal and one antenna net, all left by its ECO stage. The fourteenth pass
+(run record *Fourteenth pass*) reran the mended ECO stage (commit bd12172)
+and every stage after it on the thirteenth pass's routed database, at
+commit eda4b07. Its whole sign-off run with `--record` gives **SIGNOFF
+PASS** (28 groups passed; not applicable: lock in the clone, frozen,
+rebuilt, levels, faults, record): setup +0.126 ns at slow and hold
++0.050 ns at fast, both goals met, no antenna net over, DRC and LVS clean.
+So the mended RTL is **signed off** from commit eda4b07, and
+`runs/signoff.csv` and the layout picture are from this pass. It has not
+been released: no release run was made, and the hand-off documents
+(views, pinout, board timing, integration notes) are still release 1.0's.
+Two own checks are open (`clock_plan` and `flow_targets`, in
+`signoff/pending`), and synthesis to detailed routing of this layout ran
+in the thirteenth pass, not in one `make signoff` from a clean checkout.
 
 ## RTL mends after release 1.0
 
@@ -70,6 +76,23 @@ utilization follows the netlist (52.23% for the mended RTL); the point store
 keeps its area (152,021 against 153,216 um2). The clock stage takes out the
 setup repair's chains of rebuffers, which on the mended RTL had put 46
 buffers in series on one path (commit 2a1dc57).
+
+The mended RTL's layout, against the specification's goals:
+
+| Figure | Goal | Fourteenth pass (eda4b07) | Thirteenth pass (5c69d38) |
+|---|---|---|---|
+| Verdict | SIGNOFF PASS | SIGNOFF PASS, whole run with `--record` | SIGNOFF FAIL (antenna, slack, goals), DRC not run |
+| Setup at slow | at least +0.10 ns | +0.126 ns (bank 1's `pick_group[1]` to `reserve_slot[0]`) | -0.010 ns |
+| Hold at fast | at least +0.03 ns | +0.050 ns (func and shift) | +0.0096 ns |
+| Output setup at slow, output hold at fast | met | +0.199 ns, +0.127 ns | met |
+| Antenna, DRC, LVS | clean | clean, clean, clean | 1 net over, not run, clean |
+| ECO stage | kept round at most the second, no miss | round 2 kept, no miss | round 1 kept, 1 miss |
+| IR drop, power at typical | at most 3%, reported | 0.36% VDD, 0.44% VSS; 48.6 mW | same |
+| Cell area at sign-off, utilization | reported | 1,348,530 um2; 52.23% at the floorplan, 63.88% final | 1,348,300 um2 |
+| Timing models against the flat chip | reported | within 0.124, 0.129 and 0.156 ns at fast, typical and slow | within 0.124 ns at fast |
+
+No ECO script or metal patch outside the flow was made for any pass, so
+none is kept beside the layout.
 
 ## Release 1.1 attempts
 
@@ -255,16 +278,23 @@ Closed:
   `make signoff` from a clean checkout (3 h 47 min in the tenth pass). The
   ECO stage runs up to four rounds on an extraction scaled to each corner
   as sign-off scales it (the stage's figures equal sign-off's on the same
-  database). Before each round's repairs, while the extraction still
-  describes the routed nets, it buffers every gate on a failing setup path
-  whose extracted output slew is over 0.8 ns, resizes or buffers the drivers
-  of pins over a limit (a pad's core-side output gets a `sg13g2_buf_16` at
-  the core edge), and from the second round puts a delay cell in front of
-  any register input whose extracted hold slack is under 0.02 ns. It leaves
-  the database of its best round.
+  database), while sign-off would find a miss or setup at slow or hold at
+  fast is short of the goals (+0.10 and +0.03 ns). Before each round's
+  repairs, while the extraction still describes the routed nets, it buffers
+  every gate whose extracted output slew is over 0.8 ns on a failing setup
+  path (from the second round, on every path under the setup goal),
+  resizes or buffers the drivers of pins over a limit (a pad's core-side
+  output gets a `sg13g2_buf_16` at the core edge), and from the second
+  round puts a delay cell in front of any register input whose extracted
+  hold slack is under 0.04 ns. `repair_design` runs only while the
+  extraction finds a pin over its slew or capacitance limit. After each
+  round's routing, diode passes go on while the router finds an antenna
+  violation (up to four), and what is left counts as a miss. It leaves the
+  database of its best round: the fewest misses, then the least short of
+  the goals.
 - The whole sign-off of the tenth pass: **SIGNOFF PASS**, every group
-  passing or not applicable, with `signoff/pending` empty. `runs/signoff.csv`
-  holds its figures.
+  passing or not applicable, with `signoff/pending` empty (its
+  `runs/signoff.csv` is at b34902a).
 - Hand-off views (`make views`): GDS, LEF abstract, netlists with and
   without supplies, SPEF and a Liberty model at each corner, and each
   mode's SDC, each read back by the tool that uses it (tenth pass: every
@@ -276,16 +306,24 @@ Closed:
   tenth pass.
 - Lookup latency per bank on the RTL and the final netlist (above).
 
+- The mended RTL's layout (fourteenth pass): **SIGNOFF PASS** in a whole
+  sign-off run with `--record`, setup +0.126 ns at slow, hold +0.050 ns at
+  fast, DRC and LVS clean (above).
+
 Open:
-- The mended RTL (thirteenth pass): setup -0.010 ns at slow, the hold goal
-  (+0.0096 against +0.03 ns), one antenna net over the rule, DRC not run,
-  and the own checks `flow_targets` (routed -1.014 ns against -0.550 ns at
-  global routing, ECO round 1 kept with one miss) and `clock_plan` (tap
-  means 0.331 ns apart at slow, the south taps late after routing; the
-  point store's SRAM lead 0.067 ns). Each stands in `signoff/pending`. The
-  ECO stage keeps a round that still has antenna violations after its two
-  diode passes, and judges its changes on placement estimates (its second
-  round read +0.100 ns so and -0.383 ns routed).
+- Two own checks of the mended RTL's layout, both in `signoff/pending`:
+  `flow_targets` (the routed database reads -1.014 ns against -0.550 ns at
+  global routing, 0.464 ns apart against 0.3; the ECO target is met) and
+  `clock_plan` (tap means 0.331 ns apart at slow against 0.15, the point
+  store's SRAM lead 0.067 ns and bank 2's 0.138 ns against 0.15). The south
+  taps come 0.4 ns late after routing because the south branch's second
+  repeater drives a net that detours round the point store's even SRAM
+  (1,371 um routed against 406 um estimated; review L7). Moving that
+  branch needs a new clock stage and every stage after it, not run.
+- The mended RTL was not built in one `make signoff` from a clean checkout:
+  synthesis to detailed routing are the thirteenth pass's, whose clock,
+  hold and global-routing stages ran in a scratch folder and were copied
+  in. No release run was made for it.
 - The eviction hand evicts a slot reopened ahead of it before older slots
   further round the ring (specification, *Slots*); no bench run tells the
   hand from an exact order.
@@ -309,7 +347,7 @@ Open:
   0.332 ns below global routing (target 0.3; the eleventh pass met it at
   0.199), and the own check `clock_plan` finds the tap means 0.202 ns
   apart at slow after routing (bound 0.15; the south-west tap late), both
-  in `signoff/pending`, whose rows now give the thirteenth pass's figures
+  in `signoff/pending`, whose rows now give the fourteenth pass's figures
   with the best ones. The twelfth pass's sign-off goals (setup
   +0.123 ns, hold +0.047 ns) and the ECO stage's two rounds are met.
   Within a tap the gated groups are not balanced against each other
@@ -400,7 +438,9 @@ placement 1.6, scan stitching 1.5, the reset trees 4.1, the clock trees
 stage 74 (four rounds; both at 12 threads, the other stages at four), the
 final database 0.2, the GDS 9.5, the whole sign-off run 70 at `-j 10`
 (most of it in the kit's DRC decks), the views 4 and the own checks 4.
-`make board-timing` takes 1.8 minutes.
+`make board-timing` takes 1.8 minutes. In the fourteenth pass the ECO stage
+took 48 minutes (two rounds) and the whole sign-off run 58, its DRC decks
+running throughout.
 
 ## Repository
 
