@@ -229,8 +229,9 @@ module output_link (
         staged <= 1'b0;
       end
 
-      // The entry is read from core-clock flops without a synchronizer, which
-      // is safe because it was written before the pointer that exposes it.
+      // The entry is read from core-clock flops without a synchronizer. It is
+      // written at the core edge that advances the write pointer, and read
+      // only once that pointer has passed its synchronizer.
       if (load_point) begin
         shift <= entry_data[read_pointer[1:0]];
       end else if (sending) begin

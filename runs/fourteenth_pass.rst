@@ -104,6 +104,13 @@ run, on the pass's GDS:
          sdc, constrained, exceptions, coverage, mutants, design
    SIGNOFF PASS pixel_aggregator: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
+This verdict does not sign the mended RTL off. The requirements sign a
+design off when one ``make signoff`` from a clean checkout rebuilds every
+level to GDS, ECOs included, gives SIGNOFF PASS and the project's own
+checks pass. In this pass synthesis to detailed routing were not rebuilt
+(they are the thirteenth pass's), and the own checks ``clock_plan`` and
+``flow_targets`` fail.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30

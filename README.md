@@ -9,7 +9,7 @@ byte link with a forwarded clock. The core runs at 133 MHz with ten SRAMs
 inside a 72-pad ring. Configuration, pedestals and counters are reached over
 SPI.
 
-![Routed chip, fourteenth pass (mended RTL, signed off)](runs/final.png)
+![Routed chip, fourteenth pass (mended RTL, not signed off)](runs/final.png)
 
 The chip has been taken through every stage to a GDS with seal ring and fill
 thirteen times. The tenth full pass is the second `make signoff` from a clean
@@ -39,17 +39,26 @@ outline and pads of release 1.0 and missed sign-off on setup, the hold
 goal and one antenna net, all left by its ECO stage. The fourteenth pass
 (run record *Fourteenth pass*) reran the mended ECO stage (commit bd12172)
 and every stage after it on the thirteenth pass's routed database, at
-commit eda4b07. Its whole sign-off run with `--record` gives **SIGNOFF
-PASS** (28 groups passed; not applicable: lock in the clone, frozen,
-rebuilt, levels, faults, record): setup +0.126 ns at slow and hold
-+0.050 ns at fast, both goals met, no antenna net over, DRC and LVS clean.
-So the mended RTL is **signed off** from commit eda4b07, and
-`runs/signoff.csv` and the layout picture are from this pass. It has not
-been released: no release run was made, and the hand-off documents
-(views, pinout, board timing, integration notes) are still release 1.0's.
-Two own checks are open (`clock_plan` and `flow_targets`, in
-`signoff/pending`), and synthesis to detailed routing of this layout ran
-in the thirteenth pass, not in one `make signoff` from a clean checkout.
+commit eda4b07. Its sign-off run with `--record` gives SIGNOFF PASS (28
+groups passed; not applicable: lock in the clone, frozen, rebuilt, levels,
+faults, record): setup +0.126 ns at slow and hold +0.050 ns at fast, both
+goals met, no antenna net over, DRC and LVS clean. `runs/signoff.csv` and
+the layout picture are from this pass.
+
+The mended RTL is **not signed off**. The requirements sign a design off
+when one `make signoff` from a clean checkout rebuilds every level to GDS,
+ECOs included, gives SIGNOFF PASS and the project's own checks pass. What
+is missing:
+
+- One `make signoff` from a clean checkout: synthesis to detailed routing
+  of the fourteenth pass's layout are the thirteenth pass's, whose clock,
+  hold and global-routing stages ran in a scratch folder and were copied
+  in; only the ECO stage and the stages after it ran in the fourteenth
+  pass.
+- Two own checks, `clock_plan` and `flow_targets`, fail and stand in
+  `signoff/pending`.
+- No release run: the hand-off documents (views, pinout, board timing,
+  integration notes) are still release 1.0's.
 
 ## RTL mends after release 1.0
 
@@ -81,7 +90,7 @@ The mended RTL's layout, against the specification's goals:
 
 | Figure | Goal | Fourteenth pass (eda4b07) | Thirteenth pass (5c69d38) |
 |---|---|---|---|
-| Verdict | SIGNOFF PASS | SIGNOFF PASS, whole run with `--record` | SIGNOFF FAIL (antenna, slack, goals), DRC not run |
+| Verdict | SIGNOFF PASS from one `make signoff` of a clean checkout | SIGNOFF PASS of a sign-off run with `--record` on a layout not built by one `make signoff`: not signed off | SIGNOFF FAIL (antenna, slack, goals), DRC not run |
 | Setup at slow | at least +0.10 ns | +0.126 ns (bank 1's `pick_group[1]` to `reserve_slot[0]`) | -0.010 ns |
 | Hold at fast | at least +0.03 ns | +0.050 ns (func and shift) | +0.0096 ns |
 | Output setup at slow, output hold at fast | met | +0.199 ns, +0.127 ns | met |
@@ -306,9 +315,6 @@ Closed:
   tenth pass.
 - Lookup latency per bank on the RTL and the final netlist (above).
 
-- The mended RTL's layout (fourteenth pass): **SIGNOFF PASS** in a whole
-  sign-off run with `--record`, setup +0.126 ns at slow, hold +0.050 ns at
-  fast, DRC and LVS clean (above).
 
 Open:
 - Two own checks of the mended RTL's layout, both in `signoff/pending`:
@@ -320,10 +326,13 @@ Open:
   repeater drives a net that detours round the point store's even SRAM
   (1,371 um routed against 406 um estimated; review L7). Moving that
   branch needs a new clock stage and every stage after it, not run.
-- The mended RTL was not built in one `make signoff` from a clean checkout:
-  synthesis to detailed routing are the thirteenth pass's, whose clock,
-  hold and global-routing stages ran in a scratch folder and were copied
-  in. No release run was made for it.
+- The mended RTL is not signed off: its layout was not built in one `make
+  signoff` from a clean checkout (synthesis to detailed routing are the
+  thirteenth pass's, whose clock, hold and global-routing stages ran in a
+  scratch folder and were copied in), and two own checks fail. Its sign-off
+  run on that layout (fourteenth pass) gives SIGNOFF PASS: setup +0.126 ns
+  at slow, hold +0.050 ns at fast, DRC and LVS clean. No release run was
+  made for it.
 - The eviction hand evicts a slot reopened ahead of it before older slots
   further round the ring (specification, *Slots*); no bench run tells the
   hand from an exact order.
