@@ -68,6 +68,7 @@ module context_bank #(
   logic         pointer_pending;
 
   logic         acc_busy;
+  logic         acc_loaded;        // the accumulator has taken a packet
   logic         acc_finishing;
   logic         acc_pending;
   logic [7:0]   acc_slot;
@@ -91,6 +92,13 @@ module context_bank #(
   logic         reserve_valid;
   logic [7:0]   reserve_slot;
 
+  logic         res_opened;        // record opened a waveform last cycle
+
+  logic         oldest_valid;
+  logic [7:0]   oldest_slot;
+  logic [15:0]  oldest_start;
+  logic         oldest_busy;
+
   logic         evict_waiting;
   logic         evict_issued;
   logic         evict_captured;
@@ -98,6 +106,7 @@ module context_bank #(
 
   logic [1:0]   sweep_state;
   logic [7:0]   sweep_slot;
+  logic [15:0]  sweep_start;
   logic         sweep_issue;
   logic         sweep_close;
 
@@ -509,19 +518,12 @@ module context_bank #(
 
   // NEW SLOT CHOICE
 
-  logic [7:0] evict_hand;
-  logic [7:0] victim_slot;
-  logic       hand_protected;
   logic       use_recent;
   logic       evict;
   logic [7:0] new_slot;
 
-  // Only evictions move the hand, so victims follow ring order whatever order
-  // the allocations take.
-  assign hand_protected = (res_valid & (res_active | acc_pending) & (res_slot == evict_hand)) | (acc_pending & (acc_slot == evict_hand));
-  assign victim_slot    = hand_protected ? evict_hand + 8'd1 : evict_hand;
-  assign use_recent     = ~reserve_valid & ~live & recent_valid;
-  assign evict          = ~reserve_valid & ~live & ~recent_valid;
+  assign use_recent = ~reserve_valid & ~live & recent_valid;
+  assign evict      = ~reserve_valid & ~live & ~recent_valid;
 
   always_comb begin
     if (reserve_valid) begin
@@ -531,9 +533,16 @@ module context_bank #(
     end else if (recent_valid) begin
       new_slot = recent_slot;
     end else begin
-      new_slot = victim_slot;
+      new_slot = oldest_slot;
     end
   end
+
+  // The bank admits a header to a full ring only while the oldest waveform
+  // is known and idle, so an eviction never finds it otherwise.
+  evict_oldest_check : assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    (resolve_valid & ~continues & evict) |-> (oldest_valid & ~oldest_busy)
+  );
 
   // RESOLVED RECORD
 
@@ -577,8 +586,8 @@ module context_bank #(
       clear_pending    <= 1'b0;
       clear_slot       <= '0;
       last_slot        <= 8'hFF;
-      evict_hand       <= '0;
       evict_evt        <= 1'b0;
+      res_opened       <= 1'b0;
     end else begin
       close_from_entry <= resolve_valid & ~continues & live & ~resolve_same_pixel;
       close_from_acc   <= resolve_valid & ~continues & resolve_same_pixel;
@@ -589,10 +598,7 @@ module context_bank #(
       clear_pending    <= resolve_valid & ~continues & live & reserve_valid;
       clear_slot       <= live_slot;
       evict_evt        <= resolve_valid & ~continues & evict;
-
-      if (resolve_valid && !continues && evict) begin
-        evict_hand <= victim_slot + 8'd1;
-      end
+      res_opened       <= resolve_valid & ~continues;
 
       if (resolve_valid) begin
         res_valid <= 1'b1;
@@ -636,6 +642,7 @@ module context_bank #(
     .base_wsum     (base_wsum),
     .drain         (slot_drain),
     .busy          (acc_busy),
+    .loaded        (acc_loaded),
     .finishing     (acc_finishing),
     .pending       (acc_pending),
     .slot          (acc_slot),
@@ -661,7 +668,7 @@ module context_bank #(
       evict_captured <= evict_issued;
       if (resolve_valid && !continues && evict) begin
         evict_waiting <= 1'b1;
-        evict_slot    <= victim_slot;
+        evict_slot    <= oldest_slot;
       end else if (evict_issue) begin
         evict_waiting <= 1'b0;
       end
@@ -796,6 +803,7 @@ module context_bank #(
       sweep_hold      <= 1'b0;
       sweep_quiet     <= 1'b0;
       sweep_open_held <= 1'b0;
+      sweep_start     <= '0;
       flush_active    <= 1'b0;
       flush_clean     <= 1'b0;
       flush_visits    <= '0;
@@ -813,6 +821,7 @@ module context_bank #(
         end
         SWEEP_CHECK: begin
           sweep_state     <= SWEEP_CLOSE;
+          sweep_start     <= slot_capture[51:36];
           sweep_hold      <= sweep_hold | hold_now;
           sweep_quiet     <= flush_active | quiet_now;
           sweep_open_held <= (set_pending && set_slot == sweep_slot) || (sweep_open && !(clear_pending && clear_slot == sweep_slot));
@@ -842,6 +851,154 @@ module context_bank #(
       end
     end
   end
+
+  // OLDEST WAVEFORM
+
+  // The victim is the open waveform with the earliest start, the lowest slot
+  // among equal starts, judged by its age against chip time. The sweep reads
+  // every open slot once a lap, so each whole lap rebuilds the search, and an
+  // opening with an earlier start takes the lead at once. A close of the slot
+  // in the lead voids it until a whole lap has passed.
+  function automatic logic older(input logic [15:0] age_a, input logic [7:0] slot_a,
+                                 input logic [15:0] age_b, input logic [7:0] slot_b);
+    return (age_a > age_b) | ((age_a == age_b) & (slot_a < slot_b));
+  endfunction
+
+  // A slot that the pipeline holds is newer in the record or the
+  // accumulator than in the table.
+  logic        keep_now;
+  logic [15:0] keep_start;
+  logic        keep_valid;
+  logic [7:0]  keep_slot;
+  logic [15:0] keep_found;
+  logic        visit_done;
+  logic        swept_close;
+  logic [7:0]  swept_slot;
+
+  assign keep_now = (sweep_state == SWEEP_CLOSE) & sweep_open_held & (~(sweep_quiet | flush_active) | sweep_hold | hold_now)
+                  & ~(closes_waiting & (clear_slot == sweep_slot));
+
+  always_comb begin
+    if (res_valid && res_slot == sweep_slot) begin
+      keep_start = res_start;
+    end else if (acc_loaded && acc_slot == sweep_slot) begin
+      keep_start = acc_start;
+    end else begin
+      keep_start = sweep_start;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      keep_valid  <= 1'b0;
+      keep_slot   <= '0;
+      keep_found  <= '0;
+      visit_done  <= 1'b0;
+      swept_close <= 1'b0;
+      swept_slot  <= '0;
+    end else begin
+      keep_valid  <= keep_now;
+      keep_slot   <= sweep_slot;
+      keep_found  <= keep_start;
+      visit_done  <= sweep_advance;
+      swept_close <= sweep_close;
+      swept_slot  <= sweep_slot;
+    end
+  end
+
+  // offers of open waveforms
+  logic        kept_offer;
+  logic [15:0] opened_age;
+  logic [15:0] kept_age;
+  logic        offer_valid;
+  logic [7:0]  offer_slot;
+  logic [15:0] offer_start;
+  logic [15:0] offer_age;
+
+  assign kept_offer = keep_valid & ~(closes_waiting & (clear_slot == keep_slot)) & ~(res_opened & (res_slot == keep_slot));
+  assign opened_age = chip_time - res_start;
+  assign kept_age   = chip_time - keep_found;
+
+  always_comb begin
+    offer_valid = res_opened | kept_offer;
+    offer_slot  = res_slot;
+    offer_start = res_start;
+    offer_age   = opened_age;
+    if (kept_offer && !(res_opened && older(opened_age, res_slot, kept_age, keep_slot))) begin
+      offer_slot  = keep_slot;
+      offer_start = keep_found;
+      offer_age   = kept_age;
+    end
+  end
+
+  // search of the current lap
+  logic        search_valid;
+  logic [7:0]  search_slot;
+  logic [15:0] search_start;
+  logic [7:0]  search_steps;
+  logic [15:0] search_age;
+  logic        search_void;
+  logic        search_take;
+  logic        next_valid;
+  logic [7:0]  next_slot;
+  logic [15:0] next_start;
+  logic        lap_done;
+
+  assign search_age  = chip_time - search_start;
+  assign search_void = search_valid & ((closes_waiting & (clear_slot == search_slot)) | (res_opened & (res_slot == search_slot))
+                                     | (swept_close & (swept_slot == search_slot)));
+  assign search_take = offer_valid & (~search_valid | older(offer_age, offer_slot, search_age, search_slot));
+  assign next_valid  = search_valid | offer_valid;
+  assign next_slot   = search_take ? offer_slot : search_slot;
+  assign next_start  = search_take ? offer_start : search_start;
+  assign lap_done    = visit_done & ~search_void & (search_steps == 8'hFF);
+
+  // A new lap starts from this cycle's offers and counts the visits after it.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      search_valid <= 1'b0;
+      search_slot  <= '0;
+      search_start <= '0;
+      search_steps <= '0;
+    end else if (lap_done || search_void) begin
+      search_valid <= offer_valid;
+      search_slot  <= offer_slot;
+      search_start <= offer_start;
+      search_steps <= '0;
+    end else begin
+      search_valid <= next_valid;
+      search_slot  <= next_slot;
+      search_start <= next_start;
+      search_steps <= search_steps + {7'd0, visit_done};
+    end
+  end
+
+  // lead, replaced at the end of each lap
+  logic [15:0] oldest_age;
+  logic        oldest_void;
+
+  assign oldest_age  = chip_time - oldest_start;
+  assign oldest_void = (closes_waiting & (clear_slot == oldest_slot)) | (res_opened & (res_slot == oldest_slot))
+                     | (swept_close & (swept_slot == oldest_slot));
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      oldest_valid <= 1'b0;
+      oldest_slot  <= '0;
+      oldest_start <= '0;
+    end else if (lap_done) begin
+      oldest_valid <= next_valid;
+      oldest_slot  <= next_slot;
+      oldest_start <= next_start;
+    end else if (oldest_void) begin
+      oldest_valid <= 1'b0;
+    end else if (oldest_valid && offer_valid && older(offer_age, offer_slot, oldest_age, oldest_slot)) begin
+      oldest_slot  <= offer_slot;
+      oldest_start <= offer_start;
+    end
+  end
+
+  assign oldest_busy = (res_valid & (res_active | acc_pending) & (res_slot == oldest_slot)) | (acc_pending & (acc_slot == oldest_slot));
 
   // CLOSE QUEUE
 
@@ -890,7 +1047,8 @@ module context_bank #(
   assign closed_count      = 9'd256 - open_count - {8'd0, set_pending};
   assign queue_room        = {1'b0, queue_free} >= {1'b0, queue_need} + {3'd0, header_valid} + 4'd1;
   assign slot_room         = (closed_count >= {6'd0, headers_in_flight} + 9'd3)
-                           | ((headers_in_flight == 3'd0) & ~evict_waiting & ~evict_issued & ~evict_captured);
+                           | ((headers_in_flight == 3'd0) & ~evict_waiting & ~evict_issued & ~evict_captured
+                              & ((closed_count != 9'd0) | (oldest_valid & ~oldest_busy)));
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
