@@ -223,7 +223,7 @@ carries
 * the centroid ``start * 16 + floor(16 * sum(q_i * i) / sum(q_i))`` modulo
   2\ :sup:`20`, a tick with four fractional bits,
 * the evicted flag, set when the waveform was cut short because all 256 slots
-  of its bank were open, and
+  of its bank were open and it had the earliest start among them, and
 * the late flag, set when the point left out of time order because its bucket
   was full or its interval had already been released.
 
@@ -497,10 +497,15 @@ Where requests meet
    * - eviction against a lookup of the evicted pixel
      - the evicted waveform leaves with the evicted flag and the packet starts
        a new waveform
-   * - eviction of a slot whose last packet is still being accumulated or
-       written back
-     - the slot after it in ring order is evicted instead, and the eviction
-       hand moves past both (*Pixel aggregator specification*, Slots)
+   * - eviction while the oldest waveform's last packet is still being
+       accumulated or written back
+     - the bank holds the next header until the write-back is done, and the
+       eviction then takes the oldest waveform (*Pixel aggregator
+       specification*, Slots)
+   * - new pixels into a full bank faster than one per sweep lap
+     - each eviction after the first waits for a lap, about 1,024 core cycles,
+       while the packets wait in the ingress FIFOs, which drop whole packets
+       once full
    * - flush while packets arrive
      - a waveform opened during the flush may be closed by it. A point that
        the flush closes after its interval has been released leaves at once

@@ -358,22 +358,29 @@ or a core soft reset. When no slot is reserved, a packet that closes its
 pixel's waveform reopens that slot for the new one, and any other packet takes
 the most recently closed slot.
 
-A slot is evicted only when all 256 slots of the bank are open. Each bank
-keeps an eviction hand, a slot number that is 0 after a chip reset or a core
-soft reset and that allocations never move. The victim is the slot at the
-hand. When the packet before is still being accumulated or written back into
-that slot, the slot after it is taken instead. The hand then moves to the slot
-after the victim. The evicted waveform leaves through the close queue with its
-evicted flag set.
+A slot is evicted only when all 256 slots of the bank are open. The victim
+is the open waveform with the earliest start, and among equal starts the one
+in the lowest slot. Starts are compared by their age,
+``(chip_time - start) mod 65536``, so the order holds while every open
+waveform started less than 65,536 ticks before chip time. The evicted
+waveform leaves through the close queue with its evicted flag set.
 
-The hand takes the slots in ring order. Slots opened in ring order, as the
-next-fit search opens them from slot 0 and as each eviction hands its slot to
-the new waveform, are therefore evicted oldest first. The rule has one limit.
-A slot reopened out of ring order ahead of the hand (by its own pixel, as the
-most recently closed slot, or by a next-fit search that jumps over open
-slots) is evicted when the hand reaches it, before older waveforms further
-round the ring. Evicting in exact allocation order would need the order of all
-256 slots, about 1.7 kbit a bank, where the hand takes 8 bits.
+Each bank keeps the slot and start of its oldest waveform in a lead
+register. The quiet sweep reads the start of every open slot on its lap,
+and a search over these reads and over the slots opened meanwhile replaces
+the lead at the end of each whole lap. For a slot that the pipeline holds,
+the search takes the start from the resolved record or the accumulator,
+which is newer than the slot table's. An opening with an earlier start than
+the lead's takes the lead at once. A close of the lead's slot, by its pixel,
+the sweep or an eviction, leaves the lead unknown until the next whole lap,
+and a close of the slot that the search holds starts the lap again.
+
+A full ring admits a header only while the lead is known and its slot is
+neither being accumulated nor written back, so an eviction always takes the
+oldest waveform. After an eviction a bank whose ring is still full takes no
+header until the sweep has finished a lap, about 1,024 core cycles (7.7 us)
+when nothing else uses the slot table. A full bank therefore evicts about
+once per lap, and packets for it wait in the ingress FIFOs meanwhile.
 
 Quiet sweep
 -----------
@@ -422,7 +429,8 @@ Closes from the resolve, the eviction read and the sweep enter a four-entry
 close queue. The bank raises ``ready`` only when the queue has room for each
 close that the packets already in the pipeline could make, and when at least
 three more slots are closed than headers are in flight. When the ring is full,
-the bank therefore takes one packet at a time. A bank that is not ready holds
+the bank therefore takes one packet at a time, and only while its lead is
+known and idle (Slots). A bank that is not ready holds
 the crossbar, the header waits in its parser, and the ingress FIFOs absorb the
 hold-off and then drop whole packets.
 

@@ -20,7 +20,6 @@ module bank_accumulator (
   output logic        busy,
   output logic        finishing,
   output logic        pending,
-  output logic        loaded,
   output logic [7:0]  slot,
   output logic [9:0]  index,
   output logic [15:0] start,
@@ -180,14 +179,6 @@ module bank_accumulator (
   // WRITE-BACK FLAG
 
   assign finishing = product_valid & product_last;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      loaded <= 1'b0;
-    end else if (first_add) begin
-      loaded <= 1'b1;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -68,7 +68,6 @@ module context_bank #(
   logic         pointer_pending;
 
   logic         acc_busy;
-  logic         acc_loaded;        // the accumulator has taken a packet
   logic         acc_finishing;
   logic         acc_pending;
   logic [7:0]   acc_slot;
@@ -95,6 +94,8 @@ module context_bank #(
   logic         res_opened;        // record opened a waveform last cycle
 
   logic         oldest_valid;
+  logic         oldest_held;
+  logic         oldest_known;      // a whole lap since the lead was lost
   logic [7:0]   oldest_slot;
   logic [15:0]  oldest_start;
   logic         oldest_busy;
@@ -106,7 +107,6 @@ module context_bank #(
 
   logic [1:0]   sweep_state;
   logic [7:0]   sweep_slot;
-  logic [15:0]  sweep_start;
   logic         sweep_issue;
   logic         sweep_close;
 
@@ -642,7 +642,6 @@ module context_bank #(
     .base_wsum     (base_wsum),
     .drain         (slot_drain),
     .busy          (acc_busy),
-    .loaded        (acc_loaded),
     .finishing     (acc_finishing),
     .pending       (acc_pending),
     .slot          (acc_slot),
@@ -803,7 +802,6 @@ module context_bank #(
       sweep_hold      <= 1'b0;
       sweep_quiet     <= 1'b0;
       sweep_open_held <= 1'b0;
-      sweep_start     <= '0;
       flush_active    <= 1'b0;
       flush_clean     <= 1'b0;
       flush_visits    <= '0;
@@ -821,7 +819,6 @@ module context_bank #(
         end
         SWEEP_CHECK: begin
           sweep_state     <= SWEEP_CLOSE;
-          sweep_start     <= slot_capture[51:36];
           sweep_hold      <= sweep_hold | hold_now;
           sweep_quiet     <= flush_active | quiet_now;
           sweep_open_held <= (set_pending && set_slot == sweep_slot) || (sweep_open && !(clear_pending && clear_slot == sweep_slot));
@@ -854,151 +851,76 @@ module context_bank #(
 
   // OLDEST WAVEFORM
 
-  // The victim is the open waveform with the earliest start, the lowest slot
-  // among equal starts, judged by its age against chip time. The sweep reads
-  // every open slot once a lap, so each whole lap rebuilds the search, and an
-  // opening with an earlier start takes the lead at once. A close of the slot
-  // in the lead voids it until a whole lap has passed.
-  function automatic logic older(input logic [15:0] age_a, input logic [7:0] slot_a,
-                                 input logic [15:0] age_b, input logic [7:0] slot_b);
-    return (age_a > age_b) | ((age_a == age_b) & (slot_a < slot_b));
-  endfunction
-
-  // A slot that the pipeline holds is newer in the record or the
-  // accumulator than in the table.
-  logic        keep_now;
-  logic [15:0] keep_start;
-  logic        keep_valid;
-  logic [7:0]  keep_slot;
-  logic [15:0] keep_found;
-  logic        visit_done;
-  logic        swept_close;
-  logic [7:0]  swept_slot;
-
-  assign keep_now = (sweep_state == SWEEP_CLOSE) & sweep_open_held & (~(sweep_quiet | flush_active) | sweep_hold | hold_now)
-                  & ~(closes_waiting & (clear_slot == sweep_slot));
-
-  always_comb begin
-    if (res_valid && res_slot == sweep_slot) begin
-      keep_start = res_start;
-    end else if (acc_loaded && acc_slot == sweep_slot) begin
-      keep_start = acc_start;
-    end else begin
-      keep_start = sweep_start;
-    end
-  end
-
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      keep_valid  <= 1'b0;
-      keep_slot   <= '0;
-      keep_found  <= '0;
-      visit_done  <= 1'b0;
-      swept_close <= 1'b0;
-      swept_slot  <= '0;
-    end else begin
-      keep_valid  <= keep_now;
-      keep_slot   <= sweep_slot;
-      keep_found  <= keep_start;
-      visit_done  <= sweep_advance;
-      swept_close <= sweep_close;
-      swept_slot  <= sweep_slot;
-    end
-  end
-
-  // offers of open waveforms
-  logic        kept_offer;
-  logic [15:0] opened_age;
-  logic [15:0] kept_age;
+  // The lead is the open waveform with the earliest start, the lowest slot
+  // among equal starts. Each opening and each sweep read of an open slot is
+  // offered to it. A close of its slot voids it, and it is known again once
+  // the sweep has read every slot after that. A slot that the pipeline holds
+  // may be newer than its table entry, so its visit counts for nothing.
+  logic        sweep_offer;
+  logic        visit_offered;
+  logic        visit_good;
+  logic        visit_bad;
   logic        offer_valid;
   logic [7:0]  offer_slot;
   logic [15:0] offer_start;
-  logic [15:0] offer_age;
-
-  assign kept_offer = keep_valid & ~(closes_waiting & (clear_slot == keep_slot)) & ~(res_opened & (res_slot == keep_slot));
-  assign opened_age = chip_time - res_start;
-  assign kept_age   = chip_time - keep_found;
-
-  always_comb begin
-    offer_valid = res_opened | kept_offer;
-    offer_slot  = res_slot;
-    offer_start = res_start;
-    offer_age   = opened_age;
-    if (kept_offer && !(res_opened && older(opened_age, res_slot, kept_age, keep_slot))) begin
-      offer_slot  = keep_slot;
-      offer_start = keep_found;
-      offer_age   = kept_age;
-    end
-  end
-
-  // search of the current lap
-  logic        search_valid;
-  logic [7:0]  search_slot;
-  logic [15:0] search_start;
-  logic [7:0]  search_steps;
-  logic [15:0] search_age;
-  logic        search_void;
-  logic        search_take;
-  logic        next_valid;
-  logic [7:0]  next_slot;
-  logic [15:0] next_start;
-  logic        lap_done;
-
-  assign search_age  = chip_time - search_start;
-  assign search_void = search_valid & ((closes_waiting & (clear_slot == search_slot)) | (res_opened & (res_slot == search_slot))
-                                     | (swept_close & (swept_slot == search_slot)));
-  assign search_take = offer_valid & (~search_valid | older(offer_age, offer_slot, search_age, search_slot));
-  assign next_valid  = search_valid | offer_valid;
-  assign next_slot   = search_take ? offer_slot : search_slot;
-  assign next_start  = search_take ? offer_start : search_start;
-  assign lap_done    = visit_done & ~search_void & (search_steps == 8'hFF);
-
-  // A new lap starts from this cycle's offers and counts the visits after it.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      search_valid <= 1'b0;
-      search_slot  <= '0;
-      search_start <= '0;
-      search_steps <= '0;
-    end else if (lap_done || search_void) begin
-      search_valid <= offer_valid;
-      search_slot  <= offer_slot;
-      search_start <= offer_start;
-      search_steps <= '0;
-    end else begin
-      search_valid <= next_valid;
-      search_slot  <= next_slot;
-      search_start <= next_start;
-      search_steps <= search_steps + {7'd0, visit_done};
-    end
-  end
-
-  // lead, replaced at the end of each lap
-  logic [15:0] oldest_age;
+  logic [15:0] start_gap;
+  logic        offer_older;
   logic        oldest_void;
+  logic [7:0]  lap_steps;
 
-  assign oldest_age  = chip_time - oldest_start;
-  assign oldest_void = (closes_waiting & (clear_slot == oldest_slot)) | (res_opened & (res_slot == oldest_slot))
-                     | (swept_close & (swept_slot == oldest_slot));
+  assign sweep_offer = (sweep_state == SWEEP_CHECK) & sweep_open & ~quiet_now & ~flush_active & ~sweep_hold & ~hold_now
+                     & ~res_opened;
+  assign visit_good  = sweep_advance & ((sweep_state == SWEEP_SCAN) | ~sweep_open_held | sweep_close | visit_offered);
+  assign visit_bad   = sweep_advance & ~visit_good;
+
+  assign offer_valid = res_opened | sweep_offer;
+  assign offer_slot  = res_opened ? res_slot : sweep_slot;
+  assign offer_start = res_opened ? res_start : slot_capture[51:36];
+
+  // Starts compare by their difference, so they must lie within half the
+  // timestamp range of each other.
+  assign start_gap   = oldest_start - offer_start;
+  assign offer_older = (start_gap == 16'd0) ? (offer_slot < oldest_slot) : ~start_gap[15];
+  assign oldest_void = oldest_held & ((closes_waiting & (clear_slot == oldest_slot)) | (res_opened & (res_slot == oldest_slot))
+                                    | (sweep_close & (sweep_slot == oldest_slot)));
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      oldest_valid <= 1'b0;
-      oldest_slot  <= '0;
-      oldest_start <= '0;
-    end else if (lap_done) begin
-      oldest_valid <= next_valid;
-      oldest_slot  <= next_slot;
-      oldest_start <= next_start;
-    end else if (oldest_void) begin
-      oldest_valid <= 1'b0;
-    end else if (oldest_valid && offer_valid && older(offer_age, offer_slot, oldest_age, oldest_slot)) begin
-      oldest_slot  <= offer_slot;
-      oldest_start <= offer_start;
+      visit_offered <= 1'b0;
+      oldest_held   <= 1'b0;
+      oldest_known  <= 1'b1;
+      oldest_slot   <= '0;
+      oldest_start  <= '0;
+      lap_steps     <= '0;
+    end else begin
+      if (sweep_state == SWEEP_CHECK) begin
+        visit_offered <= sweep_offer;
+      end
+
+      if (oldest_void) begin
+        oldest_held  <= offer_valid;
+        oldest_slot  <= offer_slot;
+        oldest_start <= offer_start;
+      end else if (offer_valid && (!oldest_held || offer_older)) begin
+        oldest_held  <= 1'b1;
+        oldest_slot  <= offer_slot;
+        oldest_start <= offer_start;
+      end
+
+      if (oldest_void) begin
+        oldest_known <= 1'b0;
+        lap_steps    <= '0;
+      end else if (!oldest_known && visit_bad) begin
+        lap_steps <= '0;
+      end else if (!oldest_known && visit_good) begin
+        lap_steps    <= lap_steps + 8'd1;
+        oldest_known <= lap_steps == 8'hFF;
+      end
     end
   end
 
-  assign oldest_busy = (res_valid & (res_active | acc_pending) & (res_slot == oldest_slot)) | (acc_pending & (acc_slot == oldest_slot));
+  assign oldest_valid = oldest_known & oldest_held;
+  assign oldest_busy  = (res_valid & (res_active | acc_pending) & (res_slot == oldest_slot)) | (acc_pending & (acc_slot == oldest_slot));
 
   // CLOSE QUEUE
 
