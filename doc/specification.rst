@@ -360,27 +360,27 @@ the most recently closed slot.
 
 A slot is evicted only when all 256 slots of the bank are open. The victim
 is the open waveform with the earliest start, and among equal starts the one
-in the lowest slot. Starts are compared by their age,
-``(chip_time - start) mod 65536``, so the order holds while every open
-waveform started less than 65,536 ticks before chip time. The evicted
-waveform leaves through the close queue with its evicted flag set.
+in the lowest slot. Two starts are compared by their difference modulo
+65,536, so the order holds while the starts of all open waveforms lie
+within 32,768 ticks of each other. The evicted waveform leaves through the
+close queue with its evicted flag set.
 
-Each bank keeps the slot and start of its oldest waveform in a lead
-register. The quiet sweep reads the start of every open slot on its lap,
-and a search over these reads and over the slots opened meanwhile replaces
-the lead at the end of each whole lap. For a slot that the pipeline holds,
-the search takes the start from the resolved record or the accumulator,
-which is newer than the slot table's. An opening with an earlier start than
-the lead's takes the lead at once. A close of the lead's slot, by its pixel,
-the sweep or an eviction, leaves the lead unknown until the next whole lap,
-and a close of the slot that the search holds starts the lap again.
+Each bank keeps the slot and start of this waveform, the lead, in a
+register. Every opening and every sweep read of an open slot that stays
+open is offered to the lead, and takes its place when it started earlier.
+A close of the lead's slot, by its pixel, the sweep or an eviction, leaves
+the lead unknown. It is known again once the sweep has visited all 256
+slots after the close. A visit of a slot that the pipeline holds starts
+that count again, because the slot table may not yet hold the slot's
+newest entry.
 
 A full ring admits a header only while the lead is known and its slot is
 neither being accumulated nor written back, so an eviction always takes the
 oldest waveform. After an eviction a bank whose ring is still full takes no
-header until the sweep has finished a lap, about 1,024 core cycles (7.7 us)
-when nothing else uses the slot table. A full bank therefore evicts about
-once per lap, and packets for it wait in the ingress FIFOs meanwhile.
+header until the sweep has visited every slot, about 1,024 core cycles
+(7.7 us) when nothing else uses the slot table. A full bank therefore
+evicts about once per lap, and packets for it wait in the ingress FIFOs
+meanwhile.
 
 Quiet sweep
 -----------
