@@ -235,10 +235,8 @@ Second review
        order, so live waveforms are cut and flagged for no reason.
      - serious
      - A new slot is any closed slot, found by a next-fit search. A slot is
-       evicted only when all 256 are open. The victim is the slot at an
-       eviction hand that only evictions move, or the slot after it when the
-       slot at the hand is still being accumulated or written back, and the
-       hand then moves past the victim.
+       evicted only when all 256 are open, and the victim is the open
+       waveform with the earliest start (rows E1 to E4).
      - ring (with most slots freed by the sweep, a waveform stays open and
        is not evicted while allocation passes its slot, and in a full ring the
        one slot that the sweep freed is taken)
@@ -579,8 +577,8 @@ change, each worked through the store cycle by cycle.
 Mends of the output link, the crossings and the outline
 =======================================================
 
-The mends of the output link's begin rule, of the FIFO crossings' resets and
-of the eviction victim changed the RTL after its freeze. These are their cases
+The mends of the output link's begin rule and of the FIFO crossings' resets
+changed the RTL after its freeze. These are their cases
 beyond the tests that show each defect.
 
 .. list-table::
@@ -626,3 +624,72 @@ beyond the tests that show each defect.
        floorplan check's 51 to 53%. The point store's mend keeps its area
        (152,021 against 153,216 um2 for the store alone).
      - own check ``utilization``; sign-off outline goal of the next layout
+
+Eviction by age
+===============
+
+The victim of an eviction is the bank's open waveform with the earliest
+start, kept in a lead register that every opening and every sweep read
+offers to (specification, *Slots*). These are the cases that the change
+was reviewed against.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - Ring order is the order of age only while every slot opens in ring
+       order. A slot reopened by its own pixel, the most recently closed
+       slot, a next-fit search that jumps over open slots and a slot skipped
+       because it was busy each leave a young waveform ahead of older ones.
+     - serious
+     - The victim is chosen by start, not by ring position. An exact order
+       of all 256 slots (about 1.7 kbit a bank) would need more cells than
+       the 66,000-cell ceiling leaves, so the bank keeps only the oldest
+       waveform and lets the sweep, which reads every slot's start anyway,
+       rebuild it after it is lost.
+     - slots and ring (own pixel's reopen, a slot freed by the sweep and
+       reused, a busy oldest waveform)
+   * - E2
+     - After the lead's slot closes, the next oldest waveform is unknown
+       until the sweep has read every slot. A header that reaches its
+       resolve needing a victim meanwhile has none.
+     - serious
+     - A full ring admits a header only while the lead is known and its slot
+       is idle. The assertion ``evict_oldest_check`` in the bank fails on an
+       eviction without a known, idle lead.
+     - the assertion, in every bench and gate-level run; slots (new pixels
+       back to back into a full ring)
+   * - E3
+     - The sweep can read a slot whose newest entry is still in the resolved
+       record, the accumulator or the write-back buffer, and would offer an
+       old start.
+     - serious
+     - A visit of a slot that the pipeline holds offers nothing and starts
+       the count of 256 visits again, so a lap counts only slots whose table
+       entry was current. Openings are offered from the resolved record.
+     - slots and ring (busy oldest waveform, eviction meeting a lookup of
+       the evicted pixel)
+   * - E4
+     - A full bank evicts about once per sweep lap, about 1,024 core cycles
+       (7.7 us) when idle, where the eviction hand evicted once per packet.
+       New pixels into a full bank at a higher rate wait in the ingress FIFOs
+       and are dropped once those are full.
+     - moderate
+     - Accepted. A full ring is an overload of the bank, and a faster refill
+       would need the order of more than one waveform. The interface states
+       the rate.
+     - slots (a burst of new pixels into a full ring)
+   * - E5
+     - The lead, its lap count and the comparator add logic to each bank.
+     - minor
+     - 62,683 standard cells after synthesis (61,078 before the change) and
+       959,131 um2, about 52.7% of the release 1.0 core at the floorplan,
+       inside the floorplan check's 51 to 53%.
+     - sign-off size; own check ``utilization``
+

@@ -8,6 +8,7 @@ set from_db [expr {[info exists ::env(ECO_FROM_DB)] ? $::env(ECO_FROM_DB) : "$bu
 set first_round [expr {[info exists ::env(ECO_FIRST_ROUND)] ? $::env(ECO_FIRST_ROUND) : 1}]
 read_db $from_db
 source $::env(FLOW_DIR)/scenes.tcl
+source $::env(FLOW_DIR)/buffer_procs.tcl
 
 # HELD CELLS
 set delay_cells [get_cells -hierarchical *u_delay.stage*]
@@ -107,91 +108,6 @@ proc violator_pins {report} {
     }
   }
   return [lsort -unique $pins]
-}
-
-# DRIVERS OF THE REMAINING VIOLATORS
-# repair_design judges nets from placement estimates on this database (and
-# from wire-load models where none are set: EST-0027). In the sixth full
-# pass it left 16 clock gates' scan-enable pins on two nets, each driven by
-# one sg13g2_buf_1 across 444 x 707 um, through both rounds, while the
-# extraction, like sign-off, read them 0.7 ns over the slew limit. Nets that
-# the last round changed are also judged from placement estimates until the
-# next extraction. So each round first resizes the driver of every pin that the
-# last extraction found over a slew or capacitance limit: a buffer, inverter
-# or gate of the same function with at least four times the drive (or the
-# largest there is), never a register, a clock-tree cell, a held cell or a pad.
-# A buffer of the given master at (x, y), driven from net, that takes over
-# the given load pins on a net of its own.
-proc buffer_loads {master name net_name x y net loads} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master $name]
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  set buffered [odb::dbNet_create $block $net_name]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $buffered
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $buffered
-  }
-  return $buffer
-}
-
-# A driver that cannot be resized (a gate with no stronger variant, a
-# register or an SRAM output) gets an sg13g2_buf_4 beside it that takes over
-# all of its net's loads. In the eighth full pass four rounds left 16 slew
-# pins on the outputs of sg13g2_o21ai_1 and sg13g2_a21oi_2 gates in the point
-# store and 4 capacitance pins on a register and three SRAM outputs:
-# repair_design judges those nets from placement estimates, on which they
-# pass. Nets of clocks and supplies, held nets and nets that reach a port
-# are left.
-# A pad's core-side output is buffered too, by an sg13g2_buf_16 at the core
-# edge nearest its pin. In the ninth full pass the scan-enable input pad drove
-# its core net, 2,240 um of wire to three fanout buffers spread over the core,
-# at 1.22 ns of slew against its 1.20 ns limit, and this stage left it
-# because the pad could not be resized; its own output then sees one short
-# wire and one buffer input.
-proc buffer_driver_output {inst outputs index {prefix eco_drive_buffer}} {
-  set block [ord::get_db_block]
-  set master_name sg13g2_buf_4
-  set pad [string match PAD* [[$inst getMaster] getType]]
-  if {$pad} {
-    set master_name sg13g2_buf_16
-    set prefix pad_drive_buffer
-  }
-  set count 0
-  foreach output $outputs {
-    set net [$output getNet]
-    if {[$net getSigType] eq "CLOCK" || [$net isSpecial] || [$net isDoNotTouch]
-        || [llength [$net getBTerms]] > 0} {
-      puts "eco: [$inst getName]/[[$output getMTerm] getName] is on a clock, held or port net, left"
-      continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {$iterm ne $output && [$iterm getIoType] eq "INPUT"} {
-        lappend loads $iterm
-      }
-    }
-    if {![llength $loads]} {
-      continue
-    }
-    set name ${prefix}_$index
-    while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
-      set name ${prefix}_[incr index]
-    }
-    incr index
-    lassign [$output getAvgXY] found x y
-    if {$pad} {
-      set core [$block getCoreArea]
-      set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
-      set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
-    }
-    buffer_loads [[ord::get_db] findMaster $master_name] $name ${name}_net $x $y $net $loads
-    puts "eco: [$inst getName]/[[$output getMTerm] getName] drives [llength $loads] loads through $name"
-    incr count
-  }
-  return $count
 }
 
 # SLOW DRIVERS ON FAILING PATHS
@@ -316,6 +232,17 @@ proc mend_hold_endpoints {threshold margin setup_margin} {
   return $count
 }
 
+# DRIVERS OF THE REMAINING VIOLATORS
+# repair_design judges nets from placement estimates on this database (and
+# from wire-load models where none are set: EST-0027). In the sixth full
+# pass it left 16 clock gates' scan-enable pins on two nets, each driven by
+# one sg13g2_buf_1 across 444 x 707 um, through both rounds, while the
+# extraction, like sign-off, read them 0.7 ns over the slew limit. Nets that
+# the last round changed are also judged from placement estimates until the
+# next extraction. So each round first resizes the driver of every pin that the
+# last extraction found over a slew or capacitance limit: a buffer, inverter
+# or gate of the same function with at least four times the drive (or the
+# largest there is), never a register, a clock-tree cell, a held cell or a pad.
 proc upsize_violator_drivers {report} {
   set block [ord::get_db_block]
   set db [ord::get_db]
