@@ -663,8 +663,9 @@ was reviewed against.
      - A full ring admits a header only while the lead is known and its slot
        is idle. The assertion ``evict_oldest_check`` in the bank fails on an
        eviction without a known, idle lead.
-     - the assertion, in every bench and gate-level run; slots (new pixels
-       back to back into a full ring)
+     - the assertion, in every bench run on the RTL (it fails in the slots
+       and ring runs on a copy of the RTL whose ready ignores the lead);
+       slots (new pixels back to back into a full ring)
    * - E3
      - The sweep can read a slot whose newest entry is still in the resolved
        record, the accumulator or the write-back buffer, and would offer an

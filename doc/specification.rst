@@ -1588,8 +1588,9 @@ self-checking testbench and the sign-off checks.
 * The RTL carries assertions that every Gray-coded crossing moves by one bit
   a cycle (``packet_count_one_bit`` and ``read_position_one_bit`` in the
   ingress ports, ``write_pointer_one_bit`` and ``read_pointer_one_bit`` in the
-  output link) and that the sweep's registered open bit matches the open bits
-  in its close cycle. A failed assertion fails the run.
+  output link), that the sweep's registered open bit matches the open bits
+  in its close cycle, and that an eviction finds the bank's lead known and
+  idle (``evict_oldest_check``). A failed assertion fails the run.
 * The sign-off command runs the bench on the RTL and on the netlists, and
   measures line and branch coverage and the mutants that the bench catches.
   CI runs the model's tests and the lock, design and bench checks on every
