@@ -856,8 +856,9 @@ module context_bank #(
   // offered to it. A close of its slot voids it, and it is known again once
   // the sweep has read every slot after that. A slot that the pipeline holds
   // may be newer than its table entry, so its visit counts for nothing.
+  logic        keep_valid;
+  logic [15:0] keep_start;
   logic        sweep_offer;
-  logic        visit_offered;
   logic        visit_good;
   logic        visit_bad;
   logic        offer_valid;
@@ -868,14 +869,14 @@ module context_bank #(
   logic        oldest_void;
   logic [7:0]  lap_steps;
 
-  assign sweep_offer = (sweep_state == SWEEP_CHECK) & sweep_open & ~quiet_now & ~flush_active & ~sweep_hold & ~hold_now
-                     & ~res_opened;
-  assign visit_good  = sweep_advance & ((sweep_state == SWEEP_SCAN) | ~sweep_open_held | sweep_close | visit_offered);
+  // The read is judged in the check cycle and offered in the close cycle.
+  assign sweep_offer = (sweep_state == SWEEP_CLOSE) & keep_valid & ~res_opened & ~(closes_waiting & (clear_slot == sweep_slot));
+  assign visit_good  = sweep_advance & ((sweep_state == SWEEP_SCAN) | ~sweep_open_held | sweep_close | sweep_offer);
   assign visit_bad   = sweep_advance & ~visit_good;
 
   assign offer_valid = res_opened | sweep_offer;
   assign offer_slot  = res_opened ? res_slot : sweep_slot;
-  assign offer_start = res_opened ? res_start : slot_capture[51:36];
+  assign offer_start = res_opened ? res_start : keep_start;
 
   // Starts compare by their difference, so they must lie within half the
   // timestamp range of each other.
@@ -886,7 +887,8 @@ module context_bank #(
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      visit_offered <= 1'b0;
+      keep_valid    <= 1'b0;
+      keep_start    <= '0;
       oldest_held   <= 1'b0;
       oldest_known  <= 1'b1;
       oldest_slot   <= '0;
@@ -894,7 +896,8 @@ module context_bank #(
       lap_steps     <= '0;
     end else begin
       if (sweep_state == SWEEP_CHECK) begin
-        visit_offered <= sweep_offer;
+        keep_valid <= sweep_open & ~quiet_now & ~flush_active & ~sweep_hold & ~hold_now;
+        keep_start <= slot_capture[51:36];
       end
 
       if (oldest_void) begin
