@@ -295,7 +295,6 @@ class Bank:
             slot.open = False
         self.open_count = 0
         self.last_allocated = last_allocated
-        self.hand = 0
         self.closes = deque()
         self.held = {}
         self.sweep_pointer = 0
@@ -303,24 +302,25 @@ class Bank:
         self.pending = []
         self.evictions = 0
         self.flush_pass = None
+        self.oldest_lost = None       # cycle of the last close of the oldest waveform
 
-    def close(self, number, evicted):
+    def oldest(self, now):
+        """Open slot with the earliest start, the lowest number among equal starts."""
+        ages = [((now - slot.start) % 65536, -number) for number, slot in enumerate(self.slots) if slot.open]
+        return -max(ages)[1] if ages else None
+
+    def close(self, number, evicted, now=None, cycle=0):
+        if evicted or (now is not None and number == self.oldest(now)):
+            self.oldest_lost = cycle
         slot = self.slots[number]
         slot.open = False
         self.open_count -= 1
         return slot.copy(evicted)
 
-    def victim(self, cycle):
-        number = self.hand
-        if self.held.get(number, -1) >= cycle:
-            raise TimingHazard("eviction meets slot %d while its packet is written back" % number)
-        self.hand = (number + 1) % SLOTS
-        return number
-
-    def allocate(self, closes, cycle):
+    def allocate(self, closes, cycle, now):
         if self.open_count == SLOTS:
-            chosen = self.victim(cycle)
-            closes.append(self.close(chosen, True))
+            chosen = self.oldest(now)
+            closes.append(self.close(chosen, True, now, cycle))
             self.evictions += 1
         else:
             chosen = (self.last_allocated + 1) % SLOTS
@@ -329,8 +329,10 @@ class Bank:
         self.last_allocated = chosen
         return chosen
 
-    def accept(self, packet, cycle=0):
+    def accept(self, packet, cycle=0, now=None):
         """Lookup, continuation and accumulation of one packet; returns closed waveforms and the slot used."""
+        if now is None:
+            now = packet.time
         index = packet.pixel >> 2
         pedestal = self.pedestal[index]
         if pedestal is None:
@@ -347,12 +349,12 @@ class Bank:
         else:
             if live and self.open_count == SLOTS:
                 # a full ring has no reserved slot, so the pixel reopens its own
-                closes.append(self.close(number, False))
+                closes.append(self.close(number, False, now, cycle))
                 self.last_allocated = number
             else:
                 if live:
-                    closes.append(self.close(number, False))
-                number = self.allocate(closes, cycle)
+                    closes.append(self.close(number, False, now, cycle))
+                number = self.allocate(closes, cycle, now)
             self.pointer[index] = number
             slot = self.slots[number]
             slot.open = True
@@ -625,6 +627,9 @@ class Timing:
         self.arbiter_start = [0] * 4 if nominal else [rng.randrange(4) for _ in range(4)]
         self.sweep_first = False if nominal else rng.random() < 0.5
         self.sweep_hold = True if nominal else rng.random() < 0.5
+        # core cycles from a close of the oldest waveform until the bank
+        # knows the next oldest, a sweep lap of an idle or a busy bank
+        self.oldest_lap = pick(2 * SLOTS, SLOTS, 5 * SLOTS)
 
 
 # INGRESS
@@ -1071,15 +1076,32 @@ class Simulation:
         if len(ingress.read_history) > 256:
             ingress.read_history.popleft()
 
-    def crossbar_step(self, bank, cycle):
+    def bank_ready(self, bank, cycle):
         if cycle < bank.ready_cycle or len(bank.closes) + len(bank.pending) >= self.timing.close_queue:
-            return
+            return False
+
+        # near a full ring one packet at a time
+        if bank.pending and SLOTS - bank.open_count < 3 + len(bank.pending):
+            return False
+
+        # A full ring takes a header only while it knows its oldest waveform
+        # and that slot is not accumulated or written back, so an eviction
+        # always takes the oldest.
+        if bank.open_count < SLOTS:
+            return True
+        if bank.oldest_lost is not None:
+            return False
+        return bank.held.get(bank.oldest(self.chip_time), -1) < cycle
+
+    def crossbar_step(self, bank, cycle):
         for step in range(4):
             port = (self.arbiter[bank.index] + 1 + step) % 4
             ingress = self.ports[port]
             packet = ingress.parser_packet
             if ingress.parser != "header" or cycle < ingress.parser_ready or (packet.pixel & 3) != bank.index:
                 continue
+            if not self.bank_ready(bank, cycle):
+                return
             self.arbiter[bank.index] = port
             n = len(packet.samples)
             ingress.parser = "stream"
@@ -1093,9 +1115,11 @@ class Simulation:
             return
 
     def bank_step(self, bank, cycle):
+        if bank.oldest_lost is not None and cycle - bank.oldest_lost >= self.timing.oldest_lap:
+            bank.oldest_lost = None
         while bank.pending and bank.pending[0][0] <= cycle:
             _, hold_until, packet = bank.pending.pop(0)
-            closes, number = bank.accept(packet, cycle)
+            closes, number = bank.accept(packet, cycle, self.chip_time)
             bank.held[number] = hold_until
             for waveform in closes:
                 bank.closes.append(waveform)
@@ -1122,7 +1146,7 @@ class Simulation:
         if not self.timing.sweep_first and any(p[2].pixel == slot.pixel for p in bank.pending):
             return
         if self.flushing or is_quiet(self.chip_time, bank.last_tick(number), self.config[REG_QUIET_TICKS]):
-            bank.closes.append(bank.close(number, False))
+            bank.closes.append(bank.close(number, False, self.chip_time, cycle))
 
     def builder_step(self, cycle):
         if self.builder_entry is not None and cycle >= self.builder_ready:

@@ -7,9 +7,10 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(
 
 from aggregator_model import (  # noqa: E402
     MODE_EXTEND, MODE_TRUNCATE, OP_END, OP_SEND, OP_SPI_WR, OP_WAIT, PED_OP_WRITE, REG_BUCKET_SHIFT,
-    REG_CONTROL, REG_FRAME_ERRORS, REG_PED_CTRL, REG_PED_WDATA, REG_RELEASE_DELAY, REG_ZERO_CHARGE,
-    SLOTS, Bank, CaseError, Packet, PointStore, Simulation, Timing, TimingHazard, centroid, interval_before, interval_due,
-    interval_of, is_ahead, is_quiet, point_fields, point_word, sample_charge, simulate,
+    REG_CONTROL, REG_FRAME_ERRORS, REG_PED_CTRL, REG_PED_WDATA, REG_QUIET_TICKS, REG_RELEASE_DELAY,
+    REG_ZERO_CHARGE, SLOTS, Bank, CaseError, Packet, PointStore, Simulation, Timing, TimingHazard, centroid,
+    interval_before, interval_due, interval_of, is_ahead, is_quiet, point_fields, point_word, sample_charge,
+    simulate,
 )
 
 
@@ -132,18 +133,18 @@ def test_allocation_is_next_fit_after_the_last_slot():
     assert [bank.pointer[i] for i in range(3)] == [101, 102, 103]
 
 
-def fill_ring(bank, start=300):
-    for index in range(SLOTS):
-        bank.pedestal[index] = 0
-        assert bank.accept(packet(4 * index, start + 2 * index, [0]))[0] == []
+def fill_ring(bank, start=300, step=2, pixels=None):
+    for index, pixel in enumerate(pixels or range(SLOTS)):
+        bank.pedestal[pixel] = 0
+        assert bank.accept(packet(4 * pixel, (start + step * index) & 0xFFFF, [0]))[0] == []
     assert bank.open_count == SLOTS
 
 
-def evict_new_pixels(bank, count):
+def evict_new_pixels(bank, count, time=900):
     victims = []
     for k in range(count):
         bank.pedestal[300 + k] = 0
-        closes, number = bank.accept(packet(4 * (300 + k), 900, [0]))
+        closes, number = bank.accept(packet(4 * (300 + k), (time + k) & 0xFFFF, [0]))
         assert len(closes) == 1 and closes[0].evicted
         victims.append((number, closes[0].pixel >> 2))
     return victims
@@ -164,6 +165,16 @@ def test_eviction_after_own_slot_reuse_takes_the_oldest():
     assert evict_new_pixels(bank, 3) == [(0, 0), (1, 1), (2, 2)]
 
 
+def test_reopened_slot_is_evicted_in_turn_of_its_new_start():
+    # p5 ends at T+10 and opens again at T+15, between p7 (T+14) and p8 (T+16)
+    bank = Bank(0)
+    fill_ring(bank, start=0x7000)
+    closes, number = bank.accept(packet(4 * 5, 0x7000 + 15, [0]))
+    assert number == 5 and len(closes) == 1 and not closes[0].evicted
+    victims = evict_new_pixels(bank, 9, time=0x7000 + 700)
+    assert victims == [(0, 0), (1, 1), (2, 2), (3, 3), (4, 4), (6, 6), (7, 7), (5, 5), (8, 8)]
+
+
 def test_eviction_after_a_sweep_close_takes_the_oldest():
     bank = Bank(0)
     fill_ring(bank)
@@ -174,38 +185,115 @@ def test_eviction_after_a_sweep_close_takes_the_oldest():
     assert evict_new_pixels(bank, 3) == [(0, 0), (1, 1), (2, 2)]
 
 
-def test_eviction_hand_wraps_and_restarts_after_reset():
+def test_slot_freed_by_the_sweep_and_reused_is_evicted_last():
+    # p4 starts 1,000 ticks early and is closed by the sweep, and a new pixel
+    # m takes slot 4 at T+600
+    bank = Bank(0)
+    fill_ring(bank, start=0x7000)
+    bank.close(4, False)
+    bank.pedestal[4] = 0
+    bank.pedestal[280] = 0
+    closes, number = bank.accept(packet(4 * 280, 0x7000 + 600, [0]))
+    assert closes == [] and number == 4
+    victims = evict_new_pixels(bank, 6, time=0x7000 + 700)
+    assert victims == [(0, 0), (1, 1), (2, 2), (3, 3), (5, 5), (6, 6)]
+
+
+def test_equal_starts_go_to_the_lowest_slot():
+    bank = Bank(0)
+    fill_ring(bank, start=500, step=0)
+    assert evict_new_pixels(bank, 3) == [(0, 0), (1, 1), (2, 2)]
+    bank = Bank(0)
+    fill_ring(bank, start=500)
+    for number in (200, 9, 120):
+        bank.slots[number].start = 400
+    assert bank.oldest(1100) == 9
+    assert [number for number, _ in evict_new_pixels(bank, 4, time=1100)] == [9, 120, 200, 0]
+
+
+def test_oldest_across_the_timestamp_wrap():
+    # slots 0 to 127 start at 0xFF00 to 0xFFFE, slots 128 to 255 at 0x0000 to 0x00FE
+    bank = Bank(0)
+    fill_ring(bank, start=0xFF00)
+    assert bank.slots[128].start == 0x0000
+    assert bank.oldest(0x0200) == 0
+    assert evict_new_pixels(bank, 2, time=0x0200) == [(0, 0), (1, 1)]
+    for number in range(2, 128):
+        bank.close(number, False)
+    assert bank.oldest(0x0300) == 128
+
+
+def test_victim_age_is_taken_from_chip_time():
+    # A packet stamped behind the ring's starts must not make the ring's
+    # younger waveforms look 65,000 ticks old.
     bank = Bank(0)
     fill_ring(bank)
-    assert [number for number, _ in evict_new_pixels(bank, SLOTS)] == list(range(SLOTS))
-    assert bank.hand == 0
     bank.pedestal[1000] = 0
-    closes, number = bank.accept(packet(4 * 1000, 950, [0]))
-    assert number == 0 and closes[0].pixel == 4 * 300
-    assert bank.hand == 1
-    bank.reset()
-    assert bank.hand == 0
+    closes, number = bank.accept(packet(4 * 1000, 301, [0]), now=900)
+    assert number == 0 and closes[0].pixel == 0 and closes[0].evicted
 
 
-def test_eviction_hand_takes_a_reopened_slot_when_it_reaches_it():
-    # The hand keeps ring order, so the younger waveform in slot 67 goes
-    # before the older ones in slots 68 to 255.
+def test_a_held_victim_is_evicted_whole():
+    # A continuation of the oldest waveform comes first, and the eviction
+    # takes that waveform with the continuation's samples.
     bank = Bank(0)
     fill_ring(bank)
-    closes, number = bank.accept(packet(4 * 67, 300 + 2 * 67 + 5, [0]))
-    assert number == 67 and not closes[0].evicted
-    victims = evict_new_pixels(bank, 69)
-    assert victims == [(index, index) for index in range(69)]
-    assert bank.hand == 69
-
-
-def test_eviction_meets_a_slot_still_written_back():
-    bank = Bank(0)
-    fill_ring(bank)
+    bank.accept(packet(0, 301, [7] * 16))
     bank.held[0] = 40
     bank.pedestal[300] = 0
-    with pytest.raises(TimingHazard):
-        bank.accept(packet(4 * 300, 900, [0]), cycle=40)
+    closes, number = bank.accept(packet(4 * 300, 900, [0]), cycle=40)
+    assert number == 0 and closes[0].evicted and (closes[0].count, closes[0].charge) == (17, 112)
+
+
+def test_full_ring_waits_for_a_known_and_idle_oldest():
+    chip = Simulation([OP_END << 28])
+    chip.chip_time = 900
+    chip.config[REG_QUIET_TICKS] = 30000
+    bank = chip.banks[0]
+    fill_ring(bank)
+    assert bank.oldest_lost is None
+    assert chip.bank_ready(bank, 10)
+
+    bank.held[0] = 40
+    assert not chip.bank_ready(bank, 40)
+    assert chip.bank_ready(bank, 41)
+
+    evict_new_pixels(bank, 1)
+    bank.oldest_lost = 100
+    assert not chip.bank_ready(bank, 200)
+    chip.bank_step(bank, 100 + chip.timing.oldest_lap - 1)
+    assert bank.oldest_lost is not None
+    chip.bank_step(bank, 100 + chip.timing.oldest_lap)
+    assert bank.oldest_lost is None
+    assert chip.bank_ready(bank, 100 + chip.timing.oldest_lap)
+
+
+def test_only_a_close_of_the_oldest_loses_it():
+    bank = Bank(0)
+    fill_ring(bank)
+    bank.accept(packet(4 * 300, 900, [0]), cycle=5)
+    assert bank.oldest_lost == 5
+    bank.oldest_lost = None
+    bank.close(7, False, now=900, cycle=10)
+    assert bank.oldest_lost is None
+    bank.close(1, False, now=900, cycle=20)
+    assert bank.oldest_lost == 20
+    bank.reset()
+    assert bank.oldest_lost is None
+
+
+def test_near_a_full_ring_the_bank_takes_one_packet_at_a_time():
+    chip = Simulation([OP_END << 28])
+    bank = chip.banks[0]
+    for index in range(SLOTS - 4):
+        bank.pedestal[index] = 0
+        bank.accept(packet(4 * index, 300, [0]))
+    bank.pending.append((20, 30, packet(4 * 1000, 301, [0])))
+    assert chip.bank_ready(bank, 10)
+    bank.accept(packet(4 * 300, 300, [0]))
+    assert not chip.bank_ready(bank, 10)
+    bank.pending.clear()
+    assert chip.bank_ready(bank, 10)
 
 
 # CHIP TIME
