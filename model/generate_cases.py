@@ -486,43 +486,113 @@ def light_traffic(stim, per_bank):
     return 4 * waveforms
 
 
-# EVICTION HAND
+# EVICTION ORDER
+# A full ring learns its next oldest waveform only when the sweep completes a
+# lap, up to 1,024 core cycles, and holds every header until then. Packets
+# that evict are therefore sent 600 fe_clk cycles (12 us) apart.
+EVICTION_GAP = 600
 
-def eviction_after_reuse(stim, stale=None):
-    # Bank 0's ring is opened in order by pixels p0 to p255, two ticks apart.
-    # With no stale waveform, p67 then closes its waveform with a packet that
-    # does not continue it and reopens slot 67. With stale = 15, p15 is 1,000
-    # ticks older, the sweep closes it alone and a new pixel takes slot 15.
-    # The next new pixels must evict p0, p1 and p2, the oldest waveforms.
-    # Only the pixels that an eviction could wrongly take carry charge, and a
-    # flush closes the rest as one group.
-    # Assumption: allocation starts at slot 0 after a core reset, as the
-    # eviction hand does.
+
+def oldest_first(waveforms, count):
+    """The first evictions of a full ring: earliest start first, lower slot among equal starts."""
+    ordered = sorted(waveforms, key=lambda entry: (entry[1], entry[0]))
+    return [point_of(pixel, start, samples, evicted=True, late=True) for _, start, pixel, samples in ordered[:count]]
+
+
+def fill_ring(stim, first, charged, base, early=(), loaded=()):
+    # Bank 0's ring is opened in slot order by one-sample waveforms of the
+    # pixels with index first to first + 255, two ticks apart. An early pixel
+    # starts 1,000 ticks before its place. Returns (slot, start, pixel,
+    # samples) of each waveform.
+    # Assumption: allocation starts at slot 0 after a core reset.
     stim.reset(RESET_CORE, 20)
-    stim.configure(quiet=1000 if stale is not None else 30000, shift=2, delay=8)
-    reused = 67 if stale is None else 15
-    charged = [0, 1, 2, 3, reused, reused + 1, reused + 2, reused + 3]
-    for index in charged:
-        stim.pedestal(4 * index, 0)
-    base = 0x7000
-    samples = {}
+    stim.configure(quiet=30000, shift=2, delay=8)
+    for pixel in [4 * (first + index) for index in sorted(charged)] + list(loaded):
+        stim.pedestal(pixel, 0)
+    waveforms = []
     for index in range(256):
-        samples[index] = stim.samples(1) if index in charged else [0]
-        stamp = base + 2 * index - (1000 if index == stale else 0)
-        stim.send(0, 4 * index, stamp, samples[index])
+        pixel = 4 * (first + index)
+        samples = stim.samples(1) if index in charged else [0]
+        stamp = base + 2 * index - (1000 if index in early else 0)
+        stim.send(0, pixel, stamp, samples, idle=2)
+        waveforms.append((index, stamp, pixel, samples))
     stim.drain()
     stim.wait(200)
-    if stale is None:
-        stim.send(0, 4 * reused, base + 2 * reused + 5, [0])
-        stim.settle(100)
-    newcomers = [4 * (300 + k) for k in range(4 if stale is not None else 3)]
-    for pixel in newcomers:
-        stim.send(0, pixel, base + 520, [0])
-        stim.settle(100)
+    return waveforms
+
+
+def flush_ring(stim):
     stim.write(REG_CONTROL, CONTROL_FLUSH)
     stim.wait(1500)
     stim.write(REG_QUIET_TICKS, 8)
-    return [point_of(4 * index, base + 2 * index, samples[index], evicted=True, late=True) for index in range(3)]
+
+
+def eviction_after_reuse(stim, evictions, reopened=(), stale=()):
+    # A reopened pixel ends its waveform with a packet that does not continue
+    # it, and its own slot opens again for a waveform five ticks after the old
+    # one's sample. A stale pixel starts 1,000 ticks early, a short quiet time
+    # lets the sweep close it alone, and a new pixel takes its slot. New pixels
+    # then evict one at a time, oldest start first, past the reused slots.
+    # Only the waveforms that an eviction could take and those in reused
+    # slots carry charge, and a flush closes the rest as one group. Returns
+    # the evicted points in order and the number of points.
+    base = 0x7000
+    charged = set(range(evictions + 3))
+    for index in list(reopened) + list(stale):
+        charged |= set(range(index, index + 4))
+    movers = [4 * (280 + k) for k in range(len(stale))]
+    newcomers = [4 * (300 + k) for k in range(evictions)]
+    waveforms = fill_ring(stim, 0, charged, base, early=stale, loaded=movers)
+
+    for index in reopened:
+        stamp = base + 2 * index + 5
+        samples = stim.samples(1)
+        stim.send(0, 4 * index, stamp, samples)
+        stim.settle(EVICTION_GAP)
+        waveforms[index] = (index, stamp, 4 * index, samples)
+
+    if stale:
+        stim.write(REG_QUIET_TICKS, 1000)
+        stim.wait(1000)
+        stim.write(REG_QUIET_TICKS, 30000)
+    for k, index in enumerate(stale):
+        samples = stim.samples(1)
+        stim.send(1, movers[k], base + 600 + k, samples)
+        stim.settle(100)
+        waveforms[index] = (index, base + 600 + k, movers[k], samples)
+
+    for k, pixel in enumerate(newcomers):
+        stim.send(1, pixel, base + 700 + k, [0])
+        stim.settle(EVICTION_GAP)
+    flush_ring(stim)
+    return oldest_first(waveforms, evictions), len(charged) + len(reopened) + len(stale)
+
+
+def eviction_of_busy_slot(stim):
+    # The oldest waveform takes a 16-sample continuation on port 2, and a new
+    # pixel's packet on port 3 is published 4, 5 or 6 fe_clk cycles after it,
+    # so it reaches the bank while the continuation is accumulated or written
+    # back. The bank must wait and evict that waveform whole. A second new
+    # pixel then evicts the next oldest. Returns the evicted points in order
+    # and the number of points.
+    base = 0x7000
+    first = 512
+    rounds = (4, 5, 6)
+    charged = set(range(2 * len(rounds) + 2))
+    evictions = 2 * len(rounds)
+    newcomers = [4 * (800 + k) for k in range(evictions)]
+    waveforms = fill_ring(stim, first, charged, base)
+    for round_index, offset in enumerate(rounds):
+        index = 2 * round_index
+        slot, start, pixel, samples = waveforms[index]
+        more = stim.samples(16)
+        waveforms[index] = (slot, start, pixel, samples + more)
+        stim.send(2, pixel, start + 1, more, idle=1)
+        for k, idle in ((index, 16 + offset), (index + 1, 1)):
+            stim.send(3, newcomers[k], base + 700 + k, [0], idle=idle)
+            stim.settle(EVICTION_GAP)
+    flush_ring(stim)
+    return oldest_first(waveforms, evictions), len(charged)
 
 
 # CASES
@@ -708,20 +778,26 @@ def case_spacing(stim):
     stim.drain()
     stim.wait(100)
     stim.release_all()
+    oldest, busy_points = eviction_of_busy_slot(stim)
     stim.check_counters()
     stim.end()
 
     def verify(result):
-        require(len(result.received) == 36 + 15 + 8 + 16, "spacing case makes %d points" % len(result.received))
+        require(len(result.received) == 36 + 15 + 8 + 16 + busy_points,
+                "spacing case makes %d points" % len(result.received))
+        evicted = [p.word for p in result.received if p.word >> 2 & 1]
+        require(evicted == oldest, "bank 0 evicts %s" % [describe_point(w) for w in evicted])
     return verify
 
 
 def case_slots(stim):
-    # Assumption: no slot is closed by the sweep while the ring is filled
-    # (quiet time 4000 ticks), so allocation runs in ring order from slot 0,
-    # where the eviction hand starts after reset, and the first waveform
-    # opened is the first evicted.
     stim.reset(RESET_CHIP, 20)
+    oldest, reuse_points = eviction_after_reuse(stim, 9, reopened=(5, 67))
+
+    # Assumption: no slot is closed by the sweep while the ring is filled
+    # (quiet time 4000 ticks), so allocation runs in ring order from slot 0
+    # and the ring's waveforms are evicted in the order they were opened.
+    stim.reset(RESET_CORE, 20)
     stim.configure(quiet=4000)
     bank = 2
     real = {}
@@ -742,41 +818,43 @@ def case_slots(stim):
     # four new pixels evict the four oldest waveforms
     for index in range(256, 260):
         stim.send(0, real[index], time + 300, stim.samples(3), idle=1)
-    stim.drain()
-    stim.wait(100)
+        stim.settle(EVICTION_GAP)
 
-    # an eviction followed at once by a lookup of the evicted pixel
+    # an eviction followed at once by a header of the evicted pixel
+    # The header waits in its parser until the bank knows its next oldest
+    # waveform, so two laps pass before the next port starts.
     stim.send(1, real[260], time + 310, stim.samples(2), idle=1)
     stim.send(1, real[4], time + 4 + 2, stim.samples(2), idle=1)
-    stim.drain()
-    stim.wait(100)
+    stim.settle(2 * EVICTION_GAP)
 
-    # a continuation followed at once by the eviction of its own slot
+    # a continuation followed at once by an eviction
+    # The new waveform of real[4] in slot 5 and the one of real[6] in slot 6
+    # both start at time + 6, and the lower slot goes first.
     stim.send(2, real[6], time + 6 + 2, stim.samples(3), idle=1)
     stim.send(2, real[261], time + 320, stim.samples(2), idle=1)
-    stim.drain()
-    stim.wait(100)
+    stim.settle(EVICTION_GAP)
 
     # a stale pointer of an evicted pixel
     stim.send(3, real[0], time + 2, stim.samples(2), idle=1)
-    stim.drain()
-    stim.wait(200)
+    stim.settle(EVICTION_GAP)
 
     stim.write(REG_QUIET_TICKS, 8)
     # Assumption: 256 waveforms close together and the point builder takes
     # eight core cycles for each, so chip time runs at one tick in eight
     # cycles to keep that backlog (256 ticks) well inside the release delay.
     stim.release_all(cycles=4500, tick=8)
-    oldest = eviction_after_reuse(stim)
     stim.check_counters()
     stim.end()
 
     def verify(result):
         evicted = [p.word for p in result.received if p.word >> 2 & 1]
         require(result.counters[REG_EVICTIONS + bank] == 8, "evictions %d" % result.counters[REG_EVICTIONS + bank])
-        require(result.counters[REG_EVICTIONS] == 3, "bank 0 evictions %d" % result.counters[REG_EVICTIONS])
-        require(len(evicted) == 8 + 3 and evicted[-3:] == oldest, "evicted points %s"
-                % [describe_point(w) for w in evicted[8:]])
+        require(result.counters[REG_EVICTIONS] == len(oldest), "bank 0 evictions %d" % result.counters[REG_EVICTIONS])
+        require(evicted[:len(oldest)] == oldest, "bank 0 evicts %s"
+                % [describe_point(w) for w in evicted[:len(oldest)]])
+        tied = [w >> 36 for w in evicted[len(oldest) + 6:]]
+        require(tied == [real[4], real[6]], "bank 2 evicts pixels %s at the tie" % [hex(p) for p in tied])
+        require(len(result.received) == 16 + reuse_points, "slots case makes %d points" % len(result.received))
     return verify
 
 
@@ -891,16 +969,17 @@ def case_ring(stim):
     # chip time runs at one tick in eight core cycles, as fast as the point
     # builder takes them.
     stim.release_all(cycles=4500, tick=8)
-    oldest = eviction_after_reuse(stim, stale=15)
+    oldest, reuse_points = eviction_after_reuse(stim, 6, stale=(4, 15))
     stim.check_counters()
     stim.end()
 
     def verify(result):
-        require(len(result.received) == 4 + 1 + 4 + 4 + 4 + 8, "ring case makes %d points" % len(result.received))
+        require(len(result.received) == 4 + 1 + 4 + 4 + 4 + reuse_points,
+                "ring case makes %d points" % len(result.received))
         for bank in range(1, 4):
             require(result.counters[REG_EVICTIONS + bank] == 0, "evictions in bank %d" % bank)
         evicted = [p.word for p in result.received if p.word >> 2 & 1]
-        require(evicted == oldest, "evicted points %s" % [describe_point(w) for w in evicted])
+        require(evicted == oldest, "bank 0 evicts %s" % [describe_point(w) for w in evicted])
         whole = point_of(held, held_time, held_samples, pedestal=2)
         require([p.word for p in result.received].count(whole) == 1, "held waveform lost its slot")
     return verify
