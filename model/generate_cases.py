@@ -493,27 +493,27 @@ def light_traffic(stim, per_bank):
 EVICTION_GAP = 600
 
 
-def oldest_first(waveforms, count):
-    """The first evictions of a full ring: earliest start first, lower slot among equal starts."""
-    ordered = sorted(waveforms, key=lambda entry: (entry[1], entry[0]))
+def oldest_first(waveforms, count, now):
+    """The first evictions of a full ring: earliest start before now first, lower slot among equal starts."""
+    ordered = sorted(waveforms, key=lambda entry: (-((now - entry[1]) % 65536), entry[0]))
     return [point_of(pixel, start, samples, evicted=True, late=True) for _, start, pixel, samples in ordered[:count]]
 
 
-def fill_ring(stim, first, charged, base, early=(), loaded=()):
-    # Bank 0's ring is opened in slot order by one-sample waveforms of the
+def fill_ring(stim, bank, first, charged, base, early=(), loaded=()):
+    # The bank's ring is opened in slot order by one-sample waveforms of the
     # pixels with index first to first + 255, two ticks apart. An early pixel
     # starts 1,000 ticks before its place. Returns (slot, start, pixel,
     # samples) of each waveform.
     # Assumption: allocation starts at slot 0 after a core reset.
     stim.reset(RESET_CORE, 20)
     stim.configure(quiet=30000, shift=2, delay=8)
-    for pixel in [4 * (first + index) for index in sorted(charged)] + list(loaded):
+    for pixel in [4 * (first + index) + bank for index in sorted(charged)] + list(loaded):
         stim.pedestal(pixel, 0)
     waveforms = []
     for index in range(256):
-        pixel = 4 * (first + index)
+        pixel = 4 * (first + index) + bank
         samples = stim.samples(1) if index in charged else [0]
-        stamp = base + 2 * index - (1000 if index in early else 0)
+        stamp = (base + 2 * index - (1000 if index in early else 0)) & 0xFFFF
         stim.send(0, pixel, stamp, samples, idle=2)
         waveforms.append((index, stamp, pixel, samples))
     stim.drain()
@@ -527,7 +527,7 @@ def flush_ring(stim):
     stim.write(REG_QUIET_TICKS, 8)
 
 
-def eviction_after_reuse(stim, evictions, reopened=(), stale=()):
+def eviction_after_reuse(stim, bank, evictions, reopened=(), stale=(), base=0x7000):
     # A reopened pixel ends its waveform with a packet that does not continue
     # it, and its own slot opens again for a waveform five ticks after the old
     # one's sample. A stale pixel starts 1,000 ticks early, a short quiet time
@@ -536,20 +536,19 @@ def eviction_after_reuse(stim, evictions, reopened=(), stale=()):
     # Only the waveforms that an eviction could take and those in reused
     # slots carry charge, and a flush closes the rest as one group. Returns
     # the evicted points in order and the number of points.
-    base = 0x7000
     charged = set(range(evictions + 3))
     for index in list(reopened) + list(stale):
         charged |= set(range(index, index + 4))
-    movers = [4 * (280 + k) for k in range(len(stale))]
-    newcomers = [4 * (300 + k) for k in range(evictions)]
-    waveforms = fill_ring(stim, 0, charged, base, early=stale, loaded=movers)
+    movers = [4 * (280 + k) + bank for k in range(len(stale))]
+    newcomers = [4 * (300 + k) + bank for k in range(evictions)]
+    waveforms = fill_ring(stim, bank, 0, charged, base, early=stale, loaded=movers)
 
     for index in reopened:
-        stamp = base + 2 * index + 5
+        slot, start, pixel, _ = waveforms[index]
         samples = stim.samples(1)
-        stim.send(0, 4 * index, stamp, samples)
+        stim.send(0, pixel, (start + 5) & 0xFFFF, samples)
         stim.settle(EVICTION_GAP)
-        waveforms[index] = (index, stamp, 4 * index, samples)
+        waveforms[index] = (slot, (start + 5) & 0xFFFF, pixel, samples)
 
     if stale:
         stim.write(REG_QUIET_TICKS, 1000)
@@ -557,31 +556,34 @@ def eviction_after_reuse(stim, evictions, reopened=(), stale=()):
         stim.write(REG_QUIET_TICKS, 30000)
     for k, index in enumerate(stale):
         samples = stim.samples(1)
-        stim.send(1, movers[k], base + 600 + k, samples)
+        stamp = (base + 600 + k) & 0xFFFF
+        stim.send(1, movers[k], stamp, samples)
         stim.settle(100)
-        waveforms[index] = (index, base + 600 + k, movers[k], samples)
+        waveforms[index] = (index, stamp, movers[k], samples)
 
     for k, pixel in enumerate(newcomers):
-        stim.send(1, pixel, base + 700 + k, [0])
+        stim.send(1, pixel, (base + 700 + k) & 0xFFFF, [0])
         stim.settle(EVICTION_GAP)
     flush_ring(stim)
-    return oldest_first(waveforms, evictions), len(charged) + len(reopened) + len(stale)
+    return oldest_first(waveforms, evictions, base + 700), len(charged) + len(reopened) + len(stale)
 
 
-def eviction_of_busy_slot(stim):
+def eviction_of_busy_slot(stim, bank):
     # The oldest waveform takes a 16-sample continuation on port 2, and a new
     # pixel's packet on port 3 is published 4, 5 or 6 fe_clk cycles after it,
     # so it reaches the bank while the continuation is accumulated or written
     # back. The bank must wait and evict that waveform whole. A second new
-    # pixel then evicts the next oldest. Returns the evicted points in order
-    # and the number of points.
+    # pixel then evicts the next oldest. Three new pixels back to back close
+    # the part: each waits for the lap after the eviction before it and must
+    # still take the oldest, not the waveform that the eviction before opened.
+    # Returns the evicted points in order and the number of points.
     base = 0x7000
-    first = 512
     rounds = (4, 5, 6)
-    charged = set(range(2 * len(rounds) + 2))
-    evictions = 2 * len(rounds)
-    newcomers = [4 * (800 + k) for k in range(evictions)]
-    waveforms = fill_ring(stim, first, charged, base)
+    last = 3
+    evictions = 2 * len(rounds) + last
+    charged = set(range(evictions + 2))
+    newcomers = [4 * (800 + k) + bank for k in range(evictions)]
+    waveforms = fill_ring(stim, bank, 512, charged, base)
     for round_index, offset in enumerate(rounds):
         index = 2 * round_index
         slot, start, pixel, samples = waveforms[index]
@@ -591,8 +593,11 @@ def eviction_of_busy_slot(stim):
         for k, idle in ((index, 16 + offset), (index + 1, 1)):
             stim.send(3, newcomers[k], base + 700 + k, [0], idle=idle)
             stim.settle(EVICTION_GAP)
+    for k in range(2 * len(rounds), evictions):
+        stim.send(3, newcomers[k], base + 700 + k, [0], idle=1)
+    stim.settle(last * EVICTION_GAP)
     flush_ring(stim)
-    return oldest_first(waveforms, evictions), len(charged)
+    return oldest_first(waveforms, evictions, base + 700), len(charged)
 
 
 # CASES
@@ -778,7 +783,7 @@ def case_spacing(stim):
     stim.drain()
     stim.wait(100)
     stim.release_all()
-    oldest, busy_points = eviction_of_busy_slot(stim)
+    oldest, busy_points = eviction_of_busy_slot(stim, 3)
     stim.check_counters()
     stim.end()
 
@@ -786,13 +791,13 @@ def case_spacing(stim):
         require(len(result.received) == 36 + 15 + 8 + 16 + busy_points,
                 "spacing case makes %d points" % len(result.received))
         evicted = [p.word for p in result.received if p.word >> 2 & 1]
-        require(evicted == oldest, "bank 0 evicts %s" % [describe_point(w) for w in evicted])
+        require(evicted == oldest, "bank 3 evicts %s" % [describe_point(w) for w in evicted])
     return verify
 
 
 def case_slots(stim):
     stim.reset(RESET_CHIP, 20)
-    oldest, reuse_points = eviction_after_reuse(stim, 9, reopened=(5, 67))
+    oldest, reuse_points = eviction_after_reuse(stim, 0, 9, reopened=(5, 67))
 
     # Assumption: no slot is closed by the sweep while the ring is filled
     # (quiet time 4000 ticks), so allocation runs in ring order from slot 0
@@ -969,17 +974,19 @@ def case_ring(stim):
     # chip time runs at one tick in eight core cycles, as fast as the point
     # builder takes them.
     stim.release_all(cycles=4500, tick=8)
-    oldest, reuse_points = eviction_after_reuse(stim, 6, stale=(4, 15))
+    # The ring's starts run across the wrap of the 16-bit time at slot 128.
+    oldest, reuse_points = eviction_after_reuse(stim, 1, 6, stale=(4, 15), base=0xFF00)
     stim.check_counters()
     stim.end()
 
     def verify(result):
         require(len(result.received) == 4 + 1 + 4 + 4 + 4 + reuse_points,
                 "ring case makes %d points" % len(result.received))
-        for bank in range(1, 4):
-            require(result.counters[REG_EVICTIONS + bank] == 0, "evictions in bank %d" % bank)
+        for bank in range(4):
+            require(result.counters[REG_EVICTIONS + bank] == (len(oldest) if bank == 1 else 0),
+                    "evictions in bank %d" % bank)
         evicted = [p.word for p in result.received if p.word >> 2 & 1]
-        require(evicted == oldest, "bank 0 evicts %s" % [describe_point(w) for w in evicted])
+        require(evicted == oldest, "bank 1 evicts %s" % [describe_point(w) for w in evicted])
         whole = point_of(held, held_time, held_samples, pedestal=2)
         require([p.word for p in result.received].count(whole) == 1, "held waveform lost its slot")
     return verify
