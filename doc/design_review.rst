@@ -653,8 +653,9 @@ was reviewed against.
        the 66,000-cell ceiling leaves, so the bank keeps only the oldest
        waveform and lets the sweep, which reads every slot's start anyway,
        rebuild it after it is lost.
-     - slots and ring (own pixel's reopen, a slot freed by the sweep and
-       reused, a busy oldest waveform)
+     - slots (own pixel's reopen, bank 0), ring (a slot freed by the sweep
+       and reused, bank 1, starts across the 16-bit wrap), spacing (a busy
+       oldest waveform, bank 3)
    * - E2
      - After the lead's slot closes, the next oldest waveform is unknown
        until the sweep has read every slot. A header that reaches its
@@ -665,7 +666,7 @@ was reviewed against.
        eviction without a known, idle lead.
      - the assertion, in every bench run on the RTL (it fails in the slots
        and ring runs on a copy of the RTL whose ready ignores the lead);
-       slots (new pixels back to back into a full ring)
+       spacing (three new pixels back to back into a full ring)
    * - E3
      - The sweep can read a slot whose newest entry is still in the resolved
        record, the accumulator or the write-back buffer, and would offer an
@@ -674,7 +675,7 @@ was reviewed against.
      - A visit of a slot that the pipeline holds offers nothing and starts
        the count of 256 visits again, so a lap counts only slots whose table
        entry was current. Openings are offered from the resolved record.
-     - slots and ring (busy oldest waveform, eviction meeting a lookup of
+     - spacing (busy oldest waveform), slots (eviction meeting a lookup of
        the evicted pixel)
    * - E4
      - A full bank evicts about once per sweep lap, about 1,024 core cycles
@@ -685,7 +686,8 @@ was reviewed against.
      - Accepted. A full ring is an overload of the bank, and a faster refill
        would need the order of more than one waveform. The interface states
        the rate.
-     - slots (a burst of new pixels into a full ring)
+     - spacing (three new pixels back to back, each evicting after a lap).
+       No case fills the ingress FIFOs while evictions wait.
    * - E5
      - The lead, its lap count and the comparator add logic to each bank.
      - minor

@@ -1608,14 +1608,19 @@ self-checking testbench and the sign-off checks.
        held-back packet read while its port publishes the next
    * - spacing
      - two and three packets of one pixel at every spacing from back to back
-       to beyond the pipeline depth, and four ports on one bank in one cycle
+       to beyond the pipeline depth, four ports on one bank in one cycle,
+       an eviction while the oldest waveform is written back, and three new
+       pixels back to back into a full ring
    * - slots
-     - a full ring, eviction order, eviction meeting a lookup of the evicted
-       pixel and of the slot just continued, stale pointers
+     - a full ring, eviction of the oldest waveform after slots reopened by
+       their own pixels, equal starts, eviction meeting a lookup of the
+       evicted pixel and of the slot just continued, stale pointers
    * - ring
      - the four rings walked with a close and an open in one cycle, the one
-       slot that the sweep freed in a full ring, a search past full groups,
-       and a waveform that stays open while the ring passes its slot
+       slot that the sweep freed in a full ring, eviction order after a slot
+       freed by the sweep is reused, starts across the 16-bit wrap, a search
+       past full groups, and a waveform that stays open while the ring
+       passes its slot
    * - sweep
      - a lone packet closed by the sweep, flushes with waveforms open and
        with slots still taking samples, the sweep against each phase of a

@@ -73,7 +73,7 @@ review table (rows S1 to S4, M1 to M3, R5) state the mended behaviour.
 | A point began two edges after a high `out_ready` sample, also when the sample at the edge before was low | The serializer takes the next point ahead of the decision, and the sample at the edge before selects between its first pair and idle lanes | backpressure (begin rule checked at the pins, `out_ready` moved 2 to 9 ns after the edge) |
 | An interval reached after its due window waited until chip time wrapped, and new points after a long stall left late | An interval is due from `RELEASE_DELAY` to 61,439 ticks past its end, and a point is late only when its interval lies behind the pointer, both judged in a chip-time frame with a 4,096-tick lead window | backpressure (36,000-tick stall; 500-tick header steps), latency (`RELEASE_DELAY` 32767) |
 | A `RELEASE_DELAY` beyond about 16 intervals stalled the store in light traffic, and packets dropped | A bucket holds points of every interval that maps to it; a release takes only its own points and a compaction pass closes up the rest | workload (`RELEASE_DELAY` 128, about six points an interval, DROPS read 0) |
-| Eviction took the slot after the last allocation, and then slots in ring order, not the oldest waveform | The victim is the open waveform with the earliest start, kept in a lead register that every opening and sweep read offers to and that the sweep rebuilds after it is lost; a full ring admits a header only while the lead is known and idle (review rows E1 to E5) | slots and ring (own pixel's reopen, a slot freed by the sweep, a busy oldest waveform) |
+| Eviction took the slot after the last allocation, and then slots in ring order, not the oldest waveform | The victim is the open waveform with the earliest start, kept in a lead register that every opening and sweep read offers to and that the sweep rebuilds after it is lost; a full ring admits a header only while the lead is known and idle (review rows E1 to E5) | slots (own pixel's reopen), ring (a slot freed by the sweep and reused), spacing (a busy oldest waveform, three new pixels back to back) |
 | A soft reset could replay a point or a packet across a clock crossing when two synchronizers took it one edge apart | Each receiving side takes the other side's pointer or count one register after the open flag | unit benches of the output link and an ingress port (`make unit-tests`), with one synchronizer forced one edge late |
 
 On the mended RTL (commit d090dd1) `signoff run --only design,bench,coverage,mutants`
