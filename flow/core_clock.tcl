@@ -10,8 +10,11 @@
 
 # Repeaters every step along a Manhattan path through the points, vertical
 # leg first. The first repeater stands at the start, so that the net that
-# feeds it stays short.
-proc core_clock_repeat {block name input points} {
+# feeds it stays short, or at the given distance along the path where the
+# feeding net has already run part of a step. A repeater that would stand on
+# a macro or its halo moves along the path to the nearest place clear of
+# them, so that the legalizer does not carry it off the path.
+proc core_clock_repeat {block name input points {first 0}} {
   set step [expr {$::env(CORE_CLOCK_STEP) * [$block getDbUnitsPerMicron]}]
   set legs {}
   set at [lindex $points 0]
@@ -26,28 +29,63 @@ proc core_clock_repeat {block name input points} {
     lassign $leg x0 y0 x1 y1
     incr total [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   }
+  set first [expr {min($first * [$block getDbUnitsPerMicron], $total)}]
   set cells {}
-  for {set index 0} {$index == 0 || $index * $step < $total} {incr index} {
-    set distance [expr {$index * $step}]
-    set x [lindex $points 0 0]
-    set y [lindex $points 0 1]
-    foreach leg $legs {
-      lassign $leg x0 y0 x1 y1
-      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-      if {$distance <= $length && $length > 0} {
-        set x [expr {$x0 + ($x1 - $x0) * $distance / double($length)}]
-        set y [expr {$y0 + ($y1 - $y0) * $distance / double($length)}]
-        break
-      }
-      set distance [expr {$distance - $length}]
-      set x $x1
-      set y $y1
-    }
+  for {set index 0} {$index == 0 || $first + $index * $step < $total} {incr index} {
+    set distance [core_clock_clear $legs [expr {$first + $index * $step}] $total]
+    lassign [core_clock_point $legs $distance] x y
     set output [new_net $block core_clock_${name}_$index]
     lappend cells [new_cell $block $::env(CORE_CLOCK_REPEATER) u_core_clock_${name}_$index $x $y $input $output]
     set input $output
   }
-  return [list $input $cells]
+  return [list $input $cells [expr {($total - $distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+proc core_clock_point {legs distance} {
+  lassign [lindex $legs 0] x y
+  foreach leg $legs {
+    lassign $leg x0 y0 x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $length && $length > 0} {
+      return [list [expr {$x0 + ($x1 - $x0) * $distance / double($length)}] \
+        [expr {$y0 + ($y1 - $y0) * $distance / double($length)}]]
+    }
+    set distance [expr {$distance - $length}]
+    set x $x1
+    set y $y1
+  }
+  return [list $x $y]
+}
+
+# The distance nearest to the given one, in steps of a micron, at which a
+# repeater stands clear of every macro and halo
+proc core_clock_clear {legs distance total} {
+  set master [[ord::get_db] findMaster $::env(CORE_CLOCK_REPEATER)]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set shift 0} {$shift <= $total} {incr shift $dbu} {
+    foreach candidate [list [expr {$distance - $shift}] [expr {$distance + $shift}]] {
+      if {$candidate < 0 || $candidate > $total} {
+        continue
+      }
+      lassign [core_clock_point $legs $candidate] x y
+      set x0 [expr {int($x)}]
+      set y0 [expr {int($y)}]
+      set x1 [expr {$x0 + [$master getWidth]}]
+      set y1 [expr {$y0 + [$master getHeight]}]
+      set free 1
+      foreach box $::core_clock_obstacles {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return $candidate
+      }
+    }
+  }
+  return $distance
 }
 
 # REGIONS
@@ -101,6 +139,55 @@ dict set boxes north_west [list [$core xMin] $rows_top $column_x [$core yMax]]
 dict set boxes north_east [list $column_x $rows_top [$core xMax] [$core yMax]]
 dict set boxes south_west [list [$core xMin] [$core yMin] $column_x $rows_bottom]
 dict set boxes south_east [list $column_x [$core yMin] [$core xMax] $rows_bottom]
+
+# Macros and their halos, which no repeater may stand on
+set core_clock_obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend core_clock_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend core_clock_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# POINT-STORE ROW
+# The point store's two SRAMs stand side by side across the south band. No
+# routing layer crosses them north to south: their obstructions cover
+# Metal1 to Metal4 and Metal5 runs east to west. A clock path that passes
+# the row therefore runs along the channel between the row and the bank
+# rows and goes down past the row's nearer end or through the gap between
+# the two SRAMs. Its repeaters stand along that path, so that the placement
+# estimate, which ignores macros, measures the route that the router takes.
+set store_boxes [lsort -integer -index 0 [lmap inst $point_store {
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+set store_top [tcl::mathfunc::max {*}[lmap box $store_boxes {lindex $box 3}]]
+set band_y [expr {($store_top + $rows_bottom) / 2}]
+set store_clearance [expr {10 * $dbu}]
+set passages [list [expr {[lindex $store_boxes 0 0] - $store_clearance}] \
+  [expr {([lindex $store_boxes 0 2] + [lindex $store_boxes 1 0]) / 2}] \
+  [expr {[lindex $store_boxes 1 2] + $store_clearance}]]
+
+# Where a wire at x passes the row north to south
+proc store_passage {x} {
+  foreach box $::store_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $::store_clearance && $x < $x1 + $::store_clearance} {
+      set best {}
+      foreach passage $::passages {
+        if {$best eq {} || abs($passage - $x) < abs($best - $x)} {
+          set best $passage
+        }
+      }
+      return $best
+    }
+  }
+  return $x
+}
 
 proc box_distance {box x y} {
   lassign $box x0 y0 x1 y1
@@ -245,7 +332,6 @@ foreach bank {0 1 2 3} {
   lappend channel_centres [expr {($y0 + $y1) / 2}]
 }
 set hub_y [expr {([tcl::mathfunc::min {*}$channel_centres] + [tcl::mathfunc::max {*}$channel_centres]) / 2}]
-set south_y [expr {([$core yMin] + $rows_bottom) / 2}]
 
 foreach {region iterms} $region_sinks {
   foreach iterm $iterms {
@@ -258,7 +344,11 @@ foreach {group iterms} $sram_sinks {
   }
 }
 
-lassign [core_clock_repeat $block trunk $pad_net [list [list $entry_x $entry_y] [list $column_x $hub_y]]] hub_input trunk_cells
+# The pad's core pin lies below the point-store row, so the trunk passes
+# the row before it turns up the column.
+set passage [store_passage $entry_x]
+lassign [core_clock_repeat $block trunk $pad_net [list [list $entry_x $entry_y] [list $passage $entry_y] \
+  [list $passage $band_y] [list $column_x $band_y] [list $column_x $hub_y]]] hub_input trunk_cells
 set hub_net [new_net $block core_clock_hub]
 lappend trunk_cells [new_cell $block $::env(CORE_CLOCK_HUB) u_core_clock_hub $column_x $hub_y $hub_input $hub_net]
 
@@ -269,9 +359,9 @@ lappend trunk_cells [new_cell $block $::env(CORE_CLOCK_HUB) u_core_clock_hub $co
 set taps [dict create]
 set feeds [dict create]
 set branch_cells {}
-proc core_clock_branch {region source points} {
+proc core_clock_branch {region source points {first 0}} {
   global block taps branch_cells region_sinks
-  lassign [core_clock_repeat $block $region $source $points] input cells
+  lassign [core_clock_repeat $block $region $source $points $first] input cells
   set branch_cells [concat $branch_cells $cells]
   lassign [lindex $points end] x y
   set tap_net [new_net $block core_clock_${region}_tap]
@@ -321,13 +411,17 @@ foreach region {north_west north_east} {
 }
 
 # The south branch runs back down the column beside the trunk, so that the
-# south band shares the trunk up to the hub with the rest of the core.
+# south band shares the trunk up to the hub with the rest of the core. It
+# splits in the channel above the point-store row, and each side keeps the
+# repeater spacing of the shared run.
 set beside [expr {$column_x + 10 * $dbu}]
-lassign [core_clock_repeat $block south $hub_net [list [list $beside $hub_y] [list $beside $south_y]]] south_net cells
+lassign [core_clock_repeat $block south $hub_net [list [list $beside $hub_y] [list $beside $band_y]]] south_net cells run
 set branch_cells [concat $branch_cells $cells]
 foreach region {south_west south_east} {
   lassign [sink_centre [dict get $region_sinks $region]] x y
-  set source [core_clock_branch $region $south_net [list [list $beside $south_y] [list $x $y]]]
+  set passage [store_passage $x]
+  set source [core_clock_branch $region $south_net [list [list $beside $band_y] [list $passage $band_y] \
+    [list $passage $y] [list $x $y]] [expr {$::env(CORE_CLOCK_STEP) - $run}]]
 }
 set pins {}
 foreach iterm [dict get $sram_sinks point_store] {
