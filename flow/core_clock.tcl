@@ -442,9 +442,13 @@ global_connect
 # Once the local trees stand and the clocks are propagated, the mean
 # register arrival below every tap at the slow corner is brought up to the
 # latest tap's, and every SRAM feed to that less the SRAM lead, by stages in
-# front of the tap or feed buffer. The target stays that of the first round,
-# and each tap's stage delay is taken from its own gain in the round before,
-# so that the rounds approach it from below.
+# front of the tap or feed buffer. The target stays that of the first round.
+# That round puts at most one stage in front of each head, and from then on
+# each head's stage delay is taken from its own gain in the round before, so
+# that the rounds approach the target from below. A stage adds 0.105 to
+# 0.126 ns at slow, and when the first round took 0.1 ns for it, the SRAM
+# feeds, with ten or more stages each, overshot their target by up to
+# 0.19 ns, which no later round can take back.
 # The clock pins below a buffer, through the local tree's buffers and the
 # clock gates, and whether a gate lies on the way
 proc core_clock_walk {head} {
@@ -517,6 +521,9 @@ proc core_clock_raise {heads members targets rounds tolerance} {
     dict for {group head} $heads {
       set gap [expr {[dict get $goal $group] - [dict get $arrivals $group]}]
       set count [expr {int(round($gap / [dict get $stages $group]))}]
+      if {$round == 1} {
+        set count [expr {min($count, 1)}]
+      }
       if {$gap > $tolerance && $count > 0} {
         dict set moves $group $count
       }
