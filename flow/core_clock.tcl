@@ -441,14 +441,14 @@ global_connect
 # BALANCE
 # Once the local trees stand and the clocks are propagated, the mean
 # register arrival below every tap at the slow corner is brought up to the
-# latest tap's, and every SRAM feed to that less the SRAM lead, by stages in
-# front of the tap or feed buffer. The target stays that of the first round.
-# That round puts at most one stage in front of each head, and from then on
-# each head's stage delay is taken from its own gain in the round before, so
-# that the rounds approach the target from below. A stage adds 0.105 to
-# 0.126 ns at slow, and when the first round took 0.1 ns for it, the SRAM
-# feeds, with ten or more stages each, overshot their target by up to
-# 0.19 ns, which no later round can take back.
+# latest tap's, and then every SRAM feed to its tap's mean less the SRAM
+# lead, by stages in front of the tap or feed buffer. The target stays that
+# of the first round. That round puts at most one stage in front of each
+# head, and from then on each head's stage delay is taken from its own gain
+# in the round before, so that the rounds approach the target from below. A
+# stage adds 0.105 to 0.126 ns at slow, and when the first round took 0.1 ns
+# for it, the SRAM feeds, with ten or more stages each, overshot their
+# target by up to 0.19 ns, which no later round can take back.
 # The clock pins below a buffer, through the local tree's buffers and the
 # clock gates, and whether a gate lies on the way
 proc core_clock_walk {head} {
@@ -561,8 +561,8 @@ proc core_clock_raise {heads members targets rounds tolerance} {
 # Below a tap, the tree builder hangs the clock gates on a shallow tree and
 # the free registers on a deep one, and the gated registers still arrive
 # later. The free registers' tree is raised to the gated registers' mean
-# first, then every tap to the latest tap and every SRAM feed to that less
-# the SRAM lead.
+# first, then every tap to the latest tap, and last every SRAM feed to its
+# own tap's mean less the SRAM lead.
 proc core_clock_free_targets {arrivals} {
   set goal [dict create]
   dict for {region tap} $::taps {
@@ -585,8 +585,19 @@ proc core_clock_tap_targets {arrivals} {
   dict for {region tap} $::taps {
     dict set goal $region $::core_clock_latest
   }
+  return $goal
+}
+
+# The feeds are aimed at their own tap rather than at the common target,
+# since a tap ends up to half a stage either side of that target. With one
+# target for both, bank 2's tap ended 0.07 ns over it and its feed 0.06 ns
+# under, and its lead read 0.55 ns on global-routing parasitics (bound
+# 0.55). The point store's SRAMs go with the south-east tap.
+proc core_clock_feed_targets {arrivals} {
+  set goal [dict create]
   dict for {group feed} $::feeds {
-    dict set goal ${group}_sram [expr {$::core_clock_latest - $::env(CORE_CLOCK_SRAM_LEAD)}]
+    set region [expr {$group eq "point_store" ? "south_east" : $group}]
+    dict set goal ${group}_sram [expr {[dict get $::core_clock_tap_means $region] - $::env(CORE_CLOCK_SRAM_LEAD)}]
   }
   return $goal
 }
@@ -625,12 +636,18 @@ proc core_clock_balance {rounds tolerance} {
     dict set heads $region $tap
     dict set members $region [core_clock_members $tap]
   }
+  lassign [core_clock_raise $heads $members core_clock_tap_targets $rounds $tolerance] added arrivals
+  puts "core_clock: $added stages balance the taps to [format %.3f $::core_clock_latest] ns, [dict map {group value} $arrivals {format %.3f $value}]"
+  set ::core_clock_tap_means $arrivals
+
+  set heads [dict create]
+  set members [dict create]
   dict for {group feed} $::feeds {
     dict set heads ${group}_sram $feed
     dict set members ${group}_sram [core_clock_members $feed]
   }
-  lassign [core_clock_raise $heads $members core_clock_tap_targets $rounds $tolerance] added arrivals
-  puts "core_clock: $added stages balance the taps to [format %.3f $::core_clock_latest] ns, [dict map {group value} $arrivals {format %.3f $value}]"
+  lassign [core_clock_raise $heads $members core_clock_feed_targets $rounds $tolerance] added arrivals
+  puts "core_clock: $added stages set the SRAM feeds $::env(CORE_CLOCK_SRAM_LEAD) ns ahead of their taps, [dict map {group value} $arrivals {format %.3f $value}]"
 }
 
 proc core_clock_report {} {
