@@ -210,6 +210,18 @@ proc median {values} {
   return [lindex $values [expr {[llength $values] / 2}]]
 }
 
+proc sink_box_centre {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
 proc sink_centre {iterms} {
   set xs {}
   set ys {}
@@ -353,9 +365,15 @@ set hub_net [new_net $block core_clock_hub]
 lappend trunk_cells [new_cell $block $::env(CORE_CLOCK_HUB) u_core_clock_hub $column_x $hub_y $hub_input $hub_net]
 
 # BRANCHES
-# A branch runs from its source to the region's median sink and ends in the
-# region's tap buffer. Bank branches first reach the channel's mouth on the
-# column, where the SRAM feed leaves them.
+# A branch runs from its source to the middle of the box around the region's
+# sinks and ends in the region's tap buffer there. The tree builder moves
+# each tap to the middle of that box whatever the plan gave it, and up to
+# 150 um further where it also moves clock gates among the sinks. Aimed at
+# the median sink, the south-west branch ran on past its tap: the tap,
+# planned below the point store's even SRAM, stood 370 um to the north-west
+# once the tree was built, and the branch doubled back to it. Bank branches
+# first reach the channel's mouth on the column, where the SRAM feed leaves
+# them.
 set taps [dict create]
 set feeds [dict create]
 set branch_cells {}
@@ -383,14 +401,14 @@ proc core_clock_feed {group source x y} {
   dict set feeds $group $feed
 }
 
-lassign [sink_centre [dict get $region_sinks crossbar]] x y
+lassign [sink_box_centre [dict get $region_sinks crossbar]] x y
 core_clock_branch crossbar $hub_net [list [list $column_x $hub_y] [list $column_x $y]]
 
 foreach bank {0 1 2 3} {
   lassign [dict get $boxes bank$bank] x0 y0 x1 y1
   set mouth_x [expr {$bank in {0 1} ? $x1 : $x0}]
   set mouth_y [expr {($y0 + $y1) / 2}]
-  lassign [sink_centre [dict get $region_sinks bank$bank]] x y
+  lassign [sink_box_centre [dict get $region_sinks bank$bank]] x y
   set mouth [core_clock_branch bank$bank $hub_net [list [list $column_x $hub_y] [list $mouth_x $mouth_y] [list $x $y]]]
   set pins {}
   foreach iterm [dict get $sram_sinks bank$bank] {
@@ -406,7 +424,7 @@ set north_y [expr {($rows_top + [$core yMax]) / 2}]
 lassign [core_clock_repeat $block north $hub_net [list [list $column_x $hub_y] [list $column_x $north_y]]] north_net cells
 set branch_cells [concat $branch_cells $cells]
 foreach region {north_west north_east} {
-  lassign [sink_centre [dict get $region_sinks $region]] x y
+  lassign [sink_box_centre [dict get $region_sinks $region]] x y
   core_clock_branch $region $north_net [list [list $column_x $north_y] [list $x $y]]
 }
 
@@ -418,7 +436,7 @@ set beside [expr {$column_x + 10 * $dbu}]
 lassign [core_clock_repeat $block south $hub_net [list [list $beside $hub_y] [list $beside $band_y]]] south_net cells run
 set branch_cells [concat $branch_cells $cells]
 foreach region {south_west south_east} {
-  lassign [sink_centre [dict get $region_sinks $region]] x y
+  lassign [sink_box_centre [dict get $region_sinks $region]] x y
   set passage [store_passage $x]
   set source [core_clock_branch $region $south_net [list [list $beside $band_y] [list $passage $band_y] \
     [list $passage $y] [list $x $y]] [expr {$::env(CORE_CLOCK_STEP) - $run}]]
