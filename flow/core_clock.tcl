@@ -10,8 +10,11 @@
 
 # Repeaters every step along a Manhattan path through the points, vertical
 # leg first. The first repeater stands at the start, so that the net that
-# feeds it stays short.
-proc core_clock_repeat {block name input points} {
+# feeds it stays short, or at the given distance along the path where the
+# feeding net has already run part of a step. A repeater that would stand on
+# a macro or its halo moves along the path to the nearest place clear of
+# them, so that the legalizer does not carry it off the path.
+proc core_clock_repeat {block name input points {first 0}} {
   set step [expr {$::env(CORE_CLOCK_STEP) * [$block getDbUnitsPerMicron]}]
   set legs {}
   set at [lindex $points 0]
@@ -26,28 +29,63 @@ proc core_clock_repeat {block name input points} {
     lassign $leg x0 y0 x1 y1
     incr total [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   }
+  set first [expr {min($first * [$block getDbUnitsPerMicron], $total)}]
   set cells {}
-  for {set index 0} {$index == 0 || $index * $step < $total} {incr index} {
-    set distance [expr {$index * $step}]
-    set x [lindex $points 0 0]
-    set y [lindex $points 0 1]
-    foreach leg $legs {
-      lassign $leg x0 y0 x1 y1
-      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-      if {$distance <= $length && $length > 0} {
-        set x [expr {$x0 + ($x1 - $x0) * $distance / double($length)}]
-        set y [expr {$y0 + ($y1 - $y0) * $distance / double($length)}]
-        break
-      }
-      set distance [expr {$distance - $length}]
-      set x $x1
-      set y $y1
-    }
+  for {set index 0} {$index == 0 || $first + $index * $step < $total} {incr index} {
+    set distance [core_clock_clear $legs [expr {$first + $index * $step}] $total]
+    lassign [core_clock_point $legs $distance] x y
     set output [new_net $block core_clock_${name}_$index]
     lappend cells [new_cell $block $::env(CORE_CLOCK_REPEATER) u_core_clock_${name}_$index $x $y $input $output]
     set input $output
   }
-  return [list $input $cells]
+  return [list $input $cells [expr {($total - $distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+proc core_clock_point {legs distance} {
+  lassign [lindex $legs 0] x y
+  foreach leg $legs {
+    lassign $leg x0 y0 x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $length && $length > 0} {
+      return [list [expr {$x0 + ($x1 - $x0) * $distance / double($length)}] \
+        [expr {$y0 + ($y1 - $y0) * $distance / double($length)}]]
+    }
+    set distance [expr {$distance - $length}]
+    set x $x1
+    set y $y1
+  }
+  return [list $x $y]
+}
+
+# The distance nearest to the given one, in steps of a micron, at which a
+# repeater stands clear of every macro and halo
+proc core_clock_clear {legs distance total} {
+  set master [[ord::get_db] findMaster $::env(CORE_CLOCK_REPEATER)]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set shift 0} {$shift <= $total} {incr shift $dbu} {
+    foreach candidate [list [expr {$distance - $shift}] [expr {$distance + $shift}]] {
+      if {$candidate < 0 || $candidate > $total} {
+        continue
+      }
+      lassign [core_clock_point $legs $candidate] x y
+      set x0 [expr {int($x)}]
+      set y0 [expr {int($y)}]
+      set x1 [expr {$x0 + [$master getWidth]}]
+      set y1 [expr {$y0 + [$master getHeight]}]
+      set free 1
+      foreach box $::core_clock_obstacles {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return $candidate
+      }
+    }
+  }
+  return $distance
 }
 
 # REGIONS
@@ -102,6 +140,55 @@ dict set boxes north_east [list $column_x $rows_top [$core xMax] [$core yMax]]
 dict set boxes south_west [list [$core xMin] [$core yMin] $column_x $rows_bottom]
 dict set boxes south_east [list $column_x [$core yMin] [$core xMax] $rows_bottom]
 
+# Macros and their halos, which no repeater may stand on
+set core_clock_obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend core_clock_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend core_clock_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# POINT-STORE ROW
+# The point store's two SRAMs stand side by side across the south band. No
+# routing layer crosses them north to south: their obstructions cover
+# Metal1 to Metal4 and Metal5 runs east to west. A clock path that passes
+# the row therefore runs along the channel between the row and the bank
+# rows and goes down past the row's nearer end or through the gap between
+# the two SRAMs. Its repeaters stand along that path, so that the placement
+# estimate, which ignores macros, measures the route that the router takes.
+set store_boxes [lsort -integer -index 0 [lmap inst $point_store {
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+set store_top [tcl::mathfunc::max {*}[lmap box $store_boxes {lindex $box 3}]]
+set band_y [expr {($store_top + $rows_bottom) / 2}]
+set store_clearance [expr {10 * $dbu}]
+set passages [list [expr {[lindex $store_boxes 0 0] - $store_clearance}] \
+  [expr {([lindex $store_boxes 0 2] + [lindex $store_boxes 1 0]) / 2}] \
+  [expr {[lindex $store_boxes 1 2] + $store_clearance}]]
+
+# Where a wire at x passes the row north to south
+proc store_passage {x} {
+  foreach box $::store_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $::store_clearance && $x < $x1 + $::store_clearance} {
+      set best {}
+      foreach passage $::passages {
+        if {$best eq {} || abs($passage - $x) < abs($best - $x)} {
+          set best $passage
+        }
+      }
+      return $best
+    }
+  }
+  return $x
+}
+
 proc box_distance {box x y} {
   lassign $box x0 y0 x1 y1
   expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}
@@ -121,6 +208,18 @@ proc core_clock_region {x y} {
 proc median {values} {
   set values [lsort -integer $values]
   return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc sink_box_centre {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 }
 
 proc sink_centre {iterms} {
@@ -245,7 +344,6 @@ foreach bank {0 1 2 3} {
   lappend channel_centres [expr {($y0 + $y1) / 2}]
 }
 set hub_y [expr {([tcl::mathfunc::min {*}$channel_centres] + [tcl::mathfunc::max {*}$channel_centres]) / 2}]
-set south_y [expr {([$core yMin] + $rows_bottom) / 2}]
 
 foreach {region iterms} $region_sinks {
   foreach iterm $iterms {
@@ -258,20 +356,30 @@ foreach {group iterms} $sram_sinks {
   }
 }
 
-lassign [core_clock_repeat $block trunk $pad_net [list [list $entry_x $entry_y] [list $column_x $hub_y]]] hub_input trunk_cells
+# The pad's core pin lies below the point-store row, so the trunk passes
+# the row before it turns up the column.
+set passage [store_passage $entry_x]
+lassign [core_clock_repeat $block trunk $pad_net [list [list $entry_x $entry_y] [list $passage $entry_y] \
+  [list $passage $band_y] [list $column_x $band_y] [list $column_x $hub_y]]] hub_input trunk_cells
 set hub_net [new_net $block core_clock_hub]
 lappend trunk_cells [new_cell $block $::env(CORE_CLOCK_HUB) u_core_clock_hub $column_x $hub_y $hub_input $hub_net]
 
 # BRANCHES
-# A branch runs from its source to the region's median sink and ends in the
-# region's tap buffer. Bank branches first reach the channel's mouth on the
-# column, where the SRAM feed leaves them.
+# A branch runs from its source to the middle of the box around the region's
+# sinks and ends in the region's tap buffer there. The tree builder moves
+# each tap to the middle of that box whatever the plan gave it, and up to
+# 150 um further where it also moves clock gates among the sinks. Aimed at
+# the median sink, the south-west branch ran on past its tap: the tap,
+# planned below the point store's even SRAM, stood 370 um to the north-west
+# once the tree was built, and the branch doubled back to it. Bank branches
+# first reach the channel's mouth on the column, where the SRAM feed leaves
+# them.
 set taps [dict create]
 set feeds [dict create]
 set branch_cells {}
-proc core_clock_branch {region source points} {
+proc core_clock_branch {region source points {first 0}} {
   global block taps branch_cells region_sinks
-  lassign [core_clock_repeat $block $region $source $points] input cells
+  lassign [core_clock_repeat $block $region $source $points $first] input cells
   set branch_cells [concat $branch_cells $cells]
   lassign [lindex $points end] x y
   set tap_net [new_net $block core_clock_${region}_tap]
@@ -293,14 +401,14 @@ proc core_clock_feed {group source x y} {
   dict set feeds $group $feed
 }
 
-lassign [sink_centre [dict get $region_sinks crossbar]] x y
+lassign [sink_box_centre [dict get $region_sinks crossbar]] x y
 core_clock_branch crossbar $hub_net [list [list $column_x $hub_y] [list $column_x $y]]
 
 foreach bank {0 1 2 3} {
   lassign [dict get $boxes bank$bank] x0 y0 x1 y1
   set mouth_x [expr {$bank in {0 1} ? $x1 : $x0}]
   set mouth_y [expr {($y0 + $y1) / 2}]
-  lassign [sink_centre [dict get $region_sinks bank$bank]] x y
+  lassign [sink_box_centre [dict get $region_sinks bank$bank]] x y
   set mouth [core_clock_branch bank$bank $hub_net [list [list $column_x $hub_y] [list $mouth_x $mouth_y] [list $x $y]]]
   set pins {}
   foreach iterm [dict get $sram_sinks bank$bank] {
@@ -316,18 +424,22 @@ set north_y [expr {($rows_top + [$core yMax]) / 2}]
 lassign [core_clock_repeat $block north $hub_net [list [list $column_x $hub_y] [list $column_x $north_y]]] north_net cells
 set branch_cells [concat $branch_cells $cells]
 foreach region {north_west north_east} {
-  lassign [sink_centre [dict get $region_sinks $region]] x y
+  lassign [sink_box_centre [dict get $region_sinks $region]] x y
   core_clock_branch $region $north_net [list [list $column_x $north_y] [list $x $y]]
 }
 
 # The south branch runs back down the column beside the trunk, so that the
-# south band shares the trunk up to the hub with the rest of the core.
+# south band shares the trunk up to the hub with the rest of the core. It
+# splits in the channel above the point-store row, and each side keeps the
+# repeater spacing of the shared run.
 set beside [expr {$column_x + 10 * $dbu}]
-lassign [core_clock_repeat $block south $hub_net [list [list $beside $hub_y] [list $beside $south_y]]] south_net cells
+lassign [core_clock_repeat $block south $hub_net [list [list $beside $hub_y] [list $beside $band_y]]] south_net cells run
 set branch_cells [concat $branch_cells $cells]
 foreach region {south_west south_east} {
-  lassign [sink_centre [dict get $region_sinks $region]] x y
-  set source [core_clock_branch $region $south_net [list [list $beside $south_y] [list $x $y]]]
+  lassign [sink_box_centre [dict get $region_sinks $region]] x y
+  set passage [store_passage $x]
+  set source [core_clock_branch $region $south_net [list [list $beside $band_y] [list $passage $band_y] \
+    [list $passage $y] [list $x $y]] [expr {$::env(CORE_CLOCK_STEP) - $run}]]
 }
 set pins {}
 foreach iterm [dict get $sram_sinks point_store] {
@@ -347,10 +459,14 @@ global_connect
 # BALANCE
 # Once the local trees stand and the clocks are propagated, the mean
 # register arrival below every tap at the slow corner is brought up to the
-# latest tap's, and every SRAM feed to that less the SRAM lead, by stages in
-# front of the tap or feed buffer. The target stays that of the first round,
-# and each tap's stage delay is taken from its own gain in the round before,
-# so that the rounds approach it from below.
+# latest tap's, and then every SRAM feed to its tap's mean less the SRAM
+# lead, by stages in front of the tap or feed buffer. The target stays that
+# of the first round. That round puts at most one stage in front of each
+# head, and from then on each head's stage delay is taken from its own gain
+# in the round before, so that the rounds approach the target from below. A
+# stage adds 0.105 to 0.126 ns at slow, and when the first round took 0.1 ns
+# for it, the SRAM feeds, with ten or more stages each, overshot their
+# target by up to 0.19 ns, which no later round can take back.
 # The clock pins below a buffer, through the local tree's buffers and the
 # clock gates, and whether a gate lies on the way
 proc core_clock_walk {head} {
@@ -423,6 +539,9 @@ proc core_clock_raise {heads members targets rounds tolerance} {
     dict for {group head} $heads {
       set gap [expr {[dict get $goal $group] - [dict get $arrivals $group]}]
       set count [expr {int(round($gap / [dict get $stages $group]))}]
+      if {$round == 1} {
+        set count [expr {min($count, 1)}]
+      }
       if {$gap > $tolerance && $count > 0} {
         dict set moves $group $count
       }
@@ -460,8 +579,8 @@ proc core_clock_raise {heads members targets rounds tolerance} {
 # Below a tap, the tree builder hangs the clock gates on a shallow tree and
 # the free registers on a deep one, and the gated registers still arrive
 # later. The free registers' tree is raised to the gated registers' mean
-# first, then every tap to the latest tap and every SRAM feed to that less
-# the SRAM lead.
+# first, then every tap to the latest tap, and last every SRAM feed to its
+# own tap's mean less the SRAM lead.
 proc core_clock_free_targets {arrivals} {
   set goal [dict create]
   dict for {region tap} $::taps {
@@ -484,8 +603,19 @@ proc core_clock_tap_targets {arrivals} {
   dict for {region tap} $::taps {
     dict set goal $region $::core_clock_latest
   }
+  return $goal
+}
+
+# The feeds are aimed at their own tap rather than at the common target,
+# since a tap ends up to half a stage either side of that target. With one
+# target for both, bank 2's tap ended 0.07 ns over it and its feed 0.06 ns
+# under, and its lead read 0.55 ns on global-routing parasitics (bound
+# 0.55). The point store's SRAMs go with the south-east tap.
+proc core_clock_feed_targets {arrivals} {
+  set goal [dict create]
   dict for {group feed} $::feeds {
-    dict set goal ${group}_sram [expr {$::core_clock_latest - $::env(CORE_CLOCK_SRAM_LEAD)}]
+    set region [expr {$group eq "point_store" ? "south_east" : $group}]
+    dict set goal ${group}_sram [expr {[dict get $::core_clock_tap_means $region] - $::env(CORE_CLOCK_SRAM_LEAD)}]
   }
   return $goal
 }
@@ -524,12 +654,18 @@ proc core_clock_balance {rounds tolerance} {
     dict set heads $region $tap
     dict set members $region [core_clock_members $tap]
   }
+  lassign [core_clock_raise $heads $members core_clock_tap_targets $rounds $tolerance] added arrivals
+  puts "core_clock: $added stages balance the taps to [format %.3f $::core_clock_latest] ns, [dict map {group value} $arrivals {format %.3f $value}]"
+  set ::core_clock_tap_means $arrivals
+
+  set heads [dict create]
+  set members [dict create]
   dict for {group feed} $::feeds {
     dict set heads ${group}_sram $feed
     dict set members ${group}_sram [core_clock_members $feed]
   }
-  lassign [core_clock_raise $heads $members core_clock_tap_targets $rounds $tolerance] added arrivals
-  puts "core_clock: $added stages balance the taps to [format %.3f $::core_clock_latest] ns, [dict map {group value} $arrivals {format %.3f $value}]"
+  lassign [core_clock_raise $heads $members core_clock_feed_targets $rounds $tolerance] added arrivals
+  puts "core_clock: $added stages set the SRAM feeds $::env(CORE_CLOCK_SRAM_LEAD) ns ahead of their taps, [dict map {group value} $arrivals {format %.3f $value}]"
 }
 
 proc core_clock_report {} {
