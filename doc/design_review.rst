@@ -396,12 +396,17 @@ Later full passes
        the hub to each south tap. The trunk's first net also detours under
        that SRAM (768 against 427 um), which adds 0.10 ns at every tap.
      - moderate
-     - Open. The plan's south branch should run round the SRAM row, with
-       its repeaters placed along that path, so that the estimate matches
-       the route. That needs a new clock stage and every stage after it,
-       and has not been run. Balancing the taps on global-routing
-       parasitics alone overstates this net (0.60 against 0.42 ns).
-     - own check ``clock_plan`` (fails, listed in ``signoff/pending``)
+     - The trunk passes the point store's SRAM row through the gap between
+       its SRAMs, the south branch splits above the row and each half
+       passes it through the gap or past its nearer end, and a repeater
+       that would land on a macro moves along its leg. On the fourteenth
+       pass's placement the south branch's second net is then 371 um
+       estimated against 367 um in the global-routing guide, the trunk's
+       first 392 against 396 um, and the tap means lie 0.148 ns apart at
+       slow on global-routing parasitics. The SRAM feeds aim at their own
+       tap's mean, since the taps' and feeds' rounding both ended in the
+       lead (bank 2 at 0.546 ns).
+     - own check ``clock_plan`` on the next full pass
 
 Core clock plan
 ===============

@@ -991,16 +991,23 @@ into the point builder and point store in the south band, so the clock
 reaches every region from one hub in the crossbar column, halfway between
 the two bank rows, and every region shares the trunk up to that hub.
 
-* A trunk of sg13g2_buf_8 repeaters runs from the pad's core pin up the
-  column to the hub, an sg13g2_buf_16.
+* A trunk of sg13g2_buf_8 repeaters runs from the pad's core pin through
+  the 40 um gap between the point store's two SRAMs, along the channel
+  above that SRAM row and up the column to the hub, an sg13g2_buf_16. No
+  routing layer crosses an SRAM, so a leg drawn across one would be routed
+  round it, far longer than its estimate.
 * Seven branches leave the hub: one into each bank channel through its
   mouth on the column, one along the column for the crossbar, one north to
   the north band and one back down the column to the south band. The north
-  and south branches split at the column's centre into a west and an east
-  half. Repeaters stand every 400 um on every leg.
-* Each branch ends in a tap buffer at the median of its region's clock
-  pins. The region's local tree, below the tap and behind each clock gate,
-  is built by the tree builder with clusters of eight.
+  branch splits at the column's centre into a west and an east half, and
+  the south branch in the channel above the point store's SRAM row, each
+  half passing the row through the gap or past its nearer end. Repeaters
+  stand every 400 um on every leg, and one that would land on a macro or
+  its halo moves along its leg to the nearest clear place.
+* Each branch ends in a tap buffer at the middle of the box round its
+  region's clock pins, where the tree builder puts the tap. The region's
+  local tree, below the tap and behind each clock gate, is built by the
+  tree builder with clusters of eight.
 * The two SRAMs of a bank hang on a feed buffer of their own, which leaves
   the bank's branch at the channel's mouth. The point store's SRAMs are fed
   from the end of the south-east branch.
@@ -1036,8 +1043,10 @@ Once the local trees stand, the clock stage evens out the arrivals with
 sg13g2_buf_2 stages in front of tap and feed buffers, measured at the slow
 corner on placement parasitics. First the registers that no gate drives are
 raised to the mean of the gated ones below the same tap, then every tap is
-raised to the latest tap's mean, and each SRAM feed to that mean less the
-SRAM lead. The clock stage's report and the own check ``clock_plan`` give,
+raised to the latest tap's mean, and each SRAM feed to its own tap's mean
+less the SRAM lead. The first round adds at most one stage to each buffer,
+so that the delay of a stage (0.105 to 0.126 ns at slow) is measured before
+the later rounds aim at the target. The clock stage's report and the own check ``clock_plan`` give,
 for every tap, the insertion, its spread and the SRAM lead of each bank at
 both corners.
 

@@ -47,7 +47,7 @@ proc buffer_driver_output {inst outputs index {prefix eco_drive_buffer}} {
     }
     set loads {}
     foreach iterm [$net getITerms] {
-      if {$iterm ne $output && [$iterm getIoType] eq "INPUT"} {
+      if {$iterm ne $output && [$iterm getIoType] eq "INPUT" && ![[$iterm getInst] isDoNotTouch]} {
         lappend loads $iterm
       }
     }
