@@ -258,10 +258,11 @@ export GRT_REPAIR_ROUNDS := 2
 export GRT_SLOW_SLEW := 1.0
 
 GRT_SETTINGS := GRT_REPAIR_ROUNDS GRT_SLOW_SLEW GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_METAL4 GRT_ADJUST_METAL5 SHIFT_SDC_FILE HOLD_MARGIN SETUP_REPAIR_TNS SETUP_REPAIR_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER NUM_THREADS
-$(eval $(call stamp,grt,$(FLOW_DIR)/grt.tcl $(FLOW_DIR)/buffer_procs.tcl $(FLOW_DIR)/scenes.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_DIR)/func_repair.sdc $(SDC_FILE) $(SHIFT_SDC_FILE),$(PLATFORM_SETTINGS) $(GRT_SETTINGS)))
+$(eval $(call stamp,grt,$(FLOW_DIR)/grt_slow.tcl $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/buffer_procs.tcl $(FLOW_DIR)/scenes.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_DIR)/func_repair.sdc $(SDC_FILE) $(SHIFT_SDC_FILE),$(PLATFORM_SETTINGS) $(GRT_SETTINGS)))
 
 grt: $(BUILD_DIR)/9_1_grt.odb
 $(BUILD_DIR)/9_1_grt.odb: $(BUILD_DIR)/8_3_hold.odb $(STAMPS)/grt
+	$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) $(FLOW_DIR)/grt_slow.tcl 2>&1 | tee $(LOGS)/9_0_slow.log
 	$(call openroad_stage,grt.tcl)
 
 # DETAILED ROUTING

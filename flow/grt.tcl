@@ -1,9 +1,8 @@
 set build $::env(BUILD_DIR)
 set reports $::env(REPORTS)
 
-read_db $build/8_3_hold.odb
+read_db $build/9_0_slow.odb
 source $::env(FLOW_DIR)/scenes.tcl
-source $::env(FLOW_DIR)/buffer_procs.tcl
 
 # GLOBAL ROUTING
 # Reserves that push wiring off Metal2, where the cells' pins are reached,
@@ -31,53 +30,14 @@ proc report_stage {label} {
 estimate_parasitics -global_routing
 report_stage "after global routing"
 
-# SLOW DRIVERS
-# A weak cell on a long net can meet timing here and still lose most of what
-# the routed database loses. In the fourteenth pass 593 outputs read over
-# 1.0 ns of slew at slow on these parasitics, the worst an sg13g2_o21ai_1 on
-# 0.26 pF at 3.8 ns, and routed setup before the ECO stage fell 0.46 ns below
-# the repair's figure. So every core cell whose output slew is over
-# GRT_SLOW_SLEW gets an sg13g2_buf_4 beside it that takes over its loads.
-# Pads, held cells, clock-tree pins and clock, port and held nets are left,
-# and so are the loads of held cells. The clock gates are free by then, so
-# their enables are buffered too.
-set clock_cells [concat [get_cells -hierarchical *clock_mux.u_cell] \
-  [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]]
-unset_dont_touch $clock_cells
-set slow_drivers 0
-foreach cell [get_cells -hierarchical *] {
-  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq "INF" || $slew <= $::env(GRT_SLOW_SLEW) || [llength [get_property $pin clocks]]} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getType] ne "CORE" || [$inst isDoNotTouch]} {
-      continue
-    }
-    incr slow_drivers [buffer_driver_output $inst [list $iterm] $slow_drivers slow_driver_buffer]
-  }
-}
-puts "grt: $slow_drivers outputs over $::env(GRT_SLOW_SLEW) ns of slew buffered"
-
-# The new nets are placed and the whole design routed again before the
-# repair, which stops on nets edited outside its own session (EST-0104).
-set_dont_touch $clock_cells
-detailed_placement
-global_route -congestion_report_file $reports/9_1_congestion_slow.rpt
-estimate_parasitics -global_routing
-report_stage "after slow drivers"
-
 # TIMING REPAIR
 # Routed wires slow the gated trees and the long nets, so setup and hold are
 # repaired again on global-routing parasitics, and the router updates the
 # touched nets.
 # repair_design stops (RSZ-3006) where it must buffer in front of a
 # dont_touch clock gate, so the clock cells are free while it runs.
+set clock_cells [concat [get_cells -hierarchical *clock_mux.u_cell] \
+  [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]]
 global_route -start_incremental
 unset_dont_touch $clock_cells
 repair_design -slew_margin 20
