@@ -308,6 +308,16 @@ judged only after the tree, and DRC only on a GDS.
      - 0 router violations, 0 antenna; DRC clean; LVS clean; grid and IR pass
      - 1,348,530 cell area at sign-off
      - Fourteenth pass: the mended RTL's ECO stage again
+   * - pilot of the eviction mend (9c02873) to global routing, then its global routing with the slow-driver buffers of 1bcecd8 (575 buffered)
+     - 9c02873, global routing of 1bcecd8
+     - global routing
+     - -1.62 without, -0.05 with the buffers (after the second repair)
+     - -0.11 with the buffers
+     - -0.71 (fe_clk, before the ECO stage's mends, as in every pass)
+     - 0
+     - not run
+     - 2,246,028 with the buffers
+     - Eviction by age: tests before and after, cells and a pilot layout
 
 The area is that of the placed standard cells and macros. The trial synthesis
 that set the ingress depth is recorded in *Trial synthesis and ingress depth*.
