@@ -313,7 +313,7 @@ judged only after the tree, and DRC only on a GDS.
      - global routing
      - -1.62 without, -0.05 with the buffers (after the second repair)
      - -0.11 with the buffers
-     - -0.71 (fe_clk, before the ECO stage's mends, as in every pass)
+     - -0.71 (fe_clk; the fourteenth pass read -0.56 at this stage)
      - 0
      - not run
      - 2,246,028 with the buffers
