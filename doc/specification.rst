@@ -1706,10 +1706,8 @@ pass's final netlist, with the same figures.
 Coverage and mutants
 --------------------
 
-The figures below are from the sign-off coverage and mutant checks run on the
-RTL of commit f542cc0, after the timing changes. The coverage figures come
-with the cases of commit 949d974, the mutant figures with the sweep case
-that holds a slot on every lap.
+The figures below are from the sign-off coverage and mutant checks of the
+fifteenth full pass (commit 1bcecd8).
 
 .. list-table::
    :header-rows: 1
@@ -1725,10 +1723,10 @@ that holds a slot on every lap.
      - 19 of 20 caught
      - 70%
    * - line coverage
-     - 99.3% (1,332 of 1,342)
+     - 99.4% (1,444 of 1,452)
      - 90%
    * - branch coverage
-     - 97.1% (536 of 552)
+     - 97.7% (607 of 621)
      - 90%
 
 The surviving mutants each remove the reset of one register:

@@ -318,6 +318,16 @@ judged only after the tree, and DRC only on a GDS.
      - not run
      - 2,246,028 with the buffers
      - Eviction by age: tests before and after, cells and a pilot layout
+   * - fifteenth full pass, one make signoff from a clean checkout: eviction by age, clock plan round the SRAM row, slow drivers buffered before global routing; round 3 of 3 kept
+     - 1bcecd8
+     - GDS with seal ring and fill; whole sign-off (SIGNOFF FAIL on the goal setup_margin_ns, the output window)
+     - +0.153 core_clk, +0.0037 output setup (sign-off)
+     - 0
+     - met (+0.049 at fast, func and shift)
+     - 0
+     - 0 router violations, 0 antenna; DRC clean; LVS clean; grid and IR pass
+     - 1,379,270 cell area at sign-off
+     - Fifteenth full pass: eviction by age, clock plan round the SRAM row, slow drivers buffered
 
 The area is that of the placed standard cells and macros. The trial synthesis
 that set the ingress depth is recorded in *Trial synthesis and ingress depth*.

@@ -9,10 +9,10 @@ byte link with a forwarded clock. The core runs at 133 MHz with ten SRAMs
 inside a 72-pad ring. Configuration, pedestals and counters are reached over
 SPI.
 
-![Routed chip, fourteenth pass (mended RTL, not signed off)](runs/final.png)
+![Routed chip, fifteenth full pass (mended RTL, not signed off)](runs/final.png)
 
 The chip has been taken through every stage to a GDS with seal ring and fill
-thirteen times. The tenth full pass is the second `make signoff` from a clean
+fifteen times. The tenth full pass is the second `make signoff` from a clean
 checkout (flow of commit ddbf50b, *Tenth full pass* in `runs/`): synthesis
 to GDS, the whole sign-off run with `--record` (`runs/signoff.csv` at
 b34902a), the hand-off views and the own checks. Its verdict is **SIGNOFF PASS** (28
@@ -32,40 +32,38 @@ longer needed, since removed), and two of the project's own checks are
 open. Release 1.0's `runs/signoff.csv` is at b34902a, the twelfth pass's
 at 0be75e1.
 
-After the release, six defects found at the pins were mended in the RTL
-(*RTL mends after release 1.0*). The thirteenth full pass laid the mended
-RTL out (flow of commit 5c69d38, run record *Thirteenth full pass*) on the
-outline and pads of release 1.0 and missed sign-off on setup, the hold
-goal and one antenna net, all left by its ECO stage. The fourteenth pass
-(run record *Fourteenth pass*) reran the mended ECO stage (commit bd12172)
-and every stage after it on the thirteenth pass's routed database, at
-commit eda4b07. Its sign-off run with `--record` gives SIGNOFF PASS (28
-groups passed; not applicable: lock in the clone, frozen, rebuilt, levels,
-faults, record): setup +0.126 ns at slow and hold +0.050 ns at fast, both
-goals met, no antenna net over, DRC and LVS clean. `runs/signoff.csv` and
-the layout picture are from this pass.
+After the release the RTL was mended: six defects found at the pins, and
+eviction, which now takes the oldest open waveform (*RTL mends after
+release 1.0*). The fifteenth full pass is one `make signoff` from a clean
+checkout of commit 1bcecd8 (run record *Fifteenth full pass*), with the
+re-planned core clock trunk and south branch and the buffering of slow
+drivers before global routing. Its whole sign-off run with `--record`
+gives **SIGNOFF FAIL** on one goal, `setup_margin_ns`: every core_clk path
+has +0.153 ns at slow, but the output link's window has only +0.0037 ns
+(`out_data[5]` against the fall edge of `out_clk`) against the +0.10 ns
+goal. Every other group passed (27), hold is +0.049 ns at fast, and DRC
+and LVS are clean. Two own checks fail: `clock_plan` (tap means 0.231 ns
+apart at slow, bound 0.15; every SRAM lead inside its bounds) and
+`flow_targets` (routed setup 0.192 ns below global routing, met, but the
+ECO stage kept its third round). All three misses stand in
+`signoff/pending`. `runs/signoff.csv`, the layout picture, the hand-off
+views, `doc/board_timing_slacks.rst` and `doc/pinout.rst` are from this
+pass.
 
-The mended RTL is **not signed off**. The requirements sign a design off
-when one `make signoff` from a clean checkout rebuilds every level to GDS,
-ECOs included, gives SIGNOFF PASS and the project's own checks pass. What
-is missing:
-
-- One `make signoff` from a clean checkout: synthesis to detailed routing
-  of the fourteenth pass's layout are the thirteenth pass's, whose clock,
-  hold and global-routing stages ran in a scratch folder and were copied
-  in; only the ECO stage and the stages after it ran in the fourteenth
-  pass.
-- Two own checks, `clock_plan` and `flow_targets`, fail and stand in
-  `signoff/pending`.
-- No release run: the hand-off documents (views, pinout, board timing,
-  integration notes) are still release 1.0's.
+The mended RTL is therefore **not signed off**: the requirements sign a
+design off when one `make signoff` from a clean checkout gives SIGNOFF PASS
+and the project's own checks pass, and this run missed one goal and two
+own checks. No release run was made, the integration notes still describe
+release 1.0, and release 1.0 stands.
 
 ## RTL mends after release 1.0
 
-Six defects of the release 1.0 RTL were found at the chip's pins. Each has a
-test that fails on the unmended RTL and passes on the mended one (run record
-*RTL mends at the pins*), and the specification, the interface and the
-review table (rows S1 to S4, M1 to M3, R5) state the mended behaviour.
+Six defects of the release 1.0 RTL were found at the chip's pins, and
+eviction did not take the oldest waveform. Each has a test that fails on the
+unmended RTL and passes on the mended one (run records *RTL mends at the
+pins* and *Eviction by age*), and the specification, the interface and the
+review table (rows S1 to S4, M1 to M3, R5, E1 to E5) state the mended
+behaviour.
 
 | Defect | Mend | Test |
 |---|---|---|
@@ -86,19 +84,27 @@ keeps its area (152,021 against 153,216 um2). The clock stage takes out the
 setup repair's chains of rebuffers, which on the mended RTL had put 46
 buffers in series on one path (commit 2a1dc57).
 
-The mended RTL's layout, against the specification's goals:
+With the eviction mend the synthesized netlist has 62,990 logic cells
+(61,134 before) and the floorplan utilization is 52.85%.
 
-| Figure | Goal | Fourteenth pass (eda4b07) | Thirteenth pass (5c69d38) |
-|---|---|---|---|
-| Verdict | SIGNOFF PASS from one `make signoff` of a clean checkout | SIGNOFF PASS of a sign-off run with `--record` on a layout not built by one `make signoff`: not signed off | SIGNOFF FAIL (antenna, slack, goals), DRC not run |
-| Setup at slow | at least +0.10 ns | +0.126 ns (bank 1's `pick_group[1]` to `reserve_slot[0]`) | -0.010 ns |
-| Hold at fast | at least +0.03 ns | +0.050 ns (func and shift) | +0.0096 ns |
-| Output setup at slow, output hold at fast | met | +0.199 ns, +0.127 ns | met |
-| Antenna, DRC, LVS | clean | clean, clean, clean | 1 net over, not run, clean |
-| ECO stage | kept round at most the second, no miss | round 2 kept, no miss | round 1 kept, 1 miss |
-| IR drop, power at typical | at most 3%, reported | 0.36% VDD, 0.44% VSS; 48.6 mW | same |
-| Cell area at sign-off, utilization | reported | 1,348,530 um2; 52.23% at the floorplan, 63.88% final | 1,348,300 um2 |
-| Timing models against the flat chip | reported | within 0.124, 0.129 and 0.156 ns at fast, typical and slow | within 0.124 ns at fast |
+The mended RTL's layouts, against the specification's goals. The fifteenth
+pass has the eviction mend and is one `make signoff` from a clean
+checkout; the fourteenth reran only the ECO stage and the stages after it
+on the thirteenth pass's routed database.
+
+| Figure | Goal | Fifteenth pass (1bcecd8) | Fourteenth pass (eda4b07) | Thirteenth pass (5c69d38) |
+|---|---|---|---|---|
+| Verdict | SIGNOFF PASS from one `make signoff` of a clean checkout | SIGNOFF FAIL (goal `setup_margin_ns`, the output window): not signed off | SIGNOFF PASS of a sign-off run with `--record` on a layout not built by one `make signoff`: not signed off | SIGNOFF FAIL (antenna, slack, goals), DRC not run |
+| Setup at slow, core_clk | at least +0.10 ns | +0.153 ns (bank 0's `sweep_slot[2]` to `flush_clean`) | +0.126 ns (bank 1's `pick_group[1]` to `reserve_slot[0]`) | -0.010 ns |
+| Hold at fast | at least +0.03 ns | +0.049 ns (func and shift) | +0.050 ns (func and shift) | +0.0096 ns |
+| Output setup at slow, output hold at fast | at least +0.10 ns, met | +0.0037 ns (`out_data[5]`), +0.125 ns | +0.199 ns, +0.127 ns | met |
+| Antenna, DRC, LVS | clean | clean, clean, clean | clean, clean, clean | 1 net over, not run, clean |
+| Routed setup before the ECO stage against global routing (own check `flow_targets`) | within 0.3 ns | 0.192 ns | 0.464 ns | 0.464 ns |
+| ECO stage (own check `flow_targets`) | kept round at most the second, no miss | round 3 kept, no miss | round 2 kept, no miss | round 1 kept, 1 miss |
+| Tap means at slow, SRAM leads (own check `clock_plan`) | within 0.15 ns; 0.15 to 0.55 ns slow, 0.05 to 0.30 ns fast | 0.231 ns; 0.280 to 0.381 and 0.108 to 0.147 ns | 0.331 ns; point store 0.067 ns slow | same |
+| IR drop, power at typical | at most 3%, reported | 0.39% VDD, 0.40% VSS; 50.7 mW | 0.36% VDD, 0.44% VSS; 48.6 mW | same |
+| Cell area at sign-off, utilization | reported | 1,379,270 um2; 52.85% at the floorplan, 64.75% final | 1,348,530 um2; 52.23% at the floorplan, 63.88% final | 1,348,300 um2 |
+| Timing models against the flat chip | reported | within 0.166, 0.152 and 0.149 ns at fast, typical and slow | within 0.124, 0.129 and 0.156 ns at fast, typical and slow | within 0.124 ns at fast |
 
 No ECO script or metal patch outside the flow was made for any pass, so
 none is kept beside the layout.
@@ -317,22 +323,24 @@ Closed:
 
 
 Open:
-- Two own checks of the mended RTL's layout, both in `signoff/pending`:
-  `flow_targets` (the routed database reads -1.014 ns against -0.550 ns at
-  global routing, 0.464 ns apart against 0.3; the ECO target is met) and
-  `clock_plan` (tap means 0.331 ns apart at slow against 0.15, the point
-  store's SRAM lead 0.067 ns and bank 2's 0.138 ns against 0.15). The south
-  taps come 0.4 ns late after routing because the south branch's second
-  repeater drives a net that detours round the point store's even SRAM
-  (1,371 um routed against 406 um estimated; review L7). Moving that
-  branch needs a new clock stage and every stage after it, not run.
-- The mended RTL is not signed off: its layout was not built in one `make
-  signoff` from a clean checkout (synthesis to detailed routing are the
-  thirteenth pass's, whose clock, hold and global-routing stages ran in a
-  scratch folder and were copied in), and two own checks fail. Its sign-off
-  run on that layout (fourteenth pass) gives SIGNOFF PASS: setup +0.126 ns
-  at slow, hold +0.050 ns at fast, DRC and LVS clean. No release run was
-  made for it.
+- The mended RTL is not signed off. Its one `make signoff` from a clean
+  checkout (fifteenth full pass, commit 1bcecd8) gives SIGNOFF FAIL on the
+  goal `setup_margin_ns`: the output link's window has +0.0037 ns at slow
+  against +0.10 ns, while every core_clk path has +0.153 ns. After routing
+  the link's rise trunk reaches the data lanes later and the fall trunk
+  reaches the `out_clk` lane earlier than the clock stage's lane offsets
+  assumed, and the ECO stage does not time the link's outputs. Next step:
+  judge the output window in the ECO stage, one corner at a time, and
+  trim the lane offsets there.
+- Two own checks of that layout, in `signoff/pending`: `clock_plan` (tap
+  means 0.231 ns apart at slow against 0.15, the south-west tap late; every
+  SRAM lead inside its bounds; review L7) and `flow_targets` (routed setup
+  0.192 ns below global routing, met; the ECO stage kept round 3, after
+  round 2 met setup at +0.050 ns under the goal).
+- No release run was made for the mended RTL, and the integration notes
+  describe release 1.0. The fifteenth pass's pinout moves one scan input
+  (pin 58 instead of 60) and the source of the scan output at pin 44
+  against release 1.0's; the functional pins are unchanged.
 - A full bank evicts about once per sweep lap, about 1,024 core cycles
   (review row E4).
 - Repeatability: a `make signoff` of commit 377dc21 in a fresh clone on an
@@ -355,7 +363,7 @@ Open:
   0.332 ns below global routing (target 0.3; the eleventh pass met it at
   0.199), and the own check `clock_plan` finds the tap means 0.202 ns
   apart at slow after routing (bound 0.15; the south-west tap late), both
-  in `signoff/pending`, whose rows now give the fourteenth pass's figures
+  in `signoff/pending`, whose rows now give the fifteenth pass's figures
   with the best ones. The twelfth pass's sign-off goals (setup
   +0.123 ns, hold +0.047 ns) and the ECO stage's two rounds are met.
   Within a tap the gated groups are not balanced against each other
@@ -446,9 +454,10 @@ placement 1.6, scan stitching 1.5, the reset trees 4.1, the clock trees
 stage 74 (four rounds; both at 12 threads, the other stages at four), the
 final database 0.2, the GDS 9.5, the whole sign-off run 70 at `-j 10`
 (most of it in the kit's DRC decks), the views 4 and the own checks 4.
-`make board-timing` takes 1.8 minutes. In the fourteenth pass the ECO stage
-took 48 minutes (two rounds) and the whole sign-off run 58, its DRC decks
-running throughout.
+`make board-timing` takes 1.8 minutes. The fifteenth pass's `make signoff`
+took 2 h 50 min: global routing 7.0 minutes with the slow-driver run,
+detailed routing 45.7, the ECO stage 33.2 (three rounds) and the whole
+sign-off run 59, its DRC decks running throughout.
 
 ## Repository
 
