@@ -152,7 +152,12 @@ Views and own checks
 SRAM lead 0.067 ns) and every SRAM lead is now inside its bounds, but the
 tap means are 0.231 ns apart, more than the 0.202 ns before the RTL mends.
 The south-west tap reads 3.678 ns on the mean (3.640 at the clock stage)
-and the north-east 3.447 ns (3.554). ``flow_targets`` meets its
+and the north-east 3.447 ns (3.554). On the final database the trunk's
+four nets are routed within 1% of their pin-to-pin length (the fourteenth
+pass's first trunk net: 768 against 427 um). The south branch's first net
+is routed 629 um against 413 um pin to pin, round a full Metal4 column
+below the hub, and the south-west leg's next two nets 552 against 488 um
+and 214 against 141 um. ``flow_targets`` meets its
 routed-against-global-routing target for the first time on the mended RTL
 (0.192 ns) and misses its ECO target (round 3 kept).
 
@@ -175,7 +180,6 @@ What failed or was not checked
   ``signoff/pending``. No ECO or layout change was tried after the run.
 * The sign-off run compares no locked limits in the clone (``lock`` not
   applicable), and no release run was made.
-* The routed length of the south branch's first net was not read.
 
 Stage hashes (``make hashes``, first 16 hex digits):
 
