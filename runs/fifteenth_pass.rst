@@ -154,7 +154,7 @@ tap means are 0.231 ns apart, more than the 0.202 ns before the RTL mends.
 The south-west tap reads 3.678 ns on the mean (3.640 at the clock stage)
 and the north-east 3.447 ns (3.554). On the final database the trunk's
 four nets are routed within 1% of their pin-to-pin length (the fourteenth
-pass's first trunk net: 768 against 427 um). The south branch's first net
+pass's first trunk net: 768 um routed against 427 um estimated). The south branch's first net
 is routed 629 um against 413 um pin to pin, round a full Metal4 column
 below the hub, and the south-west leg's next two nets 552 against 488 um
 and 214 against 141 um. ``flow_targets`` meets its
