@@ -23,8 +23,9 @@ clocks, no slew or capacitance pin over, DRC and LVS clean. The release
 run's `signoff run --release` on the same build, in the project's folder at
 commit b34902a, also gave **SIGNOFF PASS** (30 passed, `lock` and `record`
 among them): the chip is **signed off and released as 1.0** from commit
-b34902a (*Release run* below). The hand-off documents (views, pinout, board
-timing, integration notes) are from this pass. The eleventh and twelfth
+b34902a (*Release run* below). Its hand-off documents (views, pinout,
+board timing, integration notes) are from this pass, and stand at b34902a;
+the integration notes in the tree are still release 1.0's. The eleventh and twelfth
 full passes are the two attempts at release 1.1 (*Release 1.1
 attempts*): the twelfth, of commit 267bc0b, passed every sign-off group
 and goal (SIGNOFF FAIL only on a pending row that the met setup goal no
@@ -41,8 +42,8 @@ drivers before global routing. Its whole sign-off run with `--record`
 gives **SIGNOFF FAIL** on one goal, `setup_margin_ns`: every core_clk path
 has +0.153 ns at slow, but the output link's window has only +0.0037 ns
 (`out_data[5]` against the fall edge of `out_clk`) against the +0.10 ns
-goal. Every other group passed (27), hold is +0.049 ns at fast, and DRC
-and LVS are clean. Two own checks fail: `clock_plan` (tap means 0.231 ns
+goal. The other 27 groups passed, hold is +0.049 ns at fast, and DRC and
+LVS are clean. Two own checks fail: `clock_plan` (tap means 0.231 ns
 apart at slow, bound 0.15; every SRAM lead inside its bounds) and
 `flow_targets` (routed setup 0.192 ns below global routing, met, but the
 ECO stage kept its third round). All three misses stand in
