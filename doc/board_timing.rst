@@ -264,9 +264,9 @@ data and may change at any time.
      - 10.0 ns
      - sg13g2_buf_4
 
-The tenth full pass's scan stitching gave 8
-chains of 1,241 to 1,242 flops, and its own check ``scan_shift`` shifted a pattern through each. One load of the longest chain therefore takes
-1,242 cycles, 49.7 us at 40 ns.
+The fifteenth full pass's scan stitching gave 8 chains of 1,273 to 1,274
+flops, and its own check ``scan_shift`` shifted a pattern through each. One
+load of the longest chain therefore takes 1,274 cycles, 51.0 us at 40 ns.
 
 
 Measured slack

@@ -18,6 +18,13 @@ ddbf50b from an empty build folder, which ran every stage, the whole
 sign-off run with ``--record``, ``make views`` and ``make checks``; then
 ``make board-timing``) unless another run is named.
 
+The pinout and the board-timing sheet in the tree come from the fifteenth
+full pass, which lays out the mended RTL and is not signed off. Release
+1.0's, from the tenth pass, are at commit b34902a. The two pinouts differ
+in the scan chain lengths (1,273 or 1,274 flops against 1,241 or 1,242),
+in the pad of one scan input (pin 58 against 60) and in the chain behind
+the scan output at pin 44.
+
 
 Hand-off views
 ==============
