@@ -696,8 +696,8 @@ was reviewed against.
    * - E5
      - The lead, its lap count and the comparator add logic to each bank.
      - minor
-     - 62,683 standard cells after synthesis (61,078 before the change) and
-       959,131 um2, about 52.7% of the release 1.0 core at the floorplan,
-       inside the floorplan check's 51 to 53%.
+     - 62,990 logic cells after synthesis (61,134 before the change), and
+       52.85% of the release 1.0 core at the floorplan in the fifteenth
+       full pass, inside the floorplan check's 51 to 53%.
      - sign-off size; own check ``utilization``
 
