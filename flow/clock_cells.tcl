@@ -33,3 +33,35 @@ proc new_cell {block master name x y input output} {
   }
   return $inst
 }
+
+# The clock pins below a buffer, through the local tree's buffers and the
+# clock gates, and whether a gate lies on the way
+proc core_clock_walk {head} {
+  set pins {}
+  set gated 0
+  set nets [list [[$head findITerm X] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || $master eq "sg13g2_slgcp_1"} {
+          set gated [expr {$gated || $master eq "sg13g2_slgcp_1"}]
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif {[[$iterm getMTerm] getName] in {CLK A_CLK}} {
+          lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+    set nets $next
+  }
+  return [list $pins $gated]
+}

@@ -467,38 +467,7 @@ global_connect
 # stage adds 0.105 to 0.126 ns at slow, and when the first round took 0.1 ns
 # for it, the SRAM feeds, with ten or more stages each, overshot their
 # target by up to 0.19 ns, which no later round can take back.
-# The clock pins below a buffer, through the local tree's buffers and the
-# clock gates, and whether a gate lies on the way
-proc core_clock_walk {head} {
-  set pins {}
-  set gated 0
-  set nets [list [[$head findITerm X] getNet]]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || $master eq "sg13g2_slgcp_1"} {
-          set gated [expr {$gated || $master eq "sg13g2_slgcp_1"}]
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
-            }
-          }
-        } elseif {[[$iterm getMTerm] getName] in {CLK A_CLK}} {
-          lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        }
-      }
-    }
-    set nets $next
-  }
-  return [list $pins $gated]
-}
-
+# core_clock_walk, the clock pins below a buffer, is in clock_cells.tcl.
 proc core_clock_members {head} {
   return [lindex [core_clock_walk $head] 0]
 }

@@ -243,6 +243,7 @@ proc mend_hold_endpoints {threshold margin setup_margin} {
 # last extraction found over a slew or capacitance limit: a buffer, inverter
 # or gate of the same function with at least four times the drive (or the
 # largest there is), never a register, a clock-tree cell, a held cell or a pad.
+# It returns how many of those pins' drivers it left as they were.
 proc upsize_violator_drivers {report} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -252,19 +253,24 @@ proc upsize_violator_drivers {report} {
   }
   set drivers [dict create]
   set outputs [dict create]
+  set left 0
   foreach name [violator_pins $report] {
     set pin [get_pins -quiet $name]
     if {$pin eq {}} {
+      puts "eco: $name is no pin of the design, left"
+      incr left
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq {}} {
       puts "eco: $name has no net"
+      incr left
       continue
     }
     set dbnet [sta::sta_to_db_net $net]
     if {$dbnet eq "NULL" || [$dbnet getSigType] eq "CLOCK" || [$dbnet isSpecial]} {
       puts "eco: $name is on a clock or supply net, left"
+      incr left
       continue
     }
     foreach iterm [$dbnet getITerms] {
@@ -284,11 +290,14 @@ proc upsize_violator_drivers {report} {
     set master_name [$master getName]
     if {[$inst isDoNotTouch]} {
       puts "eco: $name ($master_name) is held, left"
+      incr left
       continue
     }
     if {[$master isSequential] || [$master getType] ne "CORE"
         || ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master_name -> family size]} {
-      incr buffered [buffer_driver_output $inst [dict get $outputs $name] $buffered]
+      set count [buffer_driver_output $inst [dict get $outputs $name] $buffered]
+      incr left [expr {[llength [dict get $outputs $name]] - $count}]
+      incr buffered $count
       continue
     }
     set best {}
@@ -320,15 +329,17 @@ proc upsize_violator_drivers {report} {
       set best $largest
     }
     if {$best eq {}} {
-      incr buffered [buffer_driver_output $inst [dict get $outputs $name] $buffered]
+      set count [buffer_driver_output $inst [dict get $outputs $name] $buffered]
+      incr left [expr {[llength [dict get $outputs $name]] - $count}]
+      incr buffered $count
       continue
     }
     puts "eco: $name $master_name -> [[lindex $best 1] getName] (drives a pin over its limit)"
     $inst swapMaster [lindex $best 1]
     incr resized
   }
-  puts "eco: $resized drivers of pins over their slew or capacitance limit resized, $buffered buffered"
-  return [expr {$resized + $buffered}]
+  puts "eco: $resized drivers of pins over their slew or capacitance limit resized, $buffered buffered, $left left"
+  return $left
 }
 
 proc file_text {name} {
@@ -383,6 +394,11 @@ proc report_figures {figures} {
   if {[dict exists $figures antenna]} {
     puts [format "  antenna violations %d" [dict get $figures antenna]]
   }
+  if {[dict exists $figures window_setup]} {
+    puts [format "  output link window  setup at slow %s ns  hold at fast %s ns  %d checks missed" \
+      [dict get $figures window_setup] [dict get $figures window_hold] [dict get $figures window_misses]]
+    puts [format "  core clock tap means at slow %s ns apart" [dict get $figures tap_spread]]
+  }
 }
 
 # The least hold slack of the four scenes.
@@ -403,6 +419,9 @@ proc improved {before after} {
     || [worst_hold $after] > [worst_hold $before] + 0.005
     || [dict get $after setup_count] < [dict get $before setup_count]
     || [dict get $after hold_count] < [dict get $before hold_count]
+    || [dict get $after window_setup] > [dict get $before window_setup] + 0.005
+    || [dict get $after window_hold] > [dict get $before window_hold] + 0.005
+    || [dict get $after window_misses] < [dict get $before window_misses]
     || [dict get $after slew] + [dict get $after capacitance] + [dict get $after antenna]
        < [dict get $before slew] + [dict get $before capacitance] + [dict get $before antenna]}]
 }
@@ -422,14 +441,20 @@ proc misses {figures} {
 # Antenna violations that the router's check finds count as misses too.
 # Among rounds with as many misses, the one further short of the release's
 # setup and hold goals is the worse (the sum of both shortfalls).
+# The output link's window (CLOCK FIGURES OF EACH CORNER) counts as well: each
+# check under zero as a miss, and its worst setup and hold slack against the
+# goals.
 proc sign_off_misses {figures} {
   return [expr {[dict get $figures setup_count] + [dict get $figures hold_count]
-    + [dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures antenna]}]
+    + [dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures antenna]
+    + [dict get $figures window_misses]}]
 }
 
 proc goal_shortfall {figures} {
   return [expr {max(0.0, $::env(ECO_SETUP_GOAL) - [dict get $figures setup_wns_core])
-    + max(0.0, $::env(ECO_HOLD_GOAL) - [worst_hold $figures])}]
+    + max(0.0, $::env(ECO_HOLD_GOAL) - [worst_hold $figures])
+    + max(0.0, $::env(ECO_SETUP_GOAL) - [dict get $figures window_setup])
+    + max(0.0, $::env(ECO_HOLD_GOAL) - [dict get $figures window_hold])}]
 }
 
 proc goals_met {figures} {
@@ -587,11 +612,311 @@ proc isolate_lane_loads {} {
   return $count
 }
 
+# CLOCK FIGURES OF EACH CORNER
+# The output link's window and the core clock's tap means are read in a
+# session of their own for each corner (flow/eco_corner.tcl), on this round's
+# database and scaled extraction, since the repair SDC makes the link outputs
+# false paths (see there). In the fifteenth full pass the link's rise trunk
+# reached rise_stage[5] 0.09 ns later once routed and the fall trunk reached
+# the out_clk lane 0.09 ns earlier, so out_data[5] had +0.004 ns of setup at
+# slow against the falling out_clk at sign-off, which this stage did not see.
+# The window's worst setup slack at slow and hold slack at fast count with
+# the stage's figures: below zero as misses, and against the release's goals.
+proc corner_figures {} {
+  set build $::env(BUILD_DIR)
+  set db $build/9_3_eco_corner.odb
+  write_db $db
+  set figures [dict create]
+  foreach corner {slow fast} {
+    set out $build/9_3_eco_corner_$corner.tsv
+    file delete $out
+    set ::env(ECO_CORNER) $corner
+    set ::env(ECO_CORNER_DB) $db
+    set ::env(ECO_CORNER_SPEF) $build/9_3_eco_$corner.spef
+    set ::env(ECO_CORNER_OUT) $out
+    if {[catch {exec $::env(ECO_OPENROAD) -exit -no_init -threads 2 $::env(FLOW_DIR)/eco_corner.tcl \
+                  >& $::env(REPORTS)/9_3_eco_corner_$corner.log} message]} {
+      error "eco: the $corner session of eco_corner.tcl failed ($message), see $::env(REPORTS)/9_3_eco_corner_$corner.log"
+    }
+    set done 0
+    foreach line [split [string trim [file_text $out]] "\n"] {
+      set fields [split $line "\t"]
+      switch -- [lindex $fields 0] {
+        setup - hold {
+          lassign $fields check stage lane port slack
+          dict set figures $check [list $stage $lane] $slack
+        }
+        tap - sram {
+          lassign $fields kind group pins mean
+          dict set figures ${kind}_$corner $group $mean
+        }
+        done {
+          set done 1
+        }
+        default {
+          error "eco: cannot read '$line' in $out"
+        }
+      }
+    }
+    if {!$done} {
+      error "eco: $out does not end in done"
+    }
+  }
+  file delete $db
+  foreach key {setup hold tap_slow sram_slow} {
+    if {![dict exists $figures $key]} {
+      error "eco: eco_corner.tcl gave no $key figures"
+    }
+  }
+  return $figures
+}
+
+proc add_corner_figures {figures corner} {
+  set setup [tcl::mathfunc::min {*}[dict values [dict get $corner setup]]]
+  set hold [tcl::mathfunc::min {*}[dict values [dict get $corner hold]]]
+  set means [dict values [dict get $corner tap_slow]]
+  dict set figures window_setup [format %.3f $setup]
+  dict set figures window_hold [format %.3f $hold]
+  set misses 0
+  foreach check {setup hold} {
+    foreach slack [dict values [dict get $corner $check]] {
+      if {$slack < 0} {
+        incr misses
+      }
+    }
+  }
+  dict set figures window_misses $misses
+  dict set figures tap_spread [format %.3f [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
+  return $figures
+}
+
+proc report_corner_figures {corner} {
+  puts "eco: output link window, one corner at a time (setup at slow / hold at fast, ns)"
+  dict for {key setup} [dict get $corner setup] {
+    puts [format "  %-10s %s  %7.3f  %7.3f" [lindex $key 0] [lindex $key 1] $setup [dict get $corner hold $key]]
+  }
+  puts "eco: core clock tap means at slow (ns)"
+  dict for {group mean} [dict get $corner tap_slow] {
+    puts [format "  %-12s %.3f" $group $mean]
+  }
+  dict for {group mean} [dict get $corner sram_slow] {
+    set region [expr {$group eq "point_store" ? "south_east" : $group}]
+    puts [format "  %-12s SRAM feed %.3f, lead %.3f" $group $mean [expr {[dict get $corner tap_slow $region] - $mean}]]
+  }
+}
+
+# A chain of the given cells at (x, y), fed from the net input, on new clock
+# nets named PREFIX_K (cells u_PREFIX_K). Returns the last net and the cells.
+proc eco_clock_chain {masters prefix x y input} {
+  set block [ord::get_db_block]
+  set cells {}
+  set k 0
+  foreach master $masters {
+    set output [odb::dbNet_create $block ${prefix}_$k]
+    $output setSigType CLOCK
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] u_${prefix}_$k]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $input
+    [$cell findITerm X] connect $output
+    lappend cells $cell
+    set input $output
+    incr k
+  }
+  return [list $input $cells]
+}
+
+# LINK LANE TRIM
+# Each link register has a chain of delay cells in front of its clock pin
+# (cts.tcl, LINK LANE OFFSETS), chosen there on placement parasitics: a later
+# register gains hold at fast and loses setup at slow in both of its checks.
+# At the start of every round, a register whose worse check is less than
+# LINK_TRIM_MARGIN above its goal (setup ECO_SETUP_GOAL at slow, hold
+# ECO_HOLD_GOAL at fast) gets the chain below that lifts the worse check most,
+# from the cells' delays in front of one clock pin that the clock stage
+# measured (fast / slow: sg13g2_buf_1 0.054 / 0.137 ns, dlygate4sd1_1 0.096 /
+# 0.246, dlygate4sd2_1 0.137 / 0.329, dlygate4sd3_1 0.271 / 0.630), if that
+# gains 0.02 ns or more. The clock of out_clk's own lane (lane 9) is left.
+set link_cell_delays {
+  sg13g2_buf_1 {0.137 0.054} sg13g2_dlygate4sd1_1 {0.246 0.096}
+  sg13g2_dlygate4sd2_1 {0.329 0.137} sg13g2_dlygate4sd3_1 {0.630 0.271}
+}
+set link_chains {
+  {} {sg13g2_buf_1} {sg13g2_dlygate4sd1_1} {sg13g2_dlygate4sd2_1}
+  {sg13g2_buf_1 sg13g2_dlygate4sd1_1} {sg13g2_buf_1 sg13g2_dlygate4sd2_1}
+  {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {sg13g2_dlygate4sd3_1}
+  {sg13g2_buf_1 sg13g2_dlygate4sd3_1} {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
+  {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+}
+
+proc chain_delay {masters} {
+  set slow 0.0
+  set fast 0.0
+  foreach master $masters {
+    lassign [dict get $::link_cell_delays $master] cell_slow cell_fast
+    set slow [expr {$slow + $cell_slow}]
+    set fast [expr {$fast + $cell_fast}]
+  }
+  return [list $slow $fast]
+}
+
+proc link_register {stage lane} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "u_core.u_output_link.${stage}?${lane}?*" [string map {\\ {}} [$inst getName]]]
+        && [$inst findITerm CLK] ne "NULL"} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "eco: [llength $found] registers found for the link's $stage $lane"
+  }
+  return [lindex $found 0]
+}
+
+# The offset cells in front of a register's clock pin, first to last, and the
+# net that feeds the first
+proc link_chain {register} {
+  set chain {}
+  set net [[$register findITerm CLK] getNet]
+  while 1 {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![regexp {link_(offset|trim)_} [$driver getName]]} {
+      break
+    }
+    set chain [linsert $chain 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list $net $chain]
+}
+
+proc trim_link_lanes {corner round} {
+  set block [ord::get_db_block]
+  set trimmed 0
+  dict for {key setup} [dict get $corner setup] {
+    lassign $key stage lane
+    set hold [dict get $corner hold $key]
+    set register [link_register $stage $lane]
+    lassign [link_chain $register] root chain
+    set masters [lmap inst $chain {[$inst getMaster] getName}]
+    foreach master $masters {
+      if {![dict exists $::link_cell_delays $master]} {
+        error "eco: $stage $lane has an offset cell of master $master, whose delay is not known"
+      }
+    }
+    lassign [chain_delay $masters] now_slow now_fast
+    set score [expr {min($setup - $::env(ECO_SETUP_GOAL), $hold - $::env(ECO_HOLD_GOAL))}]
+    if {$score >= $::env(LINK_TRIM_MARGIN)} {
+      continue
+    }
+    set best {}
+    set best_score $score
+    foreach candidate $::link_chains {
+      lassign [chain_delay $candidate] slow fast
+      set candidate_score [expr {min($setup - ($slow - $now_slow) - $::env(ECO_SETUP_GOAL),
+                                     $hold + ($fast - $now_fast) - $::env(ECO_HOLD_GOAL))}]
+      if {$candidate_score > $best_score} {
+        set best $candidate
+        set best_score $candidate_score
+      }
+    }
+    if {$best_score < $score + 0.02} {
+      puts [format "eco: link %s %s setup %.3f hold %.3f ns, no chain gains 0.02 ns over {%s}" $stage $lane $setup $hold $masters]
+      continue
+    }
+    foreach inst $chain {
+      set output [[$inst findITerm X] getNet]
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+    set pin [$register findITerm CLK]
+    lassign [$register getLocation] x y
+    lassign [eco_clock_chain $best link_trim_${stage}_${lane}_r$round $x $y $root] input cells
+    $pin disconnect
+    $pin connect $input
+    global_connect
+    foreach cell $cells {
+      $cell setDoNotTouch 1
+    }
+    puts [format "eco: link %s %s setup %.3f hold %.3f ns: {%s} -> {%s}, predicted setup %.3f hold %.3f" \
+      $stage $lane $setup $hold $masters $best \
+      [expr {$setup - ([lindex [chain_delay $best] 0] - $now_slow)}] \
+      [expr {$hold + ([lindex [chain_delay $best] 1] - $now_fast)}]]
+    incr trimmed
+  }
+  puts "eco: $trimmed link registers given new clock offsets"
+  return $trimmed
+}
+
+# CORE CLOCK TAP TRIM
+# The clock stage balances the core clock's taps on placement parasitics, to
+# within 0.09 ns of one another in the fifteenth full pass. Routed, the long
+# north branch and the bank branches read 0.04 to 0.11 ns faster than
+# estimated and the south-west leg, which detours round the point store's
+# Metal4 column, 0.04 ns slower, and the tap means at slow spread to 0.231 ns
+# at sign-off (the own check's bound is 0.15). So the first round, before its
+# repairs, puts CORE_CLOCK_STAGE stages in front of every tap whose mean at
+# slow lies further below the latest tap's than three quarters of a stage
+# (ECO_TAP_STAGE_NS at slow), one for each whole stage of the gap and one more
+# from three quarters, and as many in front of the SRAM feed that goes with
+# the tap (point store with the south-east tap), so that each SRAM keeps its
+# lead over its bank's registers. The round's repairs then time the paths
+# across the taps on the new arrivals.
+proc trim_clock_taps {corner} {
+  set block [ord::get_db_block]
+  set means [dict get $corner tap_slow]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set added 0
+  dict for {region mean} $means {
+    set count [expr {int(floor(($latest - $mean) / $::env(ECO_TAP_STAGE_NS) + 0.25))}]
+    if {$count <= 0} {
+      continue
+    }
+    set heads [list u_core_clock_${region}_tap]
+    foreach {feed tap} {bank0 bank0 bank1 bank1 bank2 bank2 bank3 bank3 point_store south_east} {
+      if {$tap eq $region} {
+        lappend heads u_core_clock_${feed}_sram
+      }
+    }
+    foreach name $heads {
+      set head [$block findInst $name]
+      if {$head eq "NULL"} {
+        error "eco: no clock plan cell $name"
+      }
+      set pin [$head findITerm A]
+      set input [$pin getNet]
+      lassign [$head getLocation] x y
+      lassign [eco_clock_chain [lrepeat $count $::env(CORE_CLOCK_STAGE)] core_clock_eco_[string map {u_core_clock_ {}} $name] \
+        $x $y $input] input cells
+      incr added $count
+      $pin disconnect
+      $pin connect $input
+      global_connect
+      foreach cell $cells {
+        $cell setDoNotTouch 1
+      }
+    }
+    puts [format "eco: tap %s at %.3f ns, %.3f below the latest: %d stage(s) in front of %s" \
+      $region $mean [expr {$latest - $mean}] $count [join $heads {, }]]
+  }
+  puts "eco: $added stages in front of core clock taps and SRAM feeds"
+  return $added
+}
+
 # EXTRACTION
 extract_routed
 set figures [timing_figures "routed database"]
 dict set figures antenna [check_antennas]
+set corner [corner_figures]
+set figures [add_corner_figures $figures $corner]
 report_figures $figures
+report_corner_figures $corner
 set summary [list [list 0 $figures 0 0 0 [expr {[clock seconds] - $started}]]]
 set best $figures
 set best_round 0
@@ -612,7 +937,9 @@ for {set round $first_round} {$round <= $::env(ECO_ROUNDS) && ![goals_met $figur
   global_route -start_incremental
   if {$round == 1} {
     isolate_lane_loads
+    trim_clock_taps $corner
   }
+  trim_link_lanes $corner $round
   # A repair that stops with an error leaves this round's changes half made
   # in memory. In the seventh full pass the third round's setup repair
   # stopped so (RSZ-0074, "Failed to build tree from global routes" on a
@@ -636,20 +963,26 @@ for {set round $first_round} {$round <= $::env(ECO_ROUNDS) && ![goals_met $figur
   if {$round > 1} {
     mend_hold_endpoints $::env(ECO_HOLD_MEND) $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
   }
-  upsize_violator_drivers $::env(REPORTS)/9_3_eco_electrical.txt
-  # repair_design runs while the extraction finds a pin over its slew or
-  # capacitance limit. With none, it acts only on its margins and on
-  # placement estimates: in the thirteenth full pass the second round found
-  # 25 "capacitance violations" where the extraction found none, and put an
-  # sg13g2_buf_2 beside the point store's sg13g2_buf_2 that drove 0.20 pF,
-  # which then drove the same loads; both read 0.58 and 0.78 ns once routed
-  # and the store's spill decision went from over +0.15 to -0.32 ns.
-  if {[dict get $figures slew] + [dict get $figures capacitance] > 0} {
+  set left [upsize_violator_drivers $::env(REPORTS)/9_3_eco_electrical.txt]
+  # repair_design runs only while the extraction finds a pin over its slew or
+  # capacitance limit whose driver the step above left. Otherwise it acts
+  # only on its margins and on placement estimates: in the thirteenth full
+  # pass the second round found 25 "capacitance violations" where the
+  # extraction found none, and put an sg13g2_buf_2 beside the point store's
+  # sg13g2_buf_2 that drove 0.20 pF, which then drove the same loads; both
+  # read 0.58 and 0.78 ns once routed and the store's spill decision went
+  # from over +0.15 to -0.32 ns. In the fifteenth full pass the first round's
+  # step above buffered all ten SRAM outputs over their capacitance limit,
+  # and repair_design then still found 17 fanout and 46 capacitance
+  # "violations" on estimates and put in 51 buffers; one of them, an
+  # sg13g2_buf_1 for 8 loads (fanout18730), read 1.65 ns of slew once routed
+  # and the round ended at -0.299 ns.
+  if {[dict get $figures slew] + [dict get $figures capacitance] > 0 && $left > 0} {
     unset_dont_touch $clock_cells
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     set_dont_touch $clock_cells
   } else {
-    puts "eco: the extraction finds no pin over its slew or capacitance limit, so repair_design does not run"
+    puts "eco: the extraction finds no pin over its slew or capacitance limit that the step above left, so repair_design does not run"
   }
 
   # Removing a buffer merges two nets whose global routes came from the
@@ -757,7 +1090,10 @@ for {set round $first_round} {$round <= $::env(ECO_ROUNDS) && ![goals_met $figur
   set previous $figures
   set figures [timing_figures "round $round"]
   dict set figures antenna $antennas
+  set corner [corner_figures]
+  set figures [add_corner_figures $figures $corner]
   report_figures $figures
+  report_corner_figures $corner
   lappend summary [list $round $figures $violations $added [llength $changed] \
     [expr {[clock seconds] - $round_start}]]
   # Every routed round is kept for reading, the stage's result or not.
@@ -785,22 +1121,24 @@ for {set round $first_round} {$round <= $::env(ECO_ROUNDS) && ![goals_met $figur
 # Setup is at func_slow, without and with out_ready, and hold at each scene
 # (func and shift, slow and fast).
 set table [open $reports/9_3_eco_rounds.txt w]
-puts $table [format "%-5s %8s %8s %9s %7s %8s %8s %8s %8s %6s %5s %5s %6s %7s %6s %6s %7s %7s" \
-  round wns_core wns tns setup_n hold_fs hold_ff hold_ss hold_sf hold_n slew cap fanout antenna router added changed minutes]
+puts $table [format "%-5s %8s %8s %9s %7s %8s %8s %8s %8s %6s %5s %5s %6s %7s %6s %6s %7s %7s %7s %7s %7s" \
+  round wns_core wns tns setup_n hold_fs hold_ff hold_ss hold_sf hold_n slew cap fanout antenna router added changed win_su win_ho taps minutes]
 foreach entry $summary {
   lassign $entry round figures violations added changed seconds
-  puts $table [format "%-5s %8s %8s %9s %7d %8s %8s %8s %8s %6d %5d %5d %6d %7d %6d %6d %7d %7.1f" \
+  puts $table [format "%-5s %8s %8s %9s %7d %8s %8s %8s %8s %6d %5d %5d %6d %7d %6d %6d %7d %7s %7s %7s %7.1f" \
     $round [dict get $figures setup_wns_core] [dict get $figures setup_wns] [dict get $figures setup_tns] \
     [dict get $figures setup_count] \
     [dict get $figures hold_func_slow] [dict get $figures hold_func_fast] \
     [dict get $figures hold_shift_slow] [dict get $figures hold_shift_fast] [dict get $figures hold_count] \
     [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout] \
-    [dict get $figures antenna] $violations $added $changed [expr {$seconds / 60.0}]]
+    [dict get $figures antenna] $violations $added $changed \
+    [dict get $figures window_setup] [dict get $figures window_hold] [dict get $figures tap_spread] \
+    [expr {$seconds / 60.0}]]
 }
 if {$stopped} {
   puts $table "round $stopped stopped in repair"
 }
-puts $table "the database is round $best_round's (the fewest setup, hold, slew, capacitance and antenna misses, then the least short of the setup and hold goals, then the best setup slack)"
+puts $table "the database is round $best_round's (the fewest setup, hold, slew, capacitance, antenna and link window misses, then the least short of the setup and hold goals, link window included, then the best setup slack)"
 close $table
 puts [file_text $reports/9_3_eco_rounds.txt]
 
