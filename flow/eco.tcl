@@ -737,6 +737,11 @@ proc eco_clock_chain {masters prefix x y input} {
 # measured (fast / slow: sg13g2_buf_1 0.054 / 0.137 ns, dlygate4sd1_1 0.096 /
 # 0.246, dlygate4sd2_1 0.137 / 0.329, dlygate4sd3_1 0.271 / 0.630), if that
 # gains 0.02 ns or more. The clock of out_clk's own lane (lane 9) is left.
+# Cells are only resized or added in front, never removed, so a new chain
+# has at least as many cells as the old one: in a trial on the fifteenth
+# pass's routed database the detailed router crashed in pin access (signal
+# 11 in FlexGCWorker::initDesign) in the round after one that had removed
+# offset cells from a database that it had already routed in the session.
 set link_cell_delays {
   sg13g2_buf_1 {0.137 0.054} sg13g2_dlygate4sd1_1 {0.246 0.096}
   sg13g2_dlygate4sd2_1 {0.329 0.137} sg13g2_dlygate4sd3_1 {0.630 0.271}
@@ -817,6 +822,9 @@ proc trim_link_lanes {corner round} {
     set best {}
     set best_score $score
     foreach candidate $::link_chains {
+      if {[llength $candidate] < [llength $chain]} {
+        continue
+      }
       lassign [chain_delay $candidate] slow fast
       set candidate_score [expr {min($setup - ($slow - $now_slow) - $::env(ECO_SETUP_GOAL),
                                      $hold + ($fast - $now_fast) - $::env(ECO_HOLD_GOAL))}]
@@ -829,17 +837,27 @@ proc trim_link_lanes {corner round} {
       puts [format "eco: link %s %s setup %.3f hold %.3f ns, no chain gains 0.02 ns over {%s}" $stage $lane $setup $hold $masters]
       continue
     }
-    foreach inst $chain {
-      set output [[$inst findITerm X] getNet]
-      $inst setDoNotTouch 0
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
+    # The chain's cells take the last masters of the new chain, and any
+    # cells more go in front of them.
+    set more [expr {[llength $best] - [llength $chain]}]
+    foreach inst $chain master [lrange $best $more end] {
+      if {[[$inst getMaster] getName] ne $master} {
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setDoNotTouch 1
+      }
     }
-    set pin [$register findITerm CLK]
     lassign [$register getLocation] x y
-    lassign [eco_clock_chain $best link_trim_${stage}_${lane}_r$round $x $y $root] input cells
-    $pin disconnect
-    $pin connect $input
+    lassign [eco_clock_chain [lrange $best 0 [expr {$more - 1}]] link_trim_${stage}_${lane}_r$round $x $y $root] input cells
+    if {$more > 0} {
+      if {[llength $chain]} {
+        set pin [[lindex $chain 0] findITerm A]
+      } else {
+        set pin [$register findITerm CLK]
+      }
+      $pin disconnect
+      $pin connect $input
+    }
     global_connect
     foreach cell $cells {
       $cell setDoNotTouch 1
