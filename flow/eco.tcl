@@ -850,13 +850,13 @@ proc trim_link_lanes {corner round} {
     lassign [$register getLocation] x y
     lassign [eco_clock_chain [lrange $best 0 [expr {$more - 1}]] link_trim_${stage}_${lane}_r$round $x $y $root] input cells
     if {$more > 0} {
-      if {[llength $chain]} {
-        set pin [[lindex $chain 0] findITerm A]
-      } else {
-        set pin [$register findITerm CLK]
-      }
+      set first [expr {[llength $chain] ? [lindex $chain 0] : $register}]
+      set pin [$first findITerm [expr {[llength $chain] ? "A" : "CLK"}]]
+      set held [$first isDoNotTouch]
+      $first setDoNotTouch 0
       $pin disconnect
       $pin connect $input
+      $first setDoNotTouch $held
     }
     global_connect
     foreach cell $cells {
