@@ -407,6 +407,41 @@ Later full passes
        tap's mean, since the taps' and feeds' rounding both ended in the
        lead (bank 2 at 0.546 ns).
      - own check ``clock_plan`` on the next full pass
+   * - L8
+     - The output link's window is set by the clock stage's lane offsets on
+       placement parasitics, and routing moves the link's clock trunks. In
+       the fifteenth pass ``out_data[5]`` had +0.004 ns of setup at slow
+       against the falling ``out_clk``, under the +0.10 ns goal, and the ECO
+       stage could not see it: its repair SDC makes the link outputs false
+       paths, since with both corners loaded the forwarded clock mixes them.
+     - high
+     - The ECO stage reads the window in one session per corner
+       (``flow/eco_corner.tcl``), counts it with its goals and misses, and
+       re-chains the clock offset of any register less than 0.05 ns above
+       its goals (specification, *Output window*).
+     - sign-off goal ``setup_margin_ns``, sixteenth full pass
+   * - L9
+     - The clock stage balances the core clock's taps on placement
+       parasitics. Routed, the north and bank branches read 0.04 to 0.11 ns
+       faster and the south-west leg 0.04 ns slower, and the tap means
+       spread from 0.086 ns to 0.231 ns at slow (fifteenth pass; bound
+       0.15 ns).
+     - moderate
+     - The ECO stage's first round reads the tap means on the routed
+       extraction and puts stages in front of the early taps and their SRAM
+       feeds (specification, *Core clock insertion and SRAM lead*).
+     - own check ``clock_plan``, sixteenth full pass
+   * - L10
+     - The ECO stage's first round ran repair_design whenever the
+       extraction found a pin over its limit, also after its own step had
+       buffered every such driver; on placement estimates it put in 51
+       buffers, and one sg13g2_buf_1 with 8 loads read 1.65 ns of slew once
+       routed, on the -0.299 ns path that made the stage take a third round
+       (fifteenth pass).
+     - moderate
+     - repair_design runs only for a pin over its limit whose driver the
+       targeted resize or buffer step left.
+     - own check ``flow_targets``, sixteenth full pass
 
 Core clock plan
 ===============

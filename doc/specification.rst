@@ -1050,6 +1050,19 @@ the later rounds aim at the target. The clock stage's report and the own check `
 for every tap, the insertion, its spread and the SRAM lead of each bank at
 both corners.
 
+Routing moves the taps apart again: on the fifteenth pass's routed
+database the north branch and the bank branches read 0.04 to 0.11 ns
+faster than their placement estimate and the south-west leg 0.04 ns
+slower, and the tap means spread from 0.086 ns at the clock stage to
+0.231 ns at sign-off. The ECO stage therefore reads every tap's mean at
+slow on the routed extraction, in a session that loads only the slow
+corner, and before its first round's repairs puts sg13g2_buf_2 stages in
+front of every tap whose mean lies more than three quarters of a stage
+(0.11 ns) below the latest tap's: one for each whole stage of the gap and
+one more from three quarters. The tap's SRAM feed gets as many, so that
+each SRAM keeps the lead that the clock stage set. The round's repairs
+then time the paths between taps on the new arrivals.
+
 Power grid
 ==========
 
@@ -1537,6 +1550,19 @@ per edge, hold at the rising edge +0.197 ns (fast), setup at the falling
 edge +0.089 ns (slow), hold at the falling edge +0.145 ns (fast) and setup
 at the rising edge +0.417 ns (slow), from ``make board-timing`` on the
 tenth pass's parasitics.
+
+The lane offsets are chosen at the clock stage on placement parasitics, and
+routing moves the link's clock: in the fifteenth pass the rise trunk reached
+``rise_stage[5]`` 0.09 ns later than before and the fall trunk the clock
+lane 0.09 ns earlier, and ``out_data[5]`` kept +0.004 ns of setup at slow.
+The ECO stage therefore reads each link register's worse output check in a
+session per corner that loads only that corner and the func constraints
+(setup at slow, hold at fast). At the start of each round a register whose
+worse check is less than 0.05 ns above its goal (+0.10 ns setup, +0.03 ns
+hold) gets the offset chain that lifts that check most by the cells'
+measured delays, if it gains 0.02 ns or more; a chain is resized or
+lengthened, never shortened. The window's worst setup and hold slacks count
+with the stage's figures against the same goals as the core's paths.
 
 ``out_ready`` has 9.0 ns of input delay against ``out_clk`` at its pad, whose
 edge lags the internal ``fe_clk`` edge by the lane and the pad, about 4.8 ns at
