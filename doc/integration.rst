@@ -8,8 +8,10 @@ and about 60,000 logic cells. It is signed off as one flat level, pads
 included, and goes into a 72-pin QFN (*Pixel aggregator pinout*). The design
 is signed off by the tenth full pass's whole sign-off run (SIGNOFF PASS,
 nothing pending) and released as 1.0 from commit b34902a, whose ``signoff
-run --release`` gave SIGNOFF PASS. What is still open is listed at the
-end.
+run --release`` gave SIGNOFF PASS. The mended RTL is signed off by the
+sixteenth full pass and released as 2.0 from commit 09b7182, whose
+``signoff run --release`` also gave SIGNOFF PASS. What is still open is
+listed at the end.
 
 Figures on this page come from the tenth full pass (run record *Tenth full
 pass: make signoff from a clean checkout, slow path drivers buffered, hold
@@ -18,12 +20,15 @@ ddbf50b from an empty build folder, which ran every stage, the whole
 sign-off run with ``--record``, ``make views`` and ``make checks``; then
 ``make board-timing``) unless another run is named.
 
-The pinout and the board-timing sheet in the tree come from the fifteenth
-full pass, which lays out the mended RTL and is not signed off. Release
-1.0's, from the tenth pass, are at commit b34902a. The two pinouts differ
-in the scan chain lengths (1,273 or 1,274 flops against 1,241 or 1,242),
-in the pad of one scan input (pin 58 against 60) and in the chain behind
-the scan output at pin 44.
+The pinout and the board-timing sheet in the tree come from the sixteenth
+full pass, which lays out the mended RTL in one ``make signoff`` from a
+clean checkout of commit e1a491d with SIGNOFF PASS and every own check
+passing (run record *Sixteenth full pass*). The other figures on this page
+are still the tenth pass's and were not read again from the sixteenth.
+Release 1.0's pinout and sheet, from the tenth pass, are at commit
+b34902a. The two pinouts differ in the scan chain lengths (1,273 or 1,274
+flops against 1,241 or 1,242), in the pad of one scan input (pin 58
+against 60) and in the chain behind the scan output at pin 44.
 
 
 Hand-off views

@@ -328,6 +328,36 @@ judged only after the tree, and DRC only on a GDS.
      - 0 router violations, 0 antenna; DRC clean; LVS clean; grid and IR pass
      - 1,379,270 cell area at sign-off
      - Fifteenth full pass: eviction by age, clock plan round the SRAM row, slow drivers buffered
+   * - trials of the ECO stage of 3bab343, eb73d02 and e1a491d on the fifteenth pass's routed database (window and tap trims); the first crashed in round 2's detailed routing, the second stopped at its first trim, the third kept round 2 of 2
+     - 3bab343, eb73d02, e1a491d (routed database of 1bcecd8)
+     - ECO stage
+     - +0.145 (e1a491d, stage extraction)
+     - 0
+     - met (+0.046 at fast)
+     - 0
+     - 0 router violations, 0 antenna
+     - not read
+     - Sixteenth full pass: output window, tap means and ECO rounds judged after routing
+   * - sixteenth full pass, one make signoff from a clean checkout: output window and tap means judged and trimmed in the ECO stage; round 2 of 2 kept
+     - e1a491d
+     - GDS with seal ring and fill; whole sign-off (SIGNOFF PASS), every own check passing
+     - +0.145 (sign-off), +0.242 output setup
+     - 0
+     - met (+0.046 at fast, func; +0.049 shift)
+     - 0
+     - 0 router violations, 0 antenna; DRC clean; LVS clean; grid and IR pass
+     - 1,378,850 cell area at sign-off
+     - Sixteenth full pass: output window, tap means and ECO rounds judged after routing
+   * - release 2.0: signoff run --release on the sixteenth pass's build
+     - 09b7182
+     - whole sign-off with --release (SIGNOFF PASS, lock and record pass)
+     - +0.145 (extracted)
+     - 0
+     - met (+0.046 at fast)
+     - 0
+     - DRC clean (the kit's extra rules left out, as at any release over 10,000 cells; they passed in the --record run)
+     - as the sixteenth pass
+     - Sixteenth full pass: output window, tap means and ECO rounds judged after routing (Release run)
 
 The area is that of the placed standard cells and macros. The trial synthesis
 that set the ingress depth is recorded in *Trial synthesis and ingress depth*.

@@ -9,53 +9,48 @@ byte link with a forwarded clock. The core runs at 133 MHz with ten SRAMs
 inside a 72-pad ring. Configuration, pedestals and counters are reached over
 SPI.
 
-![Routed chip, fifteenth full pass (mended RTL, not signed off)](runs/final.png)
+![Routed chip, sixteenth full pass (mended RTL, signed off)](runs/final.png)
+
+**Status: the mended RTL is signed off.** The sixteenth full pass is one
+`make signoff` from a clean checkout of commit e1a491d (run record
+*Sixteenth full pass*): synthesis to GDS with seal ring and fill, the whole
+sign-off run with `--record`, the hand-off views, the own checks and the
+stage hashes, with `signoff/pending` empty. Its verdict is **SIGNOFF PASS**
+(28 groups passed; not applicable: lock in the clone, frozen, rebuilt,
+levels, faults, record), and all eight own checks pass: setup +0.145 ns at
+slow (the output link's window included), hold +0.046 ns at fast, tap
+means 0.131 ns apart, ECO round 2 kept with no miss, DRC and LVS clean.
+`runs/signoff.csv`, the layout picture, `doc/board_timing_slacks.rst` and
+`doc/pinout.rst` are from this pass, and the views (`make views`) were
+written and read back in it. The release run's `signoff run --release` on
+the same build, in the project's folder at commit 09b7182 (the pass's flow
+with its `runs/signoff.csv`), also gave **SIGNOFF PASS** (30 passed, `lock`
+and `record` among them): the mended RTL is **signed off and released as
+2.0** from commit 09b7182 (*Release run* below). Release 1.0 (commit
+b34902a) was the RTL before the mends.
 
 The chip has been taken through every stage to a GDS with seal ring and fill
-fifteen times. The tenth full pass is the second `make signoff` from a clean
-checkout (flow of commit ddbf50b, *Tenth full pass* in `runs/`): synthesis
-to GDS, the whole sign-off run with `--record` (`runs/signoff.csv` at
-b34902a), the hand-off views and the own checks. Its verdict is **SIGNOFF PASS** (28
-groups passed; not applicable: lock in the clone, frozen, rebuilt, levels,
-faults, record), with `signoff/pending` empty, and every own check passes:
-setup +0.036 ns at slow, hold +0.046 ns at fast, the output window, the
-clocks, no slew or capacitance pin over, DRC and LVS clean. The release
-run's `signoff run --release` on the same build, in the project's folder at
-commit b34902a, also gave **SIGNOFF PASS** (30 passed, `lock` and `record`
-among them): the chip is **signed off and released as 1.0** from commit
-b34902a (*Release run* below). Its hand-off documents (views, pinout,
-board timing, integration notes) are from this pass, and stand at b34902a;
-the integration notes in the tree are still release 1.0's. The eleventh and twelfth
-full passes are the two attempts at release 1.1 (*Release 1.1
-attempts*): the twelfth, of commit 267bc0b, passed every sign-off group
-and goal (SIGNOFF FAIL only on a pending row that the met setup goal no
-longer needed, since removed), and two of the project's own checks are
-open. Release 1.0's `runs/signoff.csv` is at b34902a, the twelfth pass's
-at 0be75e1.
+sixteen times. Release 1.0 is commit b34902a: the tenth full pass, the
+second `make signoff` from a clean checkout (flow of ddbf50b), gave
+**SIGNOFF PASS** with every own check passing, and the release run's
+`signoff run --release` at b34902a gave **SIGNOFF PASS** (30 passed,
+`lock` and `record` among them; *Release run* below). Its hand-off
+documents stand at b34902a. The eleventh and twelfth full passes are the
+two attempts at release 1.1 (*Release 1.1 attempts*); the twelfth's
+`runs/signoff.csv` is at 0be75e1.
 
-After the release the RTL was mended: six defects found at the pins, and
+After release 1.0 the RTL was mended: six defects found at the pins, and
 eviction, which now takes the oldest open waveform (*RTL mends after
-release 1.0*). The fifteenth full pass is one `make signoff` from a clean
-checkout of commit 1bcecd8 (run record *Fifteenth full pass*), with the
-re-planned core clock trunk and south branch and the buffering of slow
-drivers before global routing. Its whole sign-off run with `--record`
-gives **SIGNOFF FAIL** on one goal, `setup_margin_ns`: every core_clk path
-has +0.153 ns at slow, but the output link's window has only +0.0037 ns
-(`out_data[5]` against the fall edge of `out_clk`) against the +0.10 ns
-goal. The other 27 groups passed, hold is +0.049 ns at fast, and DRC and
-LVS are clean. Two own checks fail: `clock_plan` (tap means 0.231 ns
-apart at slow, bound 0.15; every SRAM lead inside its bounds) and
-`flow_targets` (routed setup 0.192 ns below global routing, met, but the
-ECO stage kept its third round). All three misses stand in
-`signoff/pending`. `runs/signoff.csv`, the layout picture, the hand-off
-views, `doc/board_timing_slacks.rst` and `doc/pinout.rst` are from this
-pass.
-
-The mended RTL is therefore **not signed off**: the requirements sign a
-design off when one `make signoff` from a clean checkout gives SIGNOFF PASS
-and the project's own checks pass, and this run missed one goal and two
-own checks. No release run was made, the integration notes still describe
-release 1.0, and release 1.0 stands.
+release 1.0*). The fifteenth full pass (one `make signoff` of 1bcecd8)
+laid the mended RTL out and gave SIGNOFF FAIL on the goal
+`setup_margin_ns`: the output link's window had +0.0037 ns at slow, which
+the ECO stage did not time, and two own checks failed (`clock_plan`, tap
+means 0.231 ns apart; `flow_targets`, ECO round 3 kept). For the sixteenth
+pass the ECO stage reads the window and the core clock's tap means one
+corner at a time after routing, trims the link's clock offsets and puts
+delay stages in front of the early taps, and runs `repair_design` only for
+a violator that its own step left (review rows L8 to L10). The stages up
+to detailed routing are the fifteenth pass's, output for output.
 
 ## RTL mends after release 1.0
 
@@ -88,24 +83,24 @@ buffers in series on one path (commit 2a1dc57).
 With the eviction mend the synthesized netlist has 62,990 logic cells
 (61,134 before) and the floorplan utilization is 52.85%.
 
-The mended RTL's layouts, against the specification's goals. The fifteenth
-pass has the eviction mend and is one `make signoff` from a clean
-checkout; the fourteenth reran only the ECO stage and the stages after it
-on the thirteenth pass's routed database.
+The mended RTL's layouts, against the specification's goals. The
+sixteenth and fifteenth passes have the eviction mend and are each one
+`make signoff` from a clean checkout; the fourteenth reran only the ECO
+stage and the stages after it on the thirteenth pass's routed database.
 
-| Figure | Goal | Fifteenth pass (1bcecd8) | Fourteenth pass (eda4b07) | Thirteenth pass (5c69d38) |
+| Figure | Goal | Sixteenth pass (e1a491d) | Fifteenth pass (1bcecd8) | Fourteenth pass (eda4b07) |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS from one `make signoff` of a clean checkout | SIGNOFF FAIL (goal `setup_margin_ns`, the output window): not signed off | SIGNOFF PASS of a sign-off run with `--record` on a layout not built by one `make signoff`: not signed off | SIGNOFF FAIL (antenna, slack, goals), DRC not run |
-| Setup at slow, core_clk | at least +0.10 ns | +0.153 ns (bank 0's `sweep_slot[2]` to `flush_clean`) | +0.126 ns (bank 1's `pick_group[1]` to `reserve_slot[0]`) | -0.010 ns |
-| Hold at fast | at least +0.03 ns | +0.049 ns (func and shift) | +0.050 ns (func and shift) | +0.0096 ns |
-| Output setup at slow, output hold at fast | at least +0.10 ns, met | +0.0037 ns (`out_data[5]`), +0.125 ns | +0.199 ns, +0.127 ns | met |
-| Antenna, DRC, LVS | clean | clean, clean, clean | clean, clean, clean | 1 net over, not run, clean |
-| Routed setup before the ECO stage against global routing (own check `flow_targets`) | within 0.3 ns | 0.192 ns | 0.464 ns | 0.464 ns |
-| ECO stage (own check `flow_targets`) | kept round at most the second, no miss | round 3 kept, no miss | round 2 kept, no miss | round 1 kept, 1 miss |
-| Tap means at slow, SRAM leads (own check `clock_plan`) | within 0.15 ns; 0.15 to 0.55 ns slow, 0.05 to 0.30 ns fast | 0.231 ns; 0.280 to 0.381 and 0.108 to 0.147 ns | 0.331 ns; point store 0.067 ns slow | same |
-| IR drop, power at typical | at most 3%, reported | 0.39% VDD, 0.40% VSS; 50.7 mW | 0.36% VDD, 0.44% VSS; 48.6 mW | same |
-| Cell area at sign-off, utilization | reported | 1,379,270 um2; 52.85% at the floorplan, 64.75% final | 1,348,530 um2; 52.23% at the floorplan, 63.88% final | 1,348,300 um2 |
-| Timing models against the flat chip | reported | within 0.166, 0.152 and 0.149 ns at fast, typical and slow | within 0.124, 0.129 and 0.156 ns at fast, typical and slow | within 0.124 ns at fast |
+| Verdict | SIGNOFF PASS from one `make signoff` of a clean checkout | SIGNOFF PASS, every own check passing: signed off | SIGNOFF FAIL (goal `setup_margin_ns`, the output window): not signed off | SIGNOFF PASS of a sign-off run with `--record` on a layout not built by one `make signoff`: not signed off |
+| Setup at slow, core_clk | at least +0.10 ns | +0.145 ns (crossbar's `chip_time[7]` to `chip_time[15]`) | +0.153 ns (bank 0's `sweep_slot[2]` to `flush_clean`) | +0.126 ns (bank 1's `pick_group[1]` to `reserve_slot[0]`) |
+| Hold at fast | at least +0.03 ns | +0.046 ns (func), +0.049 ns (shift) | +0.049 ns (func and shift) | +0.050 ns (func and shift) |
+| Output setup at slow, output hold at fast | at least +0.10 ns, met | +0.242 ns (`out_data[5]`), +0.119 ns | +0.0037 ns (`out_data[5]`), +0.125 ns | +0.199 ns, +0.127 ns |
+| Antenna, DRC, LVS | clean | clean, clean, clean | clean, clean, clean | clean, clean, clean |
+| Routed setup before the ECO stage against global routing (own check `flow_targets`) | within 0.3 ns | 0.192 ns | 0.192 ns | 0.464 ns |
+| ECO stage (own check `flow_targets`) | kept round at most the second, no miss | round 2 kept, no miss | round 3 kept, no miss | round 2 kept, no miss |
+| Tap means at slow, SRAM leads (own check `clock_plan`) | within 0.15 ns; 0.15 to 0.55 ns slow, 0.05 to 0.30 ns fast | 0.131 ns; 0.278 to 0.372 and 0.107 to 0.155 ns | 0.231 ns; 0.280 to 0.381 and 0.108 to 0.147 ns | 0.331 ns; point store 0.067 ns slow |
+| IR drop, power at typical | at most 3%, reported | 0.39% VDD, 0.40% VSS; 50.7 mW | 0.39% VDD, 0.40% VSS; 50.7 mW | 0.36% VDD, 0.44% VSS; 48.6 mW |
+| Cell area at sign-off, utilization | reported | 1,378,850 um2; 52.85% at the floorplan, 64.74% final | 1,379,270 um2; 52.85% at the floorplan, 64.75% final | 1,348,530 um2; 52.23% at the floorplan, 63.88% final |
+| Timing models against the flat chip | reported | within 0.143, 0.153 and 0.149 ns at fast, typical and slow | within 0.166, 0.152 and 0.149 ns at fast, typical and slow | within 0.124, 0.129 and 0.156 ns at fast, typical and slow |
 
 No ECO script or metal patch outside the flow was made for any pass, so
 none is kept beside the layout.
@@ -303,13 +298,26 @@ Closed:
   output gets a `sg13g2_buf_16` at the core edge), and from the second
   round puts a delay cell in front of any register input whose extracted
   hold slack is under 0.04 ns. `repair_design` runs only while the
-  extraction finds a pin over its slew or capacitance limit. After each
+  extraction finds a pin over its slew or capacitance limit whose driver
+  that step left. In a session per corner (`flow/eco_corner.tcl`) it reads
+  the output link's window and the core clock's tap means; the window
+  counts with its misses and goals, each round re-chains the clock offset
+  of a link register less than 0.05 ns above its goals, and the first
+  round puts delay stages in front of taps that routing left early (and
+  their SRAM feeds). After each
   round's routing, diode passes go on while the router finds an antenna
   violation (up to four), and what is left counts as a miss. It leaves the
   database of its best round: the fewest misses, then the least short of
   the goals.
-- The whole sign-off of the tenth pass: **SIGNOFF PASS**, every group
-  passing or not applicable, with `signoff/pending` empty (its
+- The mended RTL's one `make signoff` from a clean checkout (sixteenth
+  pass, commit e1a491d): **SIGNOFF PASS**, every own check passing, with
+  `signoff/pending` empty; `runs/signoff.csv`, the picture, the pinout and
+  the board-timing slacks in the tree are from it.
+- Release 2.0 (commit 09b7182): the release run's `signoff run --release`
+  on the sixteenth pass's build gave SIGNOFF PASS (`lock` and `record`
+  passed).
+- The whole sign-off of the tenth pass (release 1.0): **SIGNOFF PASS**,
+  every group passing or not applicable, with `signoff/pending` empty (its
   `runs/signoff.csv` is at b34902a).
 - Hand-off views (`make views`): GDS, LEF abstract, netlists with and
   without supplies, SPEF and a Liberty model at each corner, and each
@@ -324,24 +332,15 @@ Closed:
 
 
 Open:
-- The mended RTL is not signed off. Its one `make signoff` from a clean
-  checkout (fifteenth full pass, commit 1bcecd8) gives SIGNOFF FAIL on the
-  goal `setup_margin_ns`: the output link's window has +0.0037 ns at slow
-  against +0.10 ns, while every core_clk path has +0.153 ns. After routing
-  the link's rise trunk reaches the data lanes later and the fall trunk
-  reaches the `out_clk` lane earlier than the clock stage's lane offsets
-  assumed, and the ECO stage does not time the link's outputs. Next step:
-  judge the output window in the ECO stage, one corner at a time, and
-  trim the lane offsets there.
-- Two own checks of that layout, in `signoff/pending`: `clock_plan` (tap
-  means 0.231 ns apart at slow against 0.15, the south-west tap late; every
-  SRAM lead inside its bounds; review L7) and `flow_targets` (routed setup
-  0.192 ns below global routing, met; the ECO stage kept round 3, after
-  round 2 met setup at +0.050 ns under the goal).
-- No release run was made for the mended RTL, and the integration notes
-  describe release 1.0. The fifteenth pass's pinout moves one scan input
-  (pin 58 instead of 60) and the source of the scan output at pin 44
-  against release 1.0's; the functional pins are unchanged.
+- The integration notes' figures are release 1.0's (tenth pass), except
+  where they name the sixteenth pass; the pinout and board-timing sheet
+  are the sixteenth pass's. Against release 1.0's pinout, one scan input
+  moved (pin 58 instead of 60) and the source of the scan output at pin 44
+  changed; the functional pins are unchanged.
+- The core clock's south branch still detours round the Metal4 column
+  below the hub (629 um routed against 413 um pin to pin in the fifteenth
+  pass's detailed routing, which the sixteenth shares; review L7); the ECO
+  stage's tap trim makes up for it after routing.
 - A full bank evicts about once per sweep lap, about 1,024 core cycles
   (review row E4).
 - Repeatability: a `make signoff` of commit 377dc21 in a fresh clone on an
@@ -363,9 +362,9 @@ Open:
 - Release 1.1 (second attempt, twelfth pass): the routed database reads
   0.332 ns below global routing (target 0.3; the eleventh pass met it at
   0.199), and the own check `clock_plan` finds the tap means 0.202 ns
-  apart at slow after routing (bound 0.15; the south-west tap late), both
-  in `signoff/pending`, whose rows now give the fifteenth pass's figures
-  with the best ones. The twelfth pass's sign-off goals (setup
+  apart at slow after routing (bound 0.15; the south-west tap late). Both
+  targets are met by the sixteenth pass (0.192 ns, round 2 kept; tap
+  means 0.131 ns apart). The twelfth pass's sign-off goals (setup
   +0.123 ns, hold +0.047 ns) and the ECO stage's two rounds are met.
   Within a tap the gated groups are not balanced against each other
   (review K1). The point store's logic straddles its SRAM row; moving the
@@ -377,6 +376,24 @@ Open:
   limits ask, so `at_mean_arrival` is not used.
 
 ## Release run
+
+Release 2.0 is commit 09b7182: the sixteenth pass's flow (e1a491d) with
+the `runs/signoff.csv` that its `--record` run wrote. After `make signoff`
+from a clean checkout (the sixteenth pass), `signoff run
+signoff/pixel_aggregator.toml --release -j 12` ran in the project's folder
+at that commit, on the sixteenth pass's build, from 03:50 to 04:14 (23
+minutes):
+
+    SIGNOFF PASS pixel_aggregator: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+`lock` passed (the project's limits equal the locked ones), `record` passed
+(28 of 28 items, against `runs/signoff.csv`), DRC and LVS passed again,
+and every other group passed as in the `--record` run. As the tool says of
+a release of over 10,000 cells, the kit's extra DRC rules were not run in
+it; they were run, and passed, in the `--record` run on the same GDS. No
+`[[fault]]` is listed, so `faults` had nothing to judge. The release run
+empties the sign-off folder and writes it again, so the build's sign-off
+reports are the release run's.
 
 Release 1.0 is commit b34902a: the tenth pass's flow (ddbf50b) with the
 `runs/signoff.csv` that its `--record` run wrote. After `make signoff` from
@@ -458,7 +475,11 @@ final database 0.2, the GDS 9.5, the whole sign-off run 70 at `-j 10`
 `make board-timing` takes 1.8 minutes. The fifteenth pass's `make signoff`
 took 2 h 50 min: global routing 7.0 minutes with the slow-driver run,
 detailed routing 45.7, the ECO stage 33.2 (three rounds) and the whole
-sign-off run 59, its DRC decks running throughout.
+sign-off run 59, its DRC decks running throughout. The sixteenth pass's took 2 h 59
+min: detailed routing 50.9 minutes and global routing 8.1 with the
+slow-driver run (both slowed by an ECO trial beside them), the ECO stage
+34.4 (two rounds, with four one-corner sessions of about 20 s), the whole
+sign-off run 57.
 
 ## Repository
 
