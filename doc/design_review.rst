@@ -723,12 +723,25 @@ was reviewed against.
    * - E4
      - A full bank evicts about once per sweep lap, about 1,024 core cycles
        (7.7 us) when idle, where the eviction hand evicted once per packet.
-       New pixels into a full bank at a higher rate wait in the ingress FIFOs
-       and are dropped once those are full.
-     - moderate
-     - Accepted. A full ring is an overload of the bank, and a faster refill
-       would need the order of more than one waveform. The interface states
-       the rate.
+       Meanwhile the bank takes no header, continuations included. New
+       pixels into a full bank at a higher rate, even one a microsecond,
+       wait in the ingress FIFOs, and once a FIFO is full its port drops
+       whole packets, those for other banks included.
+     - serious
+     - Open: not mended within the specification's memories and area.
+       Knowing the next oldest waveform at every header needs an order of
+       the open waveforms kept at every opening, close and eviction. The
+       smallest exact one we know, a winner tree over the 256 slots, keeps
+       255 bits a bank and reads the slot table about eight times an
+       update, because the starts are held only there. At 12.5 M new pixels
+       a second into a full bank (10.7 core cycles a packet, three of them
+       taken by the lookup, write-back and eviction read) the single port
+       has fewer free cycles than that. The tree's flip-flops alone, about
+       1,000 of 49 um2 for the four banks, exceed the 5,314 um2 that the
+       release 1.0 core has left below the floorplan check's 53% in the
+       sixteenth full pass, and the die is at the outline limit. The slot
+       word has two spare bits, too few for a slot pointer. The interface
+       states the rate.
      - spacing (three new pixels back to back, each evicting after a lap).
        No case fills the ingress FIFOs while evictions wait.
    * - E5

@@ -341,8 +341,12 @@ Open:
   below the hub (629 um routed against 413 um pin to pin in the fifteenth
   pass's detailed routing, which the sixteenth shares; review L7); the ECO
   stage's tap trim makes up for it after routing.
-- A full bank evicts about once per sweep lap, about 1,024 core cycles
-  (review row E4).
+- A full bank evicts about once per sweep lap, about 1,024 core cycles,
+  and new pixels into it faster than one a lap (one a microsecond is
+  faster) fill the ingress FIFOs and drop packets. An order of the open
+  waveforms that would give the next victim at every header needs more
+  area than the core has left and more slot-table reads than the port has
+  free at 12.5 M new pixels a second (review row E4).
 - Repeatability: a `make signoff` of commit 377dc21 in a fresh clone on an
   empty build folder rewrote `runs/signoff.csv` byte for byte, and its stage
   outputs from `1_synth.v` to `9_final.odb` have the tenth pass's sha256
