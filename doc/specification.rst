@@ -873,7 +873,7 @@ area, and is at least 1,800 um wide:
 
 The pad ring needs 70 + 70 + 180 + 34 = 354 um on each side of the core (seal
 ring offset, bond pad, pad and a 34 um clearance). The core ring ends 22 um
-outside the core (4 um offset and two 8 um rings 2 um apart), and the pads
+outside the core (4 um offset and two 6.5 um rings 5 um apart), and the pads
 stand 12 um beyond it. With 20 um in the first full pass, the ring reached
 into the pads, and its rails' via stacks shorted to pad pins. The west edge holds 23 pads of
 80 um between two 180 um corners, and the pad stage puts a 1 um I/O filler on
@@ -1078,7 +1078,9 @@ the drop is judged from them.
    * - Layer
      - Use
    * - TopMetal1, TopMetal2
-     - core ring, 8 um wide, VDD outside and VSS inside
+     - core ring, 6.5 um wide, VDD outside and VSS inside, 5 um apart
+       (TopMetal2 needs 5 um beside a line wider than 5 um over a run of
+       more than 50 um, the kit's recommended rule TM2.bR)
    * - TopMetal1, TopMetal2
      - one strap 30 um wide from each supply pad to its ring
    * - TopMetal1

@@ -54,8 +54,8 @@ set bond_size [ord::dbu_to_microns [[$db findMaster bondpad_70x70] getHeight]]
 set filler_width [ord::dbu_to_microns [[$db findMaster sg13g2_Filler200] getWidth]]
 set seal_offset 70.0
 
-# The core ring ends 22 um outside the core (4 um offset, two 8 um rings 2 um
-# apart), so the pads stand 12 um beyond it, clear of its TopMetal1 spacing
+# The core ring ends 22 um outside the core (4 um offset, two 6.5 um rings
+# 5 um apart), so the pads stand 12 um beyond it, clear of its TopMetal1 spacing
 # and of the rails' via stacks at the ring.
 set ring_margin 34.0
 

@@ -18,8 +18,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # four VDD and four VSS pads and the drop must be judged from there. VDD is
 # the outer ring. The pads stand too far out for pdngen's own pad connection,
 # so flow/pad_straps.py draws a strap from each supply pad to its ring.
+# The two rings are 6.5 um wide and 5 um apart: on TopMetal2 a line wider than
+# 5 um needs 5 um of space over a parallel run of more than 50 um (the kit's
+# recommended rule TM2.bR), and the ring's outer edge stays 22 um outside the
+# core, where the pads' clearance was set.
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 2.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 6.5 -spacings 5.0 \
   -core_offsets 4.0
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.2 -pitch 76.8 -offset 20.0 \
