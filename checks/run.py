@@ -15,6 +15,7 @@ CHECKS = {
     "pad_current": ["openroad", "-python", "-exit", "-no_init", "-threads", "2", "checks/pad_current.py"],
     "scan_shift": [sys.executable, "checks/scan_shift.py"],
     "reset_unknowns": [sys.executable, "checks/reset_unknowns.py"],
+    "recommended_rules": [sys.executable, "checks/recommended_rules.py"],
 }
 
 parser = argparse.ArgumentParser(description="The project's own checks of the final layout and netlist.")

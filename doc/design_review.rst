@@ -752,3 +752,45 @@ was reviewed against.
        full pass, inside the floorplan check's 51 to 53%.
      - sign-off size; own check ``utilization``
 
+
+Release 2.0 findings
+====================
+
+A run of the kit's deck with its recommended rules on the release 2.0
+layout, and a mutant of the ingress port that every test passed, gave two
+more findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - The core ring's north and south segments on TopMetal2, two lines
+       8 um wide, lay 2 um apart over their whole length, where the kit's
+       recommended rule TM2.bR asks for 5 um beside a line wider than
+       5 um over a run of more than 50 um. The sign-off run's DRC leaves
+       the recommended rules out, and the kit's deck, which measures with
+       shielding, does not report a wide line beside another wide line.
+     - moderate
+     - The rings are 6.5 um wide and 5 um apart, and their outer edge stays
+       22 um outside the core, so the pads, the die and the straps keep
+       their places (specification, *Power grid*).
+     - own check ``recommended_rules``: the kit's tables with recommended
+       rules, and TM2.bR without shielding (fails on a planted layout of
+       the old ring's spacing)
+   * - V2
+     - A malformed packet's rewind did not bring back the write position
+       that counts the FIFO's fill, in a copy of the ingress port, and
+       every test passed: the errors case's seven malformed packets a port
+       gave back about 30 bytes, less than the 64-byte FIFO's slack.
+     - moderate
+     - The errors case runs its list of malformed packets three times on
+       each port with no reset between, each followed by a good packet, so
+       a port that kept those bytes would lose 90 of its 64 and drop good
+       packets.
+     - errors (fails on that copy of the RTL: point 49 of 88 differs)

@@ -1672,7 +1672,9 @@ self-checking testbench and the sign-off checks.
        ``out_ready`` toggling
    * - errors
      - truncated and extended packets, among them a one-sample packet one
-       byte too long, and packets dropped and counted during a core reset
+       byte too long, three times over on each port with no reset between,
+       so that the FIFO must take back every malformed packet's bytes, and
+       packets dropped and counted during a core reset
    * - overload
      - more points than the link takes, where every packet becomes one point
        or one counted drop

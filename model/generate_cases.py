@@ -1323,18 +1323,23 @@ def case_errors(stim):
 
     # each malformed packet is followed by a good one that would continue it
     # The last is a one-sample packet with valid high for one byte too many.
+    # A malformed packet's bytes are given back to the FIFO: the list runs
+    # three times on each port with no reset between, so a port that kept
+    # them would lose 90 of its 64 bytes and drop the good packets.
     faults = [(MODE_TRUNCATE, 1, 4), (MODE_TRUNCATE, 3, 4), (MODE_TRUNCATE, 7, 4), (MODE_EXTEND, 1, 4),
               (MODE_EXTEND, 5, 4), (MODE_TRUNCATE, 2, 4), (MODE_EXTEND, 1, 1)]
+    # The ports send side by side, so a packet's stamp follows its place in
+    # its port's list, and the ports' stamps lie 16 ticks apart.
+    rounds = 3
     errors = [0] * 4
-    turn = 0
     for port in range(4):
-        for mode, argument, count in faults:
-            pixel = pixels[turn]
-            stim.send(port, pixel, time, stim.samples(count), mode=mode, argument=argument)
-            stim.send(port, pixel, time + count, stim.samples(4), idle=1)
+        for turn in range(rounds * len(faults)):
+            mode, argument, count = faults[turn % len(faults)]
+            pixel = pixels[len(faults) * port + turn % len(faults)]
+            stamp = time + 64 * turn + 16 * port
+            stim.send(port, pixel, stamp, stim.samples(count), mode=mode, argument=argument)
+            stim.send(port, pixel, stamp + count, stim.samples(4), idle=1)
             errors[port] += 1
-            time += 16
-            turn = (turn + 1) % len(pixels)
     stim.drain()
     stim.wait(200)
     stim.release_all()
@@ -1361,7 +1366,7 @@ def case_errors(stim):
         for port in range(4):
             require(result.counters[REG_FRAME_ERRORS + port] == errors[port], "framing errors on port %d" % port)
             require(result.counters[REG_DROPS + port] == 3, "drops on port %d" % port)
-        require(len(result.received) == 28 + 4, "errors case makes %d points" % len(result.received))
+        require(len(result.received) == 28 * rounds + 4, "errors case makes %d points" % len(result.received))
     return verify
 
 

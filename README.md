@@ -431,6 +431,7 @@ stands in `signoff/pending` under a key without a colon.
 | `pad_current` | each supply pad's DC current within the EM limit of its strap to the core ring | `--plant-fault` (1.5 times the limit at one pad) |
 | `scan_shift` | all 8 chains shift a pattern through in exactly their listed length, with every non-scan input changing at random | `--plant-fault chain` (a chain cut), `--plant-fault length`, `--plant-fault ready` (out_ready into a chain) |
 | `reset_unknowns` | no output unknown in a four-state Icarus run after reset | `--plant-fault` (spi_miso's register without reset) |
+| `recommended_rules` | no marker from the kit's DRC deck on the final GDS in its tables that hold recommended rules (TopMetal2, pad, MIM, npn substrate ties) with those rules on, nor from TM2.bR measured without shielding (`checks/tm2_wide_space.drc`), since the kit's deck does not report a wide TopMetal2 line beside another wide one | `--plant-fault` (TopMetal2 lines 100 um long, two 8 um wide 2 um apart and one 3 um wide 2 um beside an 8 um one: 1 kit marker, 3 own) |
 
 ## Tools
 
