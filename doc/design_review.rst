@@ -782,15 +782,17 @@ more findings.
        their places (specification, *Power grid*).
      - own check ``recommended_rules``: the kit's tables with recommended
        rules, and TM2.bR without shielding (fails on a planted layout of
-       the old ring's spacing)
+       the old ring's spacing); no marker in the seventeenth full pass
    * - V2
      - A malformed packet's rewind did not bring back the write position
-       that counts the FIFO's fill, in a copy of the ingress port, and
-       every test passed: the errors case's seven malformed packets a port
-       gave back about 30 bytes, less than the 64-byte FIFO's slack.
+       that counts the FIFO's fill, in a copy of the ingress port, and the
+       bench passed: the errors case's seven malformed packets a port
+       leave about 30 bytes written before the rewind, less than the
+       64-byte FIFO's slack.
      - moderate
      - The errors case runs its list of malformed packets three times on
        each port with no reset between, each followed by a good packet, so
        a port that kept those bytes would lose 90 of its 64 and drop good
        packets.
-     - errors (fails on that copy of the RTL: point 49 of 88 differs)
+     - errors (fails on that copy of the RTL: point 49 of 88 differs;
+       passes on the RTL, also in the seventeenth full pass's bench)

@@ -20,11 +20,15 @@ ddbf50b from an empty build folder, which ran every stage, the whole
 sign-off run with ``--record``, ``make views`` and ``make checks``; then
 ``make board-timing``) unless another run is named.
 
-The pinout and the board-timing sheet in the tree come from the sixteenth
-full pass, which lays out the mended RTL in one ``make signoff`` from a
-clean checkout of commit e1a491d with SIGNOFF PASS and every own check
-passing (run record *Sixteenth full pass*). The other figures on this page
-are still the tenth pass's and were not read again from the sixteenth.
+The pinout in the tree comes from the sixteenth full pass, which lays out
+the mended RTL in one ``make signoff`` from a clean checkout of commit
+e1a491d with SIGNOFF PASS and every own check passing (run record
+*Sixteenth full pass*). The board-timing sheet comes from the seventeenth
+full pass, the same RTL with the core ring 6.5 um wide and 5 um apart (run
+record *Seventeenth full pass*: SIGNOFF PASS and all nine own checks
+passing; not released), whose pinout equals the sixteenth's byte for byte.
+The other figures on this page are still the tenth pass's and were not read
+again from the later passes.
 Release 1.0's pinout and sheet, from the tenth pass, are at commit
 b34902a. The two pinouts differ in the scan chain lengths (1,273 or 1,274
 flops against 1,241 or 1,242), in the pad of one scan input (pin 58
@@ -286,6 +290,15 @@ output window (+0.089 ns setup at slow, +0.145 ns hold at fast), no slew or
 capacitance pin over, DRC and LVS clean, IR drop 0.37% and 0.39%; every own
 check passes. What remains:
 
+* Releases 1.0 and 2.0 have the core ring of two 8 um TopMetal2 lines 2 um
+  apart, which breaks the kit's recommended rule TM2.bR
+  (``pixel_aggregator:drc:rule/TM2.bR``) along the north and south ring
+  pairs; the sign-off run's DRC leaves the recommended rules out. The
+  seventeenth full pass mends it (rings 6.5 um wide, 5 um apart, the outer
+  edge where it was) and is signed off, but was not released. Its strap
+  limits are lower than the table above gives (202.5 mA at the worst
+  strap, with 11.3 mA drawn), since the narrower ring takes fewer TopVia2
+  cuts, and its IR drop is 0.43% on VDD and 0.45% on VSS.
 * A rebuild of the release commit from a clean checkout repeats the tenth
   pass's stage outputs byte for byte up to the final database. One earlier
   pass wrote a different clock-stage database from the same inputs, which

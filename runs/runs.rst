@@ -358,6 +358,16 @@ judged only after the tree, and DRC only on a GDS.
      - DRC clean (the kit's extra rules left out, as at any release over 10,000 cells; they passed in the --record run)
      - as the sixteenth pass
      - Sixteenth full pass: output window, tap means and ECO rounds judged after routing (Release run)
+   * - seventeenth full pass, one make signoff from a clean checkout: core ring 6.5 um wide and 5 um apart (TM2.bR); errors case three rounds a port; own check recommended_rules; round 2 of 2 kept
+     - 5b7b23d, fast-forwarded to 673ed7c (no flow input changed)
+     - GDS with seal ring and fill; whole sign-off (SIGNOFF PASS), every own check passing (nine)
+     - +0.149 (sign-off, output window), +0.165 core_clk
+     - 0
+     - met (+0.051 at fast, func and shift)
+     - 0
+     - 0 router violations, 0 antenna; DRC clean; LVS clean; grid and IR pass; recommended rules clean
+     - 1,378,850 cell area at sign-off
+     - Seventeenth full pass: core ring spaced for TM2.bR
 
 The area is that of the placed standard cells and macros. The trial synthesis
 that set the ingress depth is recorded in *Trial synthesis and ingress depth*.

@@ -13,15 +13,15 @@ pixel_aggregator,core_area_um2,3.5e+06
 pixel_aggregator,die_area_um2,6.6564e+06
 pixel_aggregator,excepted_endpoints,9788
 pixel_aggregator,exceptions,19
-pixel_aggregator,hold_margin_ns,0.046042
-pixel_aggregator,hold_slack_ns,0.046042
+pixel_aggregator,hold_margin_ns,0.050628
+pixel_aggregator,hold_slack_ns,0.050628
 pixel_aggregator,lookup_cycles_spread,0
 pixel_aggregator,lookup_cycles_worst,5
 pixel_aggregator,max_delays_ns,37.5
 pixel_aggregator,period_ns,7.5
-pixel_aggregator,power_mw,50.7092
-pixel_aggregator,setup_margin_ns,0.144547
-pixel_aggregator,setup_slack_ns,0.144547
+pixel_aggregator,power_mw,50.6847
+pixel_aggregator,setup_margin_ns,0.149006
+pixel_aggregator,setup_slack_ns,0.149006
 pixel_aggregator,synth_cells,62990
 pixel_aggregator,timed_endpoints,51472
-pixel_aggregator,wire_length_um,4.96139e+06
+pixel_aggregator,wire_length_um,4.96411e+06

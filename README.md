@@ -9,28 +9,47 @@ byte link with a forwarded clock. The core runs at 133 MHz with ten SRAMs
 inside a 72-pad ring. Configuration, pedestals and counters are reached over
 SPI.
 
-![Routed chip, sixteenth full pass (mended RTL, signed off)](runs/final.png)
+![Routed chip, seventeenth full pass (mended RTL, core ring spaced for TM2.bR, signed off)](runs/final.png)
 
-**Status: the mended RTL is signed off.** The sixteenth full pass is one
-`make signoff` from a clean checkout of commit e1a491d (run record
-*Sixteenth full pass*): synthesis to GDS with seal ring and fill, the whole
-sign-off run with `--record`, the hand-off views, the own checks and the
-stage hashes, with `signoff/pending` empty. Its verdict is **SIGNOFF PASS**
-(28 groups passed; not applicable: lock in the clone, frozen, rebuilt,
-levels, faults, record), and all eight own checks pass: setup +0.145 ns at
-slow (the output link's window included), hold +0.046 ns at fast, tap
-means 0.131 ns apart, ECO round 2 kept with no miss, DRC and LVS clean.
-`runs/signoff.csv`, the layout picture, `doc/board_timing_slacks.rst` and
-`doc/pinout.rst` are from this pass, and the views (`make views`) were
-written and read back in it. The release run's `signoff run --release` on
-the same build, in the project's folder at commit 09b7182 (the pass's flow
-with its `runs/signoff.csv`), also gave **SIGNOFF PASS** (30 passed, `lock`
-and `record` among them): the mended RTL is **signed off and released as
-2.0** from commit 09b7182 (*Release run* below). Release 1.0 (commit
-b34902a) was the RTL before the mends.
+**Status: the mended RTL is signed off.** The seventeenth full pass is one
+`make signoff` from a clean checkout of commit 5b7b23d, fast-forwarded
+during its clock stage to 673ed7c, which changes no flow input (run record
+*Seventeenth full pass*): synthesis to GDS with seal ring and fill, the
+whole sign-off run with `--record`, the hand-off views, the own checks and
+the stage hashes, with `signoff/pending` empty. Its verdict is **SIGNOFF
+PASS** (28 groups passed; not applicable: lock in the clone, frozen,
+rebuilt, levels, faults, record), and all nine own checks pass: setup
++0.149 ns at slow (the output link's window; the core +0.165 ns), hold
++0.051 ns at fast, tap means 0.071 ns apart, ECO round 2 kept with no
+miss, DRC and LVS clean, and no marker from the kit's recommended rules
+(own check `recommended_rules`). `runs/signoff.csv`, the layout picture
+and `doc/board_timing_slacks.rst` are from this pass; `doc/pinout.rst`
+is the sixteenth pass's and equal to this pass's, byte for byte. The views
+(`make views`) were written and read back in it.
+
+The seventeenth pass changes the sixteenth's layout in one place: the core
+ring is 6.5 um wide with 5 um between VDD and VSS, where it was 8 um wide
+with 2 um, since on TopMetal2 the north and south ring pairs broke the
+kit's recommended rule TM2.bR over their whole length (review row V1). The
+sign-off run's DRC leaves the recommended rules out, so the new own check
+`recommended_rules` runs them. The errors case now runs its malformed
+packets three times on each port, so that a port which kept a malformed
+packet's bytes would drop good packets (review row V2); it fails on a copy
+of the ingress port whose rewind keeps the write position, which the bench
+passed before.
+
+Release 2.0 is commit 09b7182, the sixteenth pass's layout (one `make
+signoff` of e1a491d; the release run's `signoff run --release` at 09b7182
+gave **SIGNOFF PASS**, 30 passed, `lock` and `record` among them;
+*Release run* below). Its core ring has the 2 um spacing, so it breaks
+`pixel_aggregator:drc:rule/TM2.bR` at the north and south ring pairs (at
+(1290.00, 342.32) and (1290.00, 2239.42)). Release 1.0 was drawn with
+the same ring settings; its GDS was not checked here. No release run was
+made on the seventeenth pass. Release 1.0 (commit b34902a) was the RTL before the
+mends.
 
 The chip has been taken through every stage to a GDS with seal ring and fill
-sixteen times. Release 1.0 is commit b34902a: the tenth full pass, the
+seventeen times. Release 1.0 is commit b34902a: the tenth full pass, the
 second `make signoff` from a clean checkout (flow of ddbf50b), gave
 **SIGNOFF PASS** with every own check passing, and the release run's
 `signoff run --release` at b34902a gave **SIGNOFF PASS** (30 passed,
@@ -84,23 +103,25 @@ With the eviction mend the synthesized netlist has 62,990 logic cells
 (61,134 before) and the floorplan utilization is 52.85%.
 
 The mended RTL's layouts, against the specification's goals. The
-sixteenth and fifteenth passes have the eviction mend and are each one
-`make signoff` from a clean checkout; the fourteenth reran only the ECO
-stage and the stages after it on the thirteenth pass's routed database.
+seventeenth, sixteenth and fifteenth passes have the eviction mend and are
+each one `make signoff` from a clean checkout; the seventeenth has the core
+ring spaced for TM2.bR (the fourteenth pass, an ECO rerun on the
+thirteenth's routed database, is in its run record).
 
-| Figure | Goal | Sixteenth pass (e1a491d) | Fifteenth pass (1bcecd8) | Fourteenth pass (eda4b07) |
+| Figure | Goal | Seventeenth pass (5b7b23d, 673ed7c) | Sixteenth pass (e1a491d) | Fifteenth pass (1bcecd8) |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS from one `make signoff` of a clean checkout | SIGNOFF PASS, every own check passing: signed off | SIGNOFF FAIL (goal `setup_margin_ns`, the output window): not signed off | SIGNOFF PASS of a sign-off run with `--record` on a layout not built by one `make signoff`: not signed off |
-| Setup at slow, core_clk | at least +0.10 ns | +0.145 ns (crossbar's `chip_time[7]` to `chip_time[15]`) | +0.153 ns (bank 0's `sweep_slot[2]` to `flush_clean`) | +0.126 ns (bank 1's `pick_group[1]` to `reserve_slot[0]`) |
-| Hold at fast | at least +0.03 ns | +0.046 ns (func), +0.049 ns (shift) | +0.049 ns (func and shift) | +0.050 ns (func and shift) |
-| Output setup at slow, output hold at fast | at least +0.10 ns, met | +0.242 ns (`out_data[5]`), +0.119 ns | +0.0037 ns (`out_data[5]`), +0.125 ns | +0.199 ns, +0.127 ns |
+| Verdict | SIGNOFF PASS from one `make signoff` of a clean checkout | SIGNOFF PASS, all nine own checks passing: signed off | SIGNOFF PASS, every own check passing: signed off; released as 2.0 | SIGNOFF FAIL (goal `setup_margin_ns`, the output window): not signed off |
+| Setup at slow, core_clk | at least +0.10 ns | +0.165 ns (bank 1's `pick_group[0]` to `reserve_slot[0]`) | +0.145 ns (crossbar's `chip_time[7]` to `chip_time[15]`) | +0.153 ns (bank 0's `sweep_slot[2]` to `flush_clean`) |
+| Hold at fast | at least +0.03 ns | +0.051 ns (func and shift) | +0.046 ns (func), +0.049 ns (shift) | +0.049 ns (func and shift) |
+| Output setup at slow, output hold at fast | at least +0.10 ns, met | +0.149 ns (`out_data[5]`), +0.119 ns | +0.242 ns (`out_data[5]`), +0.119 ns | +0.0037 ns (`out_data[5]`), +0.125 ns |
 | Antenna, DRC, LVS | clean | clean, clean, clean | clean, clean, clean | clean, clean, clean |
-| Routed setup before the ECO stage against global routing (own check `flow_targets`) | within 0.3 ns | 0.192 ns | 0.192 ns | 0.464 ns |
-| ECO stage (own check `flow_targets`) | kept round at most the second, no miss | round 2 kept, no miss | round 3 kept, no miss | round 2 kept, no miss |
-| Tap means at slow, SRAM leads (own check `clock_plan`) | within 0.15 ns; 0.15 to 0.55 ns slow, 0.05 to 0.30 ns fast | 0.131 ns; 0.278 to 0.372 and 0.107 to 0.155 ns | 0.231 ns; 0.280 to 0.381 and 0.108 to 0.147 ns | 0.331 ns; point store 0.067 ns slow |
-| IR drop, power at typical | at most 3%, reported | 0.39% VDD, 0.40% VSS; 50.7 mW | 0.39% VDD, 0.40% VSS; 50.7 mW | 0.36% VDD, 0.44% VSS; 48.6 mW |
-| Cell area at sign-off, utilization | reported | 1,378,850 um2; 52.85% at the floorplan, 64.74% final | 1,379,270 um2; 52.85% at the floorplan, 64.75% final | 1,348,530 um2; 52.23% at the floorplan, 63.88% final |
-| Timing models against the flat chip | reported | within 0.143, 0.153 and 0.149 ns at fast, typical and slow | within 0.166, 0.152 and 0.149 ns at fast, typical and slow | within 0.124, 0.129 and 0.156 ns at fast, typical and slow |
+| The kit's recommended rules (own check `recommended_rules`) | no marker | none | not run here; TM2.bR broken at the north and south ring pairs | not run; the same ring |
+| Routed setup before the ECO stage against global routing (own check `flow_targets`) | within 0.3 ns | 0.231 ns | 0.192 ns | 0.192 ns |
+| ECO stage (own check `flow_targets`) | kept round at most the second, no miss | round 2 kept, no miss | round 2 kept, no miss | round 3 kept, no miss |
+| Tap means at slow, SRAM leads (own check `clock_plan`) | within 0.15 ns; 0.15 to 0.55 ns slow, 0.05 to 0.30 ns fast | 0.071 ns; 0.280 to 0.367 and 0.108 to 0.142 ns | 0.131 ns; 0.278 to 0.372 and 0.107 to 0.155 ns | 0.231 ns; 0.280 to 0.381 and 0.108 to 0.147 ns |
+| IR drop, power at typical | at most 3%, reported | 0.43% VDD, 0.45% VSS; 50.7 mW | 0.39% VDD, 0.40% VSS; 50.7 mW | 0.39% VDD, 0.40% VSS; 50.7 mW |
+| Cell area at sign-off, utilization | reported | 1,378,850 um2; 52.85% at the floorplan, 64.74% final | 1,378,850 um2; 52.85% at the floorplan, 64.74% final | 1,379,270 um2; 52.85% at the floorplan, 64.75% final |
+| Timing models against the flat chip | reported | within 0.149, 0.153 and 0.143 ns at fast, typical and slow | within 0.143, 0.153 and 0.149 ns at fast, typical and slow | within 0.166, 0.152 and 0.149 ns at fast, typical and slow |
 
 No ECO script or metal patch outside the flow was made for any pass, so
 none is kept beside the layout.
@@ -309,10 +330,17 @@ Closed:
   violation (up to four), and what is left counts as a miss. It leaves the
   database of its best round: the fewest misses, then the least short of
   the goals.
-- The mended RTL's one `make signoff` from a clean checkout (sixteenth
-  pass, commit e1a491d): **SIGNOFF PASS**, every own check passing, with
-  `signoff/pending` empty; `runs/signoff.csv`, the picture, the pinout and
-  the board-timing slacks in the tree are from it.
+- The mended RTL with the core ring spaced for TM2.bR, in one `make
+  signoff` from a clean checkout (seventeenth pass, commit 5b7b23d
+  fast-forwarded to 673ed7c): **SIGNOFF PASS**, all nine own checks
+  passing, `recommended_rules` among them, with `signoff/pending` empty;
+  `runs/signoff.csv`, the picture and the board-timing slacks in the tree
+  are from it, and the pinout equals its own byte for byte.
+- The errors case runs its malformed packets three times on each port; it
+  fails on a copy of the ingress port whose rewind keeps the write
+  position (review row V2).
+- The sixteenth pass (commit e1a491d): **SIGNOFF PASS**, every own check
+  of that time passing.
 - Release 2.0 (commit 09b7182): the release run's `signoff run --release`
   on the sixteenth pass's build gave SIGNOFF PASS (`lock` and `record`
   passed).
@@ -332,15 +360,23 @@ Closed:
 
 
 Open:
+- Release 2.0 (the sixteenth pass's layout, which a clean build of commit
+  a4855e5 gives) breaks `pixel_aggregator:drc:rule/TM2.bR` at two places,
+  (1290.00, 342.32) and (1290.00, 2239.42): its core ring's north and
+  south pairs, two 8 um TopMetal2 lines 2 um apart. Release 1.0 has the
+  same ring (its GDS was not checked here). The seventeenth pass mends it
+  and is signed off, but no release run was made on it.
 - The integration notes' figures are release 1.0's (tenth pass), except
-  where they name the sixteenth pass; the pinout and board-timing sheet
-  are the sixteenth pass's. Against release 1.0's pinout, one scan input
+  where they name the sixteenth pass; the board-timing sheet is the
+  seventeenth pass's, and the pinout the sixteenth's, which the
+  seventeenth gives byte for byte. Against release 1.0's pinout, one scan input
   moved (pin 58 instead of 60) and the source of the scan output at pin 44
   changed; the functional pins are unchanged.
 - The core clock's south branch still detours round the Metal4 column
   below the hub (629 um routed against 413 um pin to pin in the fifteenth
-  pass's detailed routing, which the sixteenth shares; review L7); the ECO
-  stage's tap trim makes up for it after routing.
+  pass's detailed routing, which the sixteenth shares; review L7; not
+  measured in the seventeenth); the ECO stage's tap trim makes up for it
+  after routing.
 - A full bank evicts about once per sweep lap, about 1,024 core cycles,
   and new pixels into it faster than one a lap (one a microsecond is
   faster) fill the ingress FIFOs and drop packets. An order of the open
@@ -480,7 +516,10 @@ final database 0.2, the GDS 9.5, the whole sign-off run 70 at `-j 10`
 `make board-timing` takes 1.8 minutes. The fifteenth pass's `make signoff`
 took 2 h 50 min: global routing 7.0 minutes with the slow-driver run,
 detailed routing 45.7, the ECO stage 33.2 (three rounds) and the whole
-sign-off run 59, its DRC decks running throughout. The sixteenth pass's took 2 h 59
+sign-off run 59, its DRC decks running throughout. The seventeenth pass's
+took 3 h 18 min: detailed routing 55.8 minutes, the ECO stage 32.1 (two
+rounds), the whole sign-off run 69 (DRC 66), the views and own checks 10
+(`recommended_rules` about 5). The sixteenth pass's took 2 h 59
 min: detailed routing 50.9 minutes and global routing 8.1 with the
 slow-driver run (both slowed by an ECO trial beside them), the ECO stage
 34.4 (two rounds, with four one-corner sessions of about 20 s), the whole
