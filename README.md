@@ -27,21 +27,19 @@ and `doc/board_timing_slacks.rst` are from this pass; `doc/pinout.rst`
 is the sixteenth pass's and equal to this pass's, byte for byte. The views
 (`make views`) were written and read back in it.
 
-The seventeenth pass changes the sixteenth's layout in one place: the core
-ring is 6.5 um wide with 5 um between VDD and VSS, where it was 8 um wide
-with 2 um, since on TopMetal2 the north and south ring pairs broke the
-kit's recommended rule TM2.bR over their whole length (review row V1). The
-sign-off run's DRC leaves the recommended rules out, so the new own check
-`recommended_rules` runs them. The errors case now runs its malformed
-packets three times on each port, so that a port which kept a malformed
-packet's bytes would drop good packets (review row V2); it fails on a copy
-of the ingress port whose rewind keeps the write position, which the bench
-passed before.
+In the seventeenth pass the core ring is 6.5 um wide with 5 um between
+VDD and VSS, as the kit's recommended rule TM2.bR asks of TopMetal2 lines
+wider than 5 um (review row V1). The sign-off run's DRC leaves the
+recommended rules out; the own check `recommended_rules` runs them. The
+errors case runs its malformed packets three times on each port with no
+reset between, so that a port which kept a malformed packet's bytes would
+drop good packets; it fails on a copy of the ingress port whose rewind
+keeps the write position (review row V2).
 
 Release 2.0 is commit 09b7182, the sixteenth pass's layout (one `make
 signoff` of e1a491d; the release run's `signoff run --release` at 09b7182
 gave **SIGNOFF PASS**, 30 passed, `lock` and `record` among them;
-*Release run* below). Its core ring has the 2 um spacing, so it breaks
+*Release run* below). Its core ring is two 8 um lines 2 um apart, so it breaks
 `pixel_aggregator:drc:rule/TM2.bR` at the north and south ring pairs (at
 (1290.00, 342.32) and (1290.00, 2239.42)). Release 1.0 was drawn with
 the same ring settings; its GDS was not checked here. No release run was
